@@ -1,0 +1,655 @@
+Europa-TAG interface
+====================
+
+``europa_tag`` is one slice of the tags of the in-package DRAM cache. It takes
+requests from the mesh stop, looks up the sector in its tag arrays, answers
+hits directly and turns misses into commands to the DRAM-cache controller and
+the memory controller. This document gives everything that can be seen at the
+ports and registers, fully enough to write a testbench from it.
+
+Ports
+-----
+
+Every port is sampled or driven at the rising edge of its clock. All
+handshakes are valid/ready: a transfer takes place at an edge where both are
+high. Once ``valid`` is high it stays high with its payload unchanged until
+the transfer, except when the logic behind the port is reset (see Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``mesh_req_valid``, ``mesh_req_ready``
+     - in, out
+     - 1
+     - clk
+     - north
+     - request handshake
+   * - ``mesh_req_addr``
+     - in
+     - 48
+     - clk
+     - north
+     - physical address
+   * - ``mesh_req_op``
+     - in
+     - 4
+     - clk
+     - north
+     - operation code
+   * - ``mesh_req_id``
+     - in
+     - 8
+     - clk
+     - north
+     - requester ID
+   * - ``mesh_rsp_valid``, ``mesh_rsp_ready``
+     - out, in
+     - 1
+     - clk
+     - north
+     - response handshake
+   * - ``mesh_rsp_data``
+     - out
+     - 24
+     - clk
+     - north
+     - response payload
+   * - ``dc_cmd_valid``, ``dc_cmd_ready``
+     - out, in
+     - 1
+     - clk
+     - south
+     - DRAM-cache command handshake
+   * - ``dc_cmd_data``
+     - out
+     - 64
+     - clk
+     - south
+     - DRAM-cache command
+   * - ``dc_cpl_valid``, ``dc_cpl_ready``
+     - in, out
+     - 1
+     - clk
+     - south
+     - DRAM-cache completion handshake
+   * - ``dc_cpl_data``
+     - in
+     - 16
+     - clk
+     - south
+     - DRAM-cache completion
+   * - ``mc_cmd_valid``, ``mc_cmd_ready``, ``mc_cmd_data[63:0]``
+     - out, in, out
+     -
+     - clk
+     - south
+     - memory command channel
+   * - ``mc_cpl_valid``, ``mc_cpl_ready``, ``mc_cpl_data[15:0]``
+     - in, out, in
+     -
+     - clk
+     - south
+     - memory completion channel
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - west
+     - AXI4-Lite clock, 450 MHz, from the root of ``clk`` and edge-aligned
+       with every second ``clk`` edge
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - AXI4-Lite reset, active low
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     - in, out, in
+     -
+     - axi_clk
+     - west
+     - write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - axi_clk
+     - west
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     -
+     - axi_clk
+     - west
+     - write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     - in, out, in
+     -
+     - axi_clk
+     - west
+     - read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - axi_clk
+     - west
+     - read data channel
+   * - ``mbist_en``
+     - in
+     - 1
+     - async, static
+     - west
+     - BIST mode
+   * - ``mbist_start``
+     - in
+     - 1
+     - clk
+     - west
+     - starts a BIST run on its rising edge
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1
+     - clk
+     - west
+     - BIST result
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - west
+     - scan test mode and shift enable
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - in, out
+     - 24
+     - clk, axi_clk
+     - west
+     - scan chains
+
+The request address bits ``mesh_req_addr[6:0]`` select a byte within the
+sector and are not used by the slice. The completion bits ``[15:5]`` are
+reserved and ignored.
+
+Slice selection
+~~~~~~~~~~~~~~~
+
+The mesh stop must choose the slice from the address so that every value of
+``addr[20:10]`` reaches every slice, for example by an XOR of ``addr[13:10]``
+with higher address bits. A plain ``addr[13:10]`` slice select would send all
+of a slice's traffic to one bank and use only 128 of its 2,048 sets.
+
+Address and set format
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - byte
+     - ``addr[6:0]``
+     - ignored
+   * - sector
+     - ``addr[9:7]``
+     - one of eight 128-byte sectors of a 1 KB macro-line
+   * - bank
+     - ``addr[10]``
+     - bank 0 or 1
+   * - set
+     - ``addr[20:11]``
+     - 1,024 sets in each bank; ``set[9:8]`` is the array row, ``set[7:0]`` the word
+   * - tag
+     - ``addr[47:21]``
+     - 27 bits
+
+A set is a 184-bit codeword. Bits ``[174:0]`` are data and ``[183:175]`` are
+the SEC-DED check bits. Way ``w`` (0 to 3) holds its tag in bits
+``[43w+26:43w]`` and the state of sector ``s`` in bits
+``[43w+28+2s:43w+27+2s]``. The tree-LRU bits are ``[174:172]``. Codeword bits
+``[127:0]`` are stored in the row's 256x128 macro and bits ``[183:128]`` in
+bits ``[55:0]`` of its 256x64 macro, whose bits ``[63:56]`` are written as
+zero.
+
+Sector states are 00 invalid, 01 clean, 10 dirty and 11 fill pending. A way is
+empty when all eight of its sectors are invalid. A request hits a way when the
+way is not empty and its tag equals the request's tag, and hits the sector when
+it also holds the sector clean or dirty.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+Each data bit ``i`` (0 to 174) has a 9-bit column ``h(i)``: the ``i``-th
+9-bit value, in increasing numeric order, among those with exactly three bits
+set, followed by those with exactly five bits set. Check bit ``j`` is the XOR
+of the data bits whose column has bit ``j`` set. The all-zero word is therefore
+a valid codeword and means an empty set.
+
+On a read the syndrome is the XOR of the stored and the recomputed check bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Outcome
+   * - zero
+     - no error
+   * - equal to ``h(i)``
+     - data bit ``i`` is corrected
+   * - one bit set
+     - a check bit is wrong, the data is used as read
+   * - anything else
+     - uncorrectable
+
+A corrected error of either kind counts as corrected.
+
+Tree LRU
+~~~~~~~~
+
+LRU bit 0 points at the pair to replace next (0 for ways 0 and 1, 1 for ways 2
+and 3). Bit 1 points within ways 0 and 1 (0 for way 0), bit 2 within ways 2
+and 3 (0 for way 2). An access to way ``w`` points the bits on its path away
+from it: bit 0 to the other pair, and the bit of its own pair to its sibling.
+The bit of the other pair keeps its value.
+
+Victim choice
+~~~~~~~~~~~~~
+
+A way is eligible as a victim unless one of its sectors is fill pending or a
+victim slot still holds an undrained sector of that way (same bank, set and
+way). The victim is the lowest-numbered eligible empty way if there is one.
+Otherwise it is the first eligible way in this order: the way that the LRU
+bits point at, its sibling, the way that the other pair's bit points at, and
+that way's sibling. If no way is eligible the request waits (see Miss queue).
+
+Operations
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Operation
+     - Sector hit
+     - Otherwise
+   * - 0
+     - read
+     - respond hit, update LRU
+     - allocate, fill the sector from memory, respond after the fill
+   * - 1
+     - write
+     - sector becomes dirty, update LRU, respond hit
+     - allocate, fill, mark dirty, respond after the fill
+   * - 2
+     - probe
+     - respond with the state, no change
+     - respond miss, no allocation
+   * - 3
+     - invalidate
+     - clean sector becomes invalid and the response is immediate; a dirty
+       sector becomes invalid, goes to a victim slot as a one-sector victim and
+       the response waits for its memory write
+     - respond miss
+   * - 4 to 15
+     - none
+     - error response, no change
+     - error response, no change
+
+A probe or an invalidate that misses in the tags, but whose sector is held
+undrained by a victim slot, waits until that sector's memory write has
+completed and then responds miss. A read or write miss allocates a way: on a
+tag miss it takes the victim way, hands the victim's dirty sectors to a victim
+slot, writes the new tag and sets every other sector of the way invalid; on a
+sector miss it keeps the way. Either way the requested sector becomes fill
+pending and the LRU bits point away from the way.
+
+A lookup writes its corrected set back when the operation changed it (state
+or LRU bits) or when it corrected an error, so that corrected errors are
+scrubbed. A lookup with an uncorrectable error writes nothing back, allocates
+nothing and changes no LRU bit.
+
+Every accepted request gets exactly one response, unless a core reset or BIST
+entry drops it. The mesh stop must not reuse an ID until its response has
+returned.
+
+Response
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - ``[7:0]``
+     - id
+     - the request's ID
+   * - ``[8]``
+     - hit
+     - 1 when the request hit the sector at its final lookup
+   * - ``[10:9]``
+     - way
+     - the way that holds the sector (0 when there is none)
+   * - ``[12:11]``
+     - state
+     - the sector's state after the operation
+   * - ``[14:13]``
+     - status
+     - 0 done, 1 uncorrectable tag error, 2 unknown operation, 3 unused
+   * - ``[15]``
+     - corrected
+     - 1 when the final lookup corrected a single-bit error
+   * - ``[23:16]``
+     -
+     - zero
+
+A read or write that allocated responds with hit 0, the way it filled and the
+state clean (read) or dirty (write). An invalidate responds with hit 1 when it
+found the sector, and state invalid. A lookup with an uncorrectable error
+responds with status 1, hit 0, way 0 and state 0, changes nothing and writes
+nothing back.
+
+Commands
+~~~~~~~~
+
+Each command carries a 5-bit tag that its completion returns. A miss-queue
+entry uses tag ``{bank, entry}`` and victim slot ``v`` uses tag ``12 + v``,
+which no entry can have since ``MQ_DEPTH`` is at most 12.
+
+.. list-table:: DRAM-cache command ``dc_cmd_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[2:0]``
+     - kind: 0 fill, 1 drain read, 2 demand read, 3 demand write
+   * - ``[7:3]``
+     - tag (zero for demand commands)
+   * - ``[15:8]``
+     - requester ID for demand commands, else zero
+   * - ``[31:16]``
+     - DRAM-cache location: ``[16]`` bank, ``[26:17]`` set, ``[28:27]`` way, ``[31:29]`` sector
+   * - ``[58:32]``
+     - tag of the macro-line that the location holds for this command
+   * - ``[63:59]``
+     - zero
+
+.. list-table:: Memory command ``mc_cmd_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[2:0]``
+     - kind: 0 read sector, 1 write sector
+   * - ``[7:3]``
+     - tag
+   * - ``[48:8]``
+     - sector address ``addr[47:7]``
+   * - ``[63:49]``
+     - zero
+
+A completion ``[4:0]`` returns the tag of a command of its own channel. Fills,
+drain reads and both memory commands get one completion each. Demand commands
+get none: the DRAM-cache controller moves the data to or from the requester
+named by the ID.
+
+The DRAM-cache controller must carry out commands to one location in the order
+in which it accepted them. The slice sends a fill or a drain read only when no
+demand command that it generated earlier is still waiting to be sent. A
+requester's access is thus always ordered ahead of any later drain or refill of
+that location. Nothing else is assumed about order within or between the
+channels.
+
+Every read or write that responds with a way (a hit, or a miss after its fill)
+sends one demand command for that location. Probes, invalidates and error
+responses send none.
+
+Miss queue
+----------
+
+Each bank has ``MQ_DEPTH`` entries (8 in this implementation; see the plan).
+An entry is allocated by a request that can't finish at its lookup, and holds
+its actions: wait for another entry, memory read, fill, tag update, response.
+
+1. A request for a sector that a live entry of its bank holds (filling,
+   invalidating or waiting) takes a new entry in the wait state, linked to the
+   youngest live entry of that sector. It repeats its lookup when that entry
+   completes. Requests to one sector thus complete in order of acceptance.
+2. A fill into a way waits until the victim engine has read out the victim's
+   copy of that same sector, if it was dirty.
+3. A memory read of a sector that a victim slot still holds undrained waits
+   until that sector's memory write has completed.
+4. Victim choice skips ways as stated above. If no way is eligible the entry
+   waits and repeats its lookup when a fill or a drain of its bank completes.
+5. If all four victim slots are busy, a miss that would evict a dirty line, or
+   an invalidate of a dirty sector, leaves the set unchanged, waits in its
+   entry until a slot frees, and repeats its lookup.
+
+A miss sends its memory read and its fill together, each as soon as its rule
+allows and its tag is free on its channel. When both completions have
+returned, the entry passes the bank pipeline once more as a tag update, which
+sets the sector clean (read) or dirty (write) and responds.
+
+A request that needs an entry and finds none free at its lookup is cancelled
+before its write-back, together with every younger pass of its bank. Cancelled
+new requests go back to the head of the bank's input queue in their order and
+wait there until an entry frees. Cancelled tag updates and woken lookups return
+to their entries and issue again from there, ahead of the waiting head, so that
+the update that frees an entry is never stuck behind the request that needs it.
+Tag updates and woken lookups always have priority over new requests at issue.
+
+A lookup that hits needs no entry, so an uncontended hit to a bank whose queue
+is full still responds within 7 cycles.
+
+Victim engine
+-------------
+
+Four victim slots are shared by both banks. A slot holds bank, set, way, line
+tag, dirty mask and drained mask. It drains each dirty sector with a drain read
+on ``dc`` and, after its completion, a memory write on ``mc``; the slot is free
+once the memory write of its last dirty sector has completed. A sector that a
+waiting fill needs (rule 2) is read out first; other sectors are drained after
+the demand fill, lowest sector first.
+
+Timing
+------
+
+A request is accepted at edge 0, the rising edge at which ``mesh_req_valid``
+and ``mesh_req_ready`` are both high. When neither the bank nor the response
+port is busy, the response of a hit is on ``mesh_rsp_valid`` so that the mesh
+stop samples it at edge 7 at the latest. With requests alternating between
+banks, hits are accepted at a sustained rate of at least two every three
+cycles. ``mesh_rsp_ready`` may fall at any time and no response is lost: the
+slice has an eight-entry response FIFO and stops accepting requests when it
+could overflow.
+
+Hits respond in order of acceptance within a bank. Responses of different banks,
+and misses, may return in any order.
+
+Completions are always accepted (``dc_cpl_ready`` and ``mc_cpl_ready`` high)
+except while the core is in reset or in BIST mode. A completion whose tag no
+action waits for is taken, dropped and counted in ``STALE_CPL``.
+
+Resets
+------
+
+Both resets are active low, may be asserted at any time and are synchronized in
+their own domain by two flops. The clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` and ``axi_rst_n`` low together (power-on)
+     - everything is reset, the record of command tags in flight included
+   * - ``rst_n`` low alone (core reset)
+     - queued requests, outstanding misses, victim slots and pending responses
+       are dropped and every mesh ID is freed without a response; a command or
+       response whose handshake has not completed is withdrawn; registers
+       return to their reset values; ``mesh_req_ready``, the AXI4-Lite ready
+       signals and both completion readies are low. The record of command tags
+       in flight is kept, and a tag is not reused until its completion has
+       returned.
+   * - core reset ends
+     - both banks write zeros to all 1,024 sets (1,024 cycles). AXI4-Lite
+       transfers are accepted again once the core is out of reset. Completions
+       are accepted once the core is out of reset. ``mesh_req_ready`` rises when
+       the clear is done and no command sent before the reset is still awaiting
+       its completion, so that no old fill can land on a location after a new
+       line takes it.
+   * - ``axi_rst_n`` low alone
+     - the AXI4-Lite handshake state is reset and any transfer in progress is
+       dropped; the AXI4-Lite ready signals are low. The core keeps running and
+       its registers are unchanged. A register write already handed to the core
+       still takes effect.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Pins
+     - Behaviour
+   * - functional
+     - ``mbist_en`` 0, ``scan_mode`` 0, ``scan_en`` 0
+     - as above
+   * - memory BIST
+     - ``mbist_en`` 1
+     - the pipeline, queues and slots are held in reset as by a core reset
+       (the tag record and registers are kept); the mesh port and both
+       completion channels are not ready; the AXI4-Lite port works
+   * - scan
+     - ``scan_mode`` 1
+     - every macro's chip enable is low, the reset synchronizers are bypassed
+       and every clock gate is on; ``scan_en`` selects shift
+
+``mbist_en`` is a static pin, synchronized into ``clk``. A BIST run starts on a
+rising edge of ``mbist_start`` or by a write of 1 to ``MBIST_CTRL.start``, while
+BIST mode is on. It runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1
+w0; r0) with all-zero and all-one words on all 16 macros at once, all 64 or 128
+bits of each. ``mbist_done`` rises at the end of the run and stays high until
+the next start or the end of BIST mode. ``mbist_fail`` is high while ``mbist_done``
+is high and any macro failed. When ``mbist_en`` falls, a run in progress stops,
+the arrays are cleared to zeros as after a core reset, and only then is
+``mesh_req_ready`` high again, so no March data is left behind.
+
+Macro numbering: macro ``8b + 2r`` is the 256x128 macro of row ``r`` of bank
+``b``, and ``8b + 2r + 1`` its 256x64 macro.
+
+Registers
+---------
+
+The AXI4-Lite slave follows the AXI4-Lite protocol and handles one transfer at
+a time. Write address and write data may arrive in either order. ``s_axi_bresp``
+and ``s_axi_rresp`` are 0 (OKAY) or 2 (SLVERR).
+
+The registers are 32 bits wide at byte addresses that are multiples of four.
+Writes honour ``s_axi_wstrb``. An access to an address not listed responds
+SLVERR, and a read of it returns zero. Writes to read-only registers are
+ignored and respond OKAY. The register file is in the ``clk`` domain and is
+reset by a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4554_0100
+     - block identifier and version
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - 0x1
+     - ``[0]`` accept: when 0, ``mesh_req_ready`` is held low
+   * - 0x008
+     - ``STATUS``
+     - RO
+     -
+     - ``[0]`` array clear running, ``[1]`` BIST mode, ``[2]`` waiting for
+       completions of commands sent before a reset, ``[3]`` any entry or slot live
+   * - 0x010
+     - ``ECC_CORRECTED``
+     - RW
+     - 0
+     - ``[15:0]`` lookups that corrected an error, saturating; any write clears
+   * - 0x014
+     - ``ECC_UNCORRECTABLE``
+     - RW
+     - 0
+     - ``[15:0]`` lookups with an uncorrectable error, saturating; any write clears
+   * - 0x018
+     - ``ECC_LAST``
+     - RW
+     - 0
+     - last error: ``[9:0]`` set, ``[10]`` bank, ``[19:11]`` syndrome,
+       ``[20]`` uncorrectable, ``[31]`` valid; any write clears valid
+   * - 0x01C
+     - ``ECC_INJECT``
+     - RW
+     - 0
+     - ``[7:0]`` first bit, ``[15:8]`` second bit, ``[16]`` first enable,
+       ``[17]`` second enable, ``[31]`` armed. While armed, the next set
+       written back by either bank (bank 0 first) is stored with the enabled
+       bits flipped, and armed clears. Array clears are not affected. Bit
+       numbers index the 184-bit codeword; numbers above 183 flip nothing.
+   * - 0x020
+     - ``MQ_OCCUPANCY``
+     - RO
+     -
+     - ``[3:0]`` live entries of bank 0, ``[11:8]`` of bank 1, ``[18:16]`` busy victim slots
+   * - 0x024
+     - ``STALE_CPL``
+     - RW
+     - 0
+     - ``[15:0]`` completions dropped because no action waited for them,
+       saturating; any write clears
+   * - 0x030
+     - ``MBIST_CTRL``
+     - RW
+     - 0
+     - ``[0]`` start: writing 1 starts a run in BIST mode; reads 0
+   * - 0x034
+     - ``MBIST_STATUS``
+     - RO
+     - 0
+     - ``[0]`` running, ``[1]`` done, ``[2]`` fail
+   * - 0x038
+     - ``MBIST_FAIL``
+     - RO
+     - 0
+     - ``[15:0]`` one bit for each macro that failed the last run
+   * - 0x03C
+     - ``MBIST_CYCLES``
+     - RO
+     - 0
+     - ``[15:0]`` core cycles of the last run, from start to done
+
+A lookup counts as corrected or uncorrectable when it reads a set with such an
+error, whatever its operation. Every such lookup also updates ``ECC_LAST``.
