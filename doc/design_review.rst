@@ -1,0 +1,254 @@
+Europa-TAG design review
+========================
+
+Before design work, the plan of Europa-TAG was reviewed by working concrete
+cases through it: traffic patterns against the bank pipeline and the miss
+queues, errors, resets and mode changes, and its area, pin, timing, clock and
+power budgets. Every finding came with a failing case, and the Europa-TAG
+plan and the Europa-TAG interface now carry the fixes. The tables keep the
+case, its severity, the fix and the bench run or model that covers it.
+
+Bench runs are named by their plusargs (``test=misses``), and ``make model``
+runs the message model and the pipeline model. None of them has run yet, so
+every covering test below is planned.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Hits alternate between the banks while ``mesh_rsp_ready`` is low for
+       three cycles. The response register and one waiting place are full,
+       so the third response is lost. Hits of both banks and tag updates can
+       also bring several responses to one edge.
+     - serious
+     - An eight-entry response FIFO. Every pass that will respond reserves a
+       place when it issues. The FIFO is bypassed when empty, so an
+       uncontended hit still responds at edge 7.
+     - planned, ``test=backpressure``, with every ID answered exactly once
+   * - R2
+     - Two streams walk the sectors of one macro-line in each bank. Each
+       lookup waits for the write-back of the one before it in its set, so a
+       bank takes one lookup in six or seven cycles and the slice about 0.3 a
+       cycle against 0.67.
+     - serious
+     - A lookup takes the newer set of an older pass in flight from the
+       lookup-result register, the write-back flops or a short history of
+       write-backs.
+     - planned, ``test=workload`` with same-set streams, and the pipeline
+       model
+   * - R3
+     - An invalidate hits dirty sector X and starts its write-back, leaving X
+       dirty. A write to X then hits and responds, and the invalidate's tag
+       update sets X invalid, so the acknowledged write is lost.
+     - serious
+     - The invalidate sets X invalid at once and hands it to a victim slot as
+       a one-sector victim. Later fills and memory reads of X then wait for
+       its write-back.
+     - planned, ``test=misses`` (invalidate a dirty sector, then write and
+       read it), and the message model
+   * - R4
+     - All four victim slots are draining and a fifth miss evicts a dirty
+       line. Writing the set loses the victim's tag and dirty mask, and not
+       writing it lets a second miss claim the same way.
+     - serious
+     - The miss leaves the set unchanged, waits in its entry until a slot is
+       free, and repeats its lookup.
+     - planned, ``test=misses`` with every slot busy, and the message model
+   * - R5
+     - Read R1 misses X, write W2 waits on R1's entry, and read R3 arrives
+       later. When R1's update writes X clean, R3 can issue before W2 wakes
+       and complete first.
+     - serious
+     - Any live entry of the sector, waiting ones included, holds a new
+       request. The new entry links to the youngest entry of its sector and
+       only that entry wakes it.
+     - planned, ``test=misses`` (three requests to one sector),
+       ``test=random``, and the message model
+   * - R6
+     - Line V in way 0 is still draining when the new line X in that way,
+       clean, is evicted by Y. Y's fill of sector 3 overwrites V's undrained
+       sector 3, and the drain then writes Y's data to V's address.
+     - serious
+     - Victim choice skips every way that a victim slot still drains.
+     - planned, ``test=misses`` directed case, and the message model
+   * - R7
+     - All entries of bank 0 are busy. A hit to another set is accepted but
+       waits at issue for an entry that frees only after a fill, so it misses
+       the 7-cycle bound with the bank and response port idle.
+     - serious
+     - Lookups issue without reserving an entry. A miss that finds the queue
+       full is cancelled with every younger pass of its bank, and they issue
+       again in order.
+     - planned, ``test=latency`` with a full queue and an uncontended hit
+       measured at 7 cycles
+   * - R8
+     - The depth is chosen so that synthesis comes nearest 50,000 cells, but
+       the 1,696 macro inputs need about 63 ps of hold at FF against about
+       42 ps of natural path, and 3,400 to 8,500 hold cells come on top.
+     - serious
+     - The 50,000 cells count the implemented block, and the depth is set
+       after the first placed run. The macros are clocked about 30 ps ahead
+       of their input flops to meet most of that hold by skew.
+     - planned, the first synthesis and placed-run counts in the run records
+       and the depth table of the Europa-TAG plan
+   * - R9
+     - A memory read with tag 3 is sent, a core reset follows, and a new miss
+       takes entry 3 and sends tag 3 again. The old completion returns and
+       completes the new entry before its data exists. A completion can also
+       arrive during the reset.
+     - serious
+     - Completion ready is low in reset. The record of tags in flight is
+       reset only at power-on, a tag is not reused until its completion has
+       returned, and a completion that no action waits for is dropped and
+       counted. A core reset frees every mesh ID.
+     - planned, ``test=resets`` with a core reset in mid-traffic and
+       completions delivered after it
+   * - R10
+     - A miss is outstanding when ``mbist_en`` rises, and its tag update
+       reads March data. A run cut short leaves sets of all ones, which are
+       uncorrectable or fill pending in every way, so later misses wait
+       forever.
+     - serious
+     - ``mbist_en`` is synchronized. While it is high the core is held in
+       reset except the register file and the engine, and the arrays are
+       cleared when it falls.
+     - planned, ``test=mbist``, entering BIST in mid-traffic and cutting a
+       run short, then traffic
+   * - R11
+     - The flow repairs hold against the functional SDC only, where
+       ``scan_en`` at 0 removes every shift path, so shift hold is never
+       repaired (about 30 ps clock to output at FF against up to 80 ps of
+       skew).
+     - serious
+     - The flow repairs against one SDC with ``scan_mode``, ``scan_en`` and
+       ``mbist_en`` free, and the sign-off modes hold them by case analysis.
+     - planned, shift-mode hold in the first full sign-off run
+   * - R12
+     - An error is injected in bit 10, then in bit 11. The second write is
+       the write-back of the corrected set, so the array again holds a
+       single-bit error and a double-bit error can never be made. A real
+       double flip would also be re-encoded as valid by the next write-back.
+     - serious
+     - Injection flips one or two chosen bits in one write. A lookup with an
+       uncorrectable error writes nothing back, allocates nothing and returns
+       an error status.
+     - planned, ``test=ecc`` with single-bit errors in every field and
+       double-bit errors
+   * - R13
+     - With a plain ``addr[13:10]`` slice select, ``addr[10]`` is constant
+       within a slice, so one bank takes all traffic and only 128 of the
+       2,048 sets are used.
+     - serious
+     - The mesh stop must select slices so that every value of
+       ``addr[20:10]`` reaches every slice (Europa-TAG interface, "Slice
+       selection").
+     - planned, ``test=workload`` with addresses that follow the rule
+   * - m1
+     - A victim slot without its bank and set cannot form the write address
+       or match later fills and reads against its sectors.
+     - minor
+     - Slots hold bank, set, way, tag and both masks.
+     - planned, ``test=misses`` and the message model
+   * - m2
+     - A tag update reads and writes five cycles apart, so it cannot use the
+       one free port cycle that hits at two in three cycles leave.
+     - minor
+     - No fix. Tag updates and woken lookups take priority at issue, and the
+       throughput target is stated for hits.
+     - planned, ``test=workload``, which measures hits
+   * - m3
+     - A fallback of comparing raw tags would make a hit with a corrected
+       error take eight cycles.
+     - minor
+     - The fallback is dropped, since the read stage needs about 550 of its
+       1,111 ps.
+     - planned, ``test=latency`` and ``test=ecc`` with corrected hits at 7
+       cycles
+   * - m4
+     - The kit's macro model ORs each write into the array and reads unknown
+       data in a cycle without chip enable.
+     - minor
+     - The project's simulations use a plain-write model, and no read data is
+       used in a cycle after which the macro was not read.
+     - planned, every bench run on the plain-write models
+   * - m5
+     - The stock tap insertion skips rows under 14 um beside a macro, which
+       every 12 um channel is.
+     - minor
+     - The floorplan script places the channel taps.
+     - planned, the tap rule of the early sign-off check in CI
+
+Second review
+-------------
+
+A second review of the plan found four more cases. Their fixes are in the
+Europa-TAG interface and the Europa-TAG plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Bank 0's queue is full and the miss at the head of the bank queue is
+       cancelled together with a younger tag update. If the update goes back
+       behind the head, the head waits for the entry that only that update
+       can free, and the bank deadlocks.
+     - serious
+     - Cancelled new requests return to the head of the bank queue, but
+       cancelled tag updates and woken lookups return to their own entries
+       and issue again from there, ahead of the head.
+     - planned, ``test=misses`` with a full queue and a tag update behind
+       the blocked head, and the pipeline model
+   * - S2
+     - A dirty line is evicted and its sector X waits undrained in a victim
+       slot. A probe or invalidate of X misses in the tags and answers miss
+       at once, while the only current copy of X is in the DRAM cache, so
+       the requester goes to memory and gets stale data.
+     - serious
+     - The probe or invalidate waits in a miss-queue entry until the memory
+       write of X has completed, and then responds miss.
+     - planned, ``test=misses`` and the message model
+   * - S3
+     - A read hits, responds with its way, and the requester then accesses
+       the DRAM cache. Nothing orders that access against a later drain or
+       refill of the same location, so the requester can read the next
+       line's data.
+     - serious
+     - Every read or write that responds with a way sends a demand command
+       (kind 2 or 3, with the requester ID) on ``dc``. Fills and drain reads
+       go out only when no earlier demand command is still waiting, and the
+       DRAM-cache controller serves each location in order of acceptance.
+     - planned, ``test=misses`` and ``test=random`` checking the order of
+       ``dc`` commands per location, and the message model
+   * - S4
+     - A fill is sent and a core reset follows. After the reset a new miss
+       takes the same way of the same set, and the old fill completes into
+       that location over the new line's sector.
+     - serious
+     - After a core reset or the end of BIST mode, ``mesh_req_ready`` stays
+       low until the array clear is done and no command sent before the
+       reset still awaits its completion.
+     - planned, ``test=resets`` with fills outstanding at the reset
+
+Budgets checked
+---------------
+
+The review also recomputed the die, the pin counts on every edge, each stage
+of the hit path, the port budgets, the March C- cycle count and the scan chain
+length, and found that they close by estimate. The Europa-TAG plan derives
+them again from the kit's files, and the first placed run replaces the
+estimates.

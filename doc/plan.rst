@@ -1,0 +1,537 @@
+Europa-TAG plan
+===============
+
+``europa_tag`` keeps the tags of one sixteenth of the in-package DRAM cache,
+8 MB as 2,048 sets of four sectored ways. For every request from the mesh stop
+it decides whether the 128-byte sector is present, answers hits itself, and
+turns misses into commands to the DRAM-cache controller and the memory
+controller. It is one flat level in ASAP7 at 900 MHz, with 16 SRAM macros and
+about 50,000 standard cells. The tag scheme is the sectored tertiary-cache tag
+of the R18000, with its split of cache work into independent queue actions
+(R18000 slides, "Memory Hierarchy: Sectoring", "High-Bandwidth Buses" and
+"Cache Control").
+
+This document is the specification of the implementation. Everything seen at
+the ports and registers, with the address and set formats, the SEC-DED code,
+the ordering rules and the reset behaviour, is in the Europa-TAG interface and
+is not repeated here. Every figure below is an estimate from the kit's LEF and
+Liberty files until a run replaces it. The macros have only a typical timing
+view, so figures that rest on them are estimates at every corner.
+
+Organization
+------------
+
+Address bit 10 picks one of two banks. A bank holds 1,024 sets in four rows,
+and a row is one 256x128 and one 256x64 macro that share their address. A set
+is one 184-bit word of a row (175 data bits and 9 check bits), so a lookup
+reads one row and a state change writes the whole corrected set back into it.
+
+==================  =====  ==========================================================
+Unit                Count  Contents
+==================  =====  ==========================================================
+``tag_ingress``     1      request register, steering to the banks, a request queue
+                           per bank, the eight-entry response FIFO and the response
+                           register
+``tag_bank``        2      issue and port schedule, set hazard check and forwarding,
+                           row mux and read register, SEC-DED correction, way
+                           compare, sector state, LRU, victim choice and write-back
+                           encode
+``tag_miss_queue``  2      ``MQ_DEPTH`` entries, each with its sector address and its
+                           actions (wait, memory read, fill, tag update, response)
+``tag_victim``      1      four victim slots shared by both banks, with bank, set,
+                           way, line tag, dirty and drained masks
+``tag_cmd``         1      arbitration onto ``dc`` and ``mc``, demand commands,
+                           completion routing and the record of command tags in flight
+``tag_sram_row``    8      one row of two macros with their input flops and BIST collars
+``tag_mbist``       1      the March C- engine and the per-macro fail flags
+``tag_regs``        1      the AXI4-Lite slave on ``axi_clk`` and the register file on
+                           ``clk``
+==================  =====  ==========================================================
+
+Clock gates, synchronizers and the macros themselves sit behind the wrappers
+``tag_clock_gate``, ``tag_sync`` and the SRAM wrappers.
+
+A lookup reads its set, corrects it, compares the four tags and resolves the
+sector state. A hit responds at once. A miss takes a miss-queue entry, marks
+the sector fill pending, and writes the set back. The entry then sends a
+memory read and a fill, and when both have completed it passes the bank once
+more as a tag update, which sets the sector clean or dirty and responds. An
+evicted macro-line with dirty sectors goes to a victim slot, which drains them
+after the demand fill, one drain read and one memory write each. A probe or
+invalidate whose sector waits undrained in a victim slot also takes an entry,
+and answers only after that sector's memory write. Every read or write that
+responds with a way sends a demand command on ``dc``, and fills and drain
+reads wait behind earlier demand commands, so the DRAM-cache controller sees
+each location's accesses in order. The ordering rules between entries, slots
+and channels are listed in the Europa-TAG interface, "Miss queue", "Victim
+engine" and "Commands".
+
+Each lookup uses two port cycles of its bank, the read and the write-back, so a
+bank can start a lookup every second cycle. Requests that alternate between
+the banks at the required two lookups every three cycles therefore load each
+bank to one in three, two thirds of its capacity. Tag updates and woken
+lookups issue ahead of new requests, so the throughput target is a figure for
+hits. A lookup whose set has an older pass still in flight takes that pass's
+new set from the lookup-result register, the write-back flops or a short
+history of the bank's last write-backs, so a stream of sectors in one set runs
+at the bank's full rate.
+
+A lookup issues without reserving an entry, because a hit needs none. When a
+miss finds its queue full, it is cancelled before its write-back together with
+every younger pass of its bank. New requests go back to the head of the bank
+queue. Tag updates and woken lookups go back to their own entries and reissue
+ahead of the head, because one of them may be the update that frees the entry
+the head needs.
+
+Miss-queue depth
+~~~~~~~~~~~~~~~~
+
+The depth sets most of the logic area, so it is the sizing parameter. The
+first synthesis is at depth 8. The 50,000 cells are those of the implemented
+block, so the first placed run adds its scan, tree, hold and repair cells
+(taps and fill are not counted). The depth is then set within 6 to 12 to bring
+the placed count nearest 50,000. Both queues at depth 8 are planned at 18,000
+cells, so one step of depth is about 2,250 cells. The depth cannot exceed 12,
+because command tags 12 to 15 belong to the victim slots. The slice holds
+twice ``MQ_DEPTH`` outstanding misses.
+
+The table below is filled from those two runs and holds no figures until
+then.
+
+.. table:: Depth derivation (measured counts)
+
+   ==================================  ========================================  =============
+   Figure                              Depth 8                                   Chosen depth
+   ==================================  ========================================  =============
+   cells after synthesis               to be filled from the first synthesis
+   flops                               to be filled from the first synthesis
+   cells per step of depth             to be filled from the first synthesis
+   scan, tree, hold and repair cells   to be filled from the first placed run
+   placed cells                        to be filled from the first placed run
+   standard-cell area (um2)            to be filled from the first placed run
+   ==================================  ========================================  =============
+
+The chosen depth is 8 plus (50,000 minus the placed count) divided by the
+cells per step, rounded to the nearest integer and held within 6 to 12.
+
+Floorplan
+---------
+
+Die size
+~~~~~~~~
+
+The macro sizes come from the kit's LEF views. The 256x128 macro is 16.72 x
+84.0 um and the 256x64 macro 16.72 x 42.0 um, so the 16 macros cover
+8 x 1,404.48 + 8 x 702.24 = 16,853.8 um2. All their signal pins lie on one
+vertical edge on M4, with the read outputs in the lower part of the edge and
+the write data, address, enables and clock above them. Their supply pins are
+horizontal M4 stripes across the whole macro, every 0.768 um for each net.
+
+We estimate the standard-cell area from the planned counts and the kit's cell
+sizes (row height 0.27 um, site 0.054 um). The outline is sized on the
+synthesized cells, before scan flops replace the plain ones and before taps,
+tree, hold and repair cells are added.
+
+.. table:: Standard-cell area estimate
+
+   ==============================  ==============  ===========  ===============================
+   Group                           Cells           Area (um2)   Size basis
+   ==============================  ==============  ===========  ===============================
+   flops after synthesis           5,500           1,604        DFFHQNx1, 0.2916 um2
+   other logic after synthesis     41,100          3,288        0.080 um2 average, between
+                                                                NAND2xp5 (0.058) and AO22x1
+                                                                (0.131)
+   synthesized total               46,600          4,892
+   scan flops in place of flops                    401          SDFHx1, 0.0729 um2 more each
+   hold, tree and repair           3,000 to 8,000  385          0.070 um2 average, HB1xp67
+                                                                (0.058) to BUFx4 (0.102)
+   taps                            about 3,000     88           TAPCELL, 0.029 um2
+   implemented total                               5,766
+   ==============================  ==============  ===========  ===============================
+
+At 53% utilization of the core by the macros and the synthesized cells, the
+core needs (16,854 + 4,892) / 0.53 = 41,029 um2. The die is 1.4 times as wide
+as tall, and its core lies 1.08 um (four rows) inside it on every side to
+leave room for the pins. The floorplan script solves for the die height,
+rounds the core to whole rows and sites, and gives:
+
+.. table:: Outline at the estimated area
+
+   ==================================  ==============================
+   Figure                              Value
+   ==================================  ==============================
+   die                                 242.244 x 173.070 um
+   core                                240.084 x 170.910 um
+   rows and sites                      633 rows of 4,446 sites
+   aspect ratio of the die             1.400
+   starting utilization                53.0%
+   utilization with the added cells    55.1%
+   ==================================  ==============================
+
+The exact outline is fixed at RTL freeze from the synthesized area. Only the
+center region and the bands absorb a change, since the bank fields have a
+fixed size. At 30% less cell area the die is 234.0 x 167.1 um and the center
+39 um wide, and at 30% more it is 250.2 x 178.7 um with a center of 55 um.
+Both still hold the pin groups over the center.
+
+Regions
+~~~~~~~
+
+Each row is one column of two macros, the 256x64 above the 256x128, 16.72 x
+126 um. Two columns face each other across a 12 um channel, the western one in
+MY and the eastern one in R0, so both pin edges face the channel. A bank field
+is two such pairs placed back to back, 4 x 16.72 + 2 x 12 = 90.88 um wide.
+Bank 0's field starts 12 um from the west edge of the die and bank 1's ends at
+the east edge of the core. The fields stand in the middle of the core's
+height, from y = 23.49 to 149.49 um.
+
+=============  ================  ================  ==========================================
+Region         x (um)            y (um)            Contents
+=============  ================  ================  ==========================================
+west strip     0 to 12.00        full height       AXI4-Lite slave, register file, BIST
+                                                   engine, west pins
+bank 0 field   12.00 to 102.88   23.49 to 149.49   macros MY at 12.00 and 57.44, R0 at 40.72
+                                                   and 86.16, channels at 28.72 and 74.16
+center         102.88 to 150.28  full height       both banks' read registers, correction
+                                                   and lookup at the field edges, ingress
+                                                   and response to the north, miss queues,
+                                                   victim engine and command channels to
+                                                   the south
+bank 1 field   150.28 to 241.16  23.49 to 149.49   the mirror image of bank 0, with MY at
+                                                   150.28 and 195.72 and R0 at 179.00 and
+                                                   224.44
+south band     full width        0 to 23.49        command and completion registers, spill
+                                                   from the center
+north band     full width        149.49 to 173.07  request and response registers, spill
+                                                   from the center
+=============  ================  ================  ==========================================
+
+Row ``r`` of a bank sits in column ``r`` counted from the center outward, so
+rows 0 and 1 share the inner channel and rows 2 and 3 the outer one. The
+macro origins are snapped to the row grid. Macros are placed only at R0 or MY,
+because their pins must face a channel. Rows stop 1 um short of every macro,
+which keeps the pin edges clear for access.
+
+A channel holds the input flops of its two rows (424), the collar muxes and
+comparators, the first level of the row mux and the hold cells. By the sizes
+above that is about 340 um2 of its 1,512 um2, or 410 um2 if every macro input
+needs five hold cells, so the channel stays under 30% full and every pin keeps
+a free route. The stock tap insertion skips rows this short beside a macro,
+so the floorplan script places the taps itself, at most 40 um apart and
+within 20 um of the ends of every row piece, the channel rows included.
+
+Read wire and routing tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The farthest read pins of bank 0 are those of its outer MY column at x =
+28.72 um, low in the 256x128. The read register stands at the west edge of the
+center near the middle of the height, about 76 um across and 63 um up, so the
+longest read net is about 140 um in Manhattan distance and 150 um as routed.
+
+Over the macros, M1 to M4 are blocked, so horizontal signals use M6 alone
+(about 1,970 tracks over the 126 um height, of which the M6 power straps take
+14%). The row mux is written as two levels, and the first one selects between
+the two rows of a channel, so only two 184-bit read buses per bank cross the
+fields. Over the inner column that
+is 368 read wires, about 390 write-data, address and enable wires to the two
+channels, and about 120 register and BIST wires, some 880 in all, or 52% of
+the free M6 tracks. With a four-way mux at the read register it would be 74%.
+
+Pins
+~~~~
+
+The mesh-stop pins lie on the north edge over the center, with ``clk`` and
+``rst_n`` in the middle of that group. The ``dc_`` and ``mc_`` pins lie on the
+south edge over the center, and AXI4-Lite, BIST and scan pins on the west
+edge. North and south pins are on M5 and west pins on M4. The order and pitch
+are given in the Europa-TAG integration notes, "Pin order". There are 90 pins
+north, 168 south and 162 west, and at the pitches chosen there they span 35,
+32 and 124 um. The narrowest center above (39 um) still holds the north and
+south groups.
+
+Timing
+------
+
+Stage budgets of the hit path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request is accepted at edge 0, and the mesh stop must be able to sample
+the response at edge 7. Each stage has one period of 1,111 ps. From the slow
+LVT Liberty, a flop-to-flop stage spends about 213 ps on fixed terms (61 ps
+clock to output of SDFHx1, 37 ps setup, 80 ps skew and 35 ps uncertainty),
+and a gate level costs 33 to 47 ps at 1 fF. The estimates below add 5% OCV on
+cells and wire.
+
+=====  ================================  ==========  ===================================
+Edge   Register loaded                   Estimate    Work in the cycle before it
+                                         (ps)
+=====  ================================  ==========  ===================================
+0      ingress register                  port        the mesh stop's request
+1      input flops of the addressed row  580         bank queue, response FIFO place,
+                                                     port schedule, same-set compare,
+                                                     about 150 um of wire to the outer
+                                                     channel
+2      (the macros sample their pins)    300         collar mux, 55 ps macro setup,
+                                                     30 ps of early macro clock
+3      bank read register                550         macro read, row mux, read wire
+4      corrected set                     730         syndrome trees of about 80 inputs
+                                                     (7 XOR levels), column match and
+                                                     correction, error flags
+5      lookup result                     650         four 27-bit tag compares, sector
+                                                     state, hit, LRU update, victim
+                                                     choice
+6      response register and             630         response format and bank merge,
+       write-back flops                              check-bit encode of the new set,
+                                                     wire back to the channel
+7      (the mesh stop samples the        port        output port path
+       response, the macros write)
+=====  ================================  ==========  ===================================
+
+The bound is met with no spare stage, so a hit that corrects an error takes
+the same seven edges. Only the wire to and from the channels cannot be
+pipelined away, and the floorplan keeps it short. If a stage runs long, work
+moves to a neighbour (the syndrome trees can start in the read stage), never
+into an eighth stage.
+
+The read stage is the first risk. Its estimate is 240 ps for the macro's
+clock to output (218 ps in its view plus the 10% derate for a typical-only
+view), 75 ps for the row mux (an AO22 and an OR2 level), 66 ps for 150 um of
+wire (half of 4.85 kOhm times 26 fF at the platform's average signal RC, plus
+OCV), then 37 ps setup, 80 ps skew, 35 ps uncertainty and about 10 ps of OCV
+on the mux. That is about 550 ps of the period. The macros' clock runs 30 ps
+early, which this stage gains as well but which we keep as margin. The
+macro's view gives the same delay for any load up to 0.5 pF, so the BIST
+comparators that tap the read nets cost nothing in this estimate.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, so the
+insertion delay does not come out of them. Port registers therefore take no
+intentional skew. Every output comes from a flop through at most a buffer,
+every input reaches its first flop through a buffer and a few gates, and no
+path runs from an input to an output within one cycle.
+
+============================  ============  ===========  ================  =================
+Ports                         Outside (ps)  Period (ps)  Left inside (ps)  Estimated use (ps)
+============================  ============  ===========  ================  =================
+``mesh_`` inputs              445           1,111        594               60
+``mesh_`` outputs             445           1,111        631               110
+``dc_``, ``mc_`` inputs       555           1,111        484               60
+``dc_``, ``mc_`` outputs      555           1,111        521               110
+``s_axi_`` inputs             1,110         2,222        1,040             60
+``s_axi_`` outputs            1,110         2,222        1,077             110
+============================  ============  ===========  ================  =================
+
+What is left inside is the period less the outside delay, the uncertainty
+and, for inputs, the setup. The port registers sit in the band behind their
+pins, within about 25 um.
+
+Clocking
+--------
+
+``clk`` enters at the north edge at x = 126.1 um, by the middle of the center
+region, around which the two fields are symmetric. A hand-placed trunk on M7
+runs from the pin to the middle of the die's height, and M6 branches take it
+toward both fields. The tree is built and balanced from the trunk's end. The
+farthest sinks are the corners of the west strip and of bank 1, about 300 um
+from the pin and 210 um from the trunk's end.
+
+Every flop and all 16 macro clock pins must see at most 350 ps of insertion
+and at most 80 ps of skew. About 5,500 sinks need some 350 leaf buffers, four
+tree levels above them and two trunk buffers, with a clock gate in most
+branches. From the slow Liberty:
+
+.. table:: Insertion estimate
+
+   =====================================  ========  =========
+   Stage                                  LVT (ps)  SLVT (ps)
+   =====================================  ========  =========
+   two trunk buffers, BUFx12f at 25 fF    68        55
+   four tree levels, BUFx12f at 25 fF     136       110
+   clock gate, ICGx1                      60        50
+   leaf buffer, BUFx4f at 8 fF            42        32
+   wire                                   20        20
+   total                                  326       267
+   =====================================  ========  =========
+
+LVT leaves only 24 ps of margin, so the clock buffers and clock gates are
+SLVT. That is about 500 cells, 1% of the block. Tree nets use M4 to M7.
+
+Each macro needs 50 ps of hold on every input (55 ps with the derate) plus
+8 ps of hold uncertainty. Its input flops give about 30 ps of clock to output
+at FF and the collar mux about 15 ps, so the natural path is about 45 ps
+against 63 ps needed. We therefore take the macro clock pins off before the
+tree is built and join them to the register tree one level above the leaves,
+so that the macros are clocked about 30 ps ahead of their input flops. Hold
+then needs 33 ps and has about 12 ps to spare, which saves one or two delay
+cells on each of the 1,696 macro inputs. The offset stays within the 80 ps
+skew limit, and the read stage gains it. The macros' read outputs change at
+least 196 ps after their clock, so the read registers need no hold repair.
+
+``axi_clk`` comes from the same root and is edge-aligned with every second
+``clk`` edge, so the two domains are timed as synchronous clocks without
+synchronizers. Its small tree starts at its west pin and serves only the
+AXI4-Lite handshake flops in the west strip. It is delayed at its root to the
+insertion of the ``clk`` tree, so paths between the domains see the same skew
+budget. In shift mode both clocks run at 10 ns in phase.
+
+Power grid
+----------
+
+Both supplies use the same grid, and each pitch runs from one strap of a net
+to the next of the same net. Signals stay on M1 to M7.
+
+=====  ==========  ==========  =================================================
+Layer  Width (um)  Pitch (um)  Use
+=====  ==========  ==========  =================================================
+M1     0.018       0.54        cell rails along every row boundary
+M5     0.12        5.4         vertical straps over the cells, and every 2.7 um
+                               over the macros, where they cross the macros' M4
+                               supply pins
+M6     0.288       5.4         horizontal straps
+M7     0.544       21.6        vertical straps under the M9 straps, which join
+                               M6 to M8
+M8     1.6         21.6        horizontal mesh
+M9     1.6         21.6        vertical mesh, the block's supply pins
+=====  ==========  ==========  =================================================
+
+M6 and M8 run the same way, so the M7 straps join them, at a cost of about 6%
+of the M7 tracks. The M5 straps take about 7% of M5 over the cells and 14%
+over the macros, and the M6 straps 14% of M6. Each macro is crossed by six M5
+straps of each net.
+
+Static drop is judged at the typical corner (0.70 V), where 3% is 21 mV per
+rail, and the block's own drop is counted from its M9 pins. The drop from the
+chip's bumps to those pins is the chip's share. Each macro draws 3 mW. The
+logic comes to about 15 mW by the estimate below, and we carry 25 mW for it.
+
+.. table:: Logic power estimate at 900 MHz, typical corner
+
+   ==================  =====  ================================================
+   Part                mW     Basis
+   ==================  =====  ================================================
+   flop clock pins     5.1    5,500 flops, 0.49 fF pin and about 0.8 fJ
+                              internal energy a cycle
+   clock tree          3.0    about 500 buffers and 4.5 pF of clock wire and
+                              pins, each cycle
+   data logic          5.4    41,100 nets of about 1.5 fF, toggling once in ten
+                              cycles, internal energy equal to switching
+   macro input pins    0.9    1,696 pins of 5 fF, toggling once in four cycles
+   leakage             0.1    LVT, typical corner
+   total               14.5
+   ==================  =====  ================================================
+
+The highest current density is over a 256x64 macro, 3 mW on 702 um2 or
+6.1 uA/um2. Over the center logic we take twice the average, 3.0 uA/um2. We
+sum the worst drop of each layer and via level in series, which overstates the
+result, with resistances from the platform's RC figures and the extraction
+rules and with few cuts per via.
+
+.. table:: Static drop estimate for each rail (mV)
+
+   ==============================  ===================  ======================
+   Level                           Over a 256x64 macro  Over the center logic
+   ==============================  ===================  ======================
+   M1 rails and V1 to V4 stacks                         1.0
+   macro M4 pins and V4            0.2
+   M5 straps and V5                0.8                  0.7
+   M6 straps and V6                4.0                  1.9
+   M7 straps, V7 and V8            9.7                  4.7
+   total                           14.7                 8.3
+   ==============================  ===================  ======================
+
+The worst drop is about 2.1% against the 3% limit, and most of it lies in the
+M7 straps between the 21.6 um mesh. Twice the logic power would bring the
+center to about 17 mV. If the sign-off figure comes close to the limit, the
+M7, M8 and M9 pitch halves to 10.8 um, which brings the worst case to about
+4 mV. The sign-off figure replaces this estimate.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop is a scan flop, the macro input flops and read registers
+included, so the macros are bounded by scan flops and are black boxes to
+scan. About 5,500 flops give 24 chains of about 230, balanced within 10 flops.
+The chains are stitched by location after the first global placement, and
+they start and end at the west pins. The ``axi_clk`` flops open the last
+chain (chain 23), and a lockup latch (DLLx1) stands where it passes to ``clk``
+flops. No chain ends on the first flop of a synchronizer. The kit's scan flop
+has only an inverted output, so a chain may invert, and the flush test allows
+for it. ``scan_mode`` holds every macro's chip enable low, bypasses the reset
+synchronizers and turns every clock gate on. Shift runs at 100 MHz.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each macro's collar has a mux ahead of every input, choosing the engine or the
+functional flops, and a comparator on its read outputs. The engine in the west
+strip broadcasts one March C- sequence to all 16 collars at the full clock and
+keeps one fail flag per macro. The broadcast is registered at the engine and
+at each collar, so its 230 um flight to bank 1 has a whole cycle.
+
+March C- performs 10 operations on each address (one write, then four
+elements of a read and a write, then a read). The 256 addresses take 2,560
+cycles, and about 4 cycles of read pipeline at each of the six elements bring
+a run to about 2,600 cycles, against the limit of 12,000. All bits of every
+macro are tested, including the unused upper eight bits of each 256x64 word.
+Starting a run, the result pins and the registers are described in the
+Europa-TAG interface, "Modes" and "Registers".
+
+Modes and resets
+----------------
+
+==========  ========================================  ==============================================
+Mode        Clocks                                    Held by case analysis
+==========  ========================================  ==============================================
+``func``    ``clk`` 1.111 ns, ``axi_clk`` 2.222 ns    ``scan_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
+``mbist``   ``clk`` 1.111 ns, ``axi_clk`` 2.222 ns    ``mbist_en`` 1, ``scan_mode`` 0, ``scan_en`` 0
+``shift``   ``clk`` and ``axi_clk`` 10 ns, in phase   ``scan_mode`` 1, ``scan_en`` 1, ``mbist_en`` 0
+==========  ========================================  ==============================================
+
+The flow repairs setup and hold against one SDC in which ``scan_mode``,
+``scan_en`` and ``mbist_en`` are free, so that shift paths get hold repair and
+gated registers stay timed. The sign-off modes then hold them as above.
+
+Each reset is synchronized by two flops of its own domain and then resets that
+domain synchronously, because the kit's scan flops have no asynchronous reset.
+A core reset alone drops all traffic and frees every ID without a response,
+but keeps the record of command tags in flight, so that a completion for a
+command sent before the reset is recognized and dropped. After every core
+reset, power-on included, both banks clear their arrays (1,024 cycles), and
+the mesh port becomes ready only when the clear is done and every command sent
+before the reset has completed. An AXI4-Lite reset alone resets only the
+handshake. BIST mode holds the core as a core reset does and clears the arrays
+when it ends. The Europa-TAG interface,
+"Resets" and "Modes", is the reference for this behaviour.
+
+Vt mix and corners
+------------------
+
+LVT is the base library. SLVT is allowed on at most 28% of the cells and goes
+first to the clock tree (about 1%) and then to whatever the read and lookup
+stages need.
+
+======  ==============  ====================================================
+Corner  Conditions      Use
+======  ==============  ====================================================
+SS      0.63 V, 100 C   setup in every mode, with 5% OCV, 35 ps setup
+                        uncertainty and 10% derate on the macros
+FF      0.77 V, 0 C     hold, with 8 ps hold uncertainty
+TT      0.70 V, 25 C    power and static drop
+======  ==============  ====================================================
+
+Protocol models
+---------------
+
+The ordering rules are checked by two small models, which ``make model``
+runs outside CI, at the smallest size at which requests collide. The message
+model treats any message that a state does not expect as an error. The
+pipeline model steps one bank cycle by cycle with its tables, forwarding,
+cancel and replay, against a reference that applies one set at a time. Both
+check ownership, data, order and deadlock. Neither has run yet. Their results,
+what they leave out and what their writer had to decide belong in this
+section, and each counterexample becomes a bench case.
