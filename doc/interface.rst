@@ -311,13 +311,19 @@ Operations
      - error response, no change
      - error response, no change
 
-A probe or an invalidate that misses in the tags, but whose sector is held
-undrained by a victim slot, waits until that sector's memory write has
-completed and then responds miss. A read or write miss allocates a way: on a
+A probe or an invalidate that does not hit the sector, but whose sector is
+held undrained by a victim slot, waits until that sector's memory write has
+completed and then responds miss. An invalidate that hits responds with the way
+that held the sector. A read or write miss allocates a way: on a
 tag miss it takes the victim way, hands the victim's dirty sectors to a victim
 slot, writes the new tag and sets every other sector of the way invalid; on a
 sector miss it keeps the way. Either way the requested sector becomes fill
 pending and the LRU bits point away from the way.
+
+Only read and write hits and allocating misses move the LRU bits. Probes,
+invalidates and tag updates leave them as they are. An unknown operation reads
+nothing from the array, is not held by rule 1 and counts no ECC event. It
+passes the bank pipeline like a hit, so hits of a bank keep their order.
 
 A lookup writes its corrected set back when the operation changed it (state
 or LRU bits) or when it corrected an error, so that corrected errors are
@@ -441,6 +447,12 @@ its actions: wait for another entry, memory read, fill, tag update, response.
    an invalidate of a dirty sector, leaves the set unchanged, waits in its
    entry until a slot frees, and repeats its lookup.
 
+An entry waiting for an eligible way (rule 4) repeats its lookup after any
+tag update of its bank completes or any victim slot frees. A tag update or a
+repeated lookup that finds an uncorrectable error responds with status 1 and
+frees its entry. A fill-pending sector that no live entry holds (possible only
+after such an error) is treated as invalid.
+
 A miss sends its memory read and its fill together, each as soon as its rule
 allows and its tag is free on its channel. When both completions have
 returned, the entry passes the bank pipeline once more as a tag update, which
@@ -484,7 +496,8 @@ and misses, may return in any order.
 
 Completions are always accepted (``dc_cpl_ready`` and ``mc_cpl_ready`` high)
 except while the core is in reset or in BIST mode. A completion whose tag no
-action waits for is taken, dropped and counted in ``STALE_CPL``.
+action waits for, including every completion of a command sent before the last
+core reset or BIST entry, is taken, dropped and counted in ``STALE_CPL``.
 
 Resets
 ------
@@ -592,7 +605,8 @@ reset by a core reset.
      - ``STATUS``
      - RO
      -
-     - ``[0]`` array clear running, ``[1]`` BIST mode, ``[2]`` waiting for
+     - ``[0]`` array clear running (0 while BIST mode holds the core),
+       ``[1]`` BIST mode, ``[2]`` waiting for
        completions of commands sent before a reset, ``[3]`` any entry or slot live
    * - 0x010
      - ``ECC_CORRECTED``
@@ -652,4 +666,7 @@ reset by a core reset.
      - ``[15:0]`` core cycles of the last run, from start to done
 
 A lookup counts as corrected or uncorrectable when it reads a set with such an
-error, whatever its operation. Every such lookup also updates ``ECC_LAST``.
+error from the array, whatever its operation. A lookup that follows an older
+pass to the same set closely takes that pass's new set instead of the array
+word, and then counts no event and reports corrected 0. A pass that is
+cancelled counts when it repeats. Every such lookup also updates ``ECC_LAST``.
