@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Hold the share of SLVT cells to the specification's limit, from a DEF or a structural netlist."""
+
+import argparse
+import re
+import sys
+from collections import Counter
+
+from layout_files import ReadError, netlist_cells, read_def
+
+SLVT_LIMIT_PCT = 28.0
+
+# Every instance of a kit standard cell counts but fill, tap and decap cells, which carry no logic
+KIT_CELL = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
+NOT_COUNTED = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
+VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
+
+
+def cell_counts(path):
+    if path.endswith(".def"):
+        return Counter(component["master"] for component in read_def(path)["components"].values())
+    return netlist_cells(path, None)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", help="a .def file, or a structural Verilog netlist")
+    arguments = parser.parse_args()
+
+    try:
+        counts = cell_counts(arguments.design)
+    except (ReadError, OSError) as error:
+        print(f"VIOLATION input: cannot check: {error}")
+        print("VT CHECK FAIL")
+        return 1
+
+    by_vt = Counter()
+    skipped = 0
+    macros = 0
+    for cell, count in counts.items():
+        match = KIT_CELL.search(cell)
+        if match is None:
+            macros += count
+        elif NOT_COUNTED.match(cell):
+            skipped += count
+        else:
+            by_vt[VT_NAMES[match.group(1)]] += count
+    total = sum(by_vt.values())
+    print(f"counted: every kit standard cell but fill, tap and decap ({skipped} left out, {macros} macros left out)")
+    print("cells: " + ", ".join(f"{vt} {count}" for vt, count in sorted(by_vt.items())) + f", total {total}")
+    if total == 0:
+        print("VIOLATION input: no standard cells found")
+        print("VT CHECK FAIL")
+        return 1
+    share = 100.0 * by_vt["SLVT"] / total
+    print(f"SLVT share {share:.2f}% of {total} cells, limit {SLVT_LIMIT_PCT:.0f}%")
+    if share > SLVT_LIMIT_PCT:
+        print(f"VIOLATION slvt share: {share:.2f}% is above {SLVT_LIMIT_PCT:.0f}%")
+        print("VT CHECK FAIL")
+        return 1
+    print("VT CHECK PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

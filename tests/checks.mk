@@ -1,0 +1,62 @@
+# The project's own checks on the real outputs, and each check on its bad input.
+# Included from the top Makefile after TOP, BUILD, NETLIST and RTL are set.
+
+CHECKS := build/checks
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEF = $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
+CHECK_FLOW = flow/setup.tcl flow/floorplan.tcl
+PLACED_DEF ?= $(BUILD)/place/$(TOP).def
+CLOCK_DEF ?= $(BUILD)/cts/$(TOP).def
+CLOCK_SPEF ?=
+CLOCK_SDC ?= constraints/func.sdc
+EXPECT_FAILURE = python3 scripts/expect_failure.py
+
+.PHONY: floorplan-check vt-check clock-check checks checks-selftest \
+	floorplan-selftest floorplan-selftest-placed vt-selftest clock-selftest
+
+# real outputs
+floorplan-check: $(PLACE)
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(CHECK_LEF) --netlist $(NETLIST) \
+		--flow $(CHECK_FLOW) 2>&1 | tee $(CHECKS)/floorplan.log
+
+vt-check: $(PLACE)
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_vt.py $(PLACED_DEF) 2>&1 | tee $(CHECKS)/vt.log
+
+# After the clock tree: one timing session a corner, then the limits over both
+clock-check:
+	@mkdir -p $(CHECKS)
+	for corner in ss ff; do \
+		CORNER=$$corner DEF_FILE=$(CLOCK_DEF) SDC_FILE=$(CLOCK_SDC) SPEF_FILE=$(CLOCK_SPEF) \
+			REPORT=$(CHECKS)/clock_$$corner.rpt openroad -no_init -exit scripts/clock_report.tcl \
+			> $(CHECKS)/clock_$$corner.log 2>&1 || exit 1; \
+	done
+	python3 scripts/check_clock.py $(CHECKS)/clock_ss.rpt $(CHECKS)/clock_ff.rpt 2>&1 | tee $(CHECKS)/clock.log
+
+checks: floorplan-check floorplan-selftest-placed vt-check xcheck
+
+# bad inputs: each target passes only when its check fails with the expected messages
+floorplan-selftest:
+	$(EXPECT_FAILURE) --expect tests/cases/floorplan_bad.expected --log $(CHECKS)/selftest/floorplan.log -- \
+		python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --lef $(CHECK_LEF) \
+		--netlist tests/cases/floorplan_bad/synth.v --flow tests/cases/floorplan_bad/flow.tcl
+
+# the same check on a damaged copy of the real placed DEF
+floorplan-selftest-placed: $(PLACE)
+	python3 tests/cases/damage_placed_def.py $(PLACED_DEF) $(CHECKS)/selftest/damaged.def
+	$(EXPECT_FAILURE) --expect tests/cases/floorplan_damaged.expected --log $(CHECKS)/selftest/floorplan_damaged.log -- \
+		python3 scripts/check_floorplan.py --def $(CHECKS)/selftest/damaged.def --lef $(CHECK_LEF) --netlist $(NETLIST) \
+		--flow $(CHECK_FLOW)
+
+vt-selftest:
+	$(EXPECT_FAILURE) --expect tests/cases/vt_bad.expected --log $(CHECKS)/selftest/vt.log -- \
+		python3 scripts/check_vt.py tests/cases/vt_bad.v
+
+clock-selftest:
+	$(EXPECT_FAILURE) --expect tests/cases/clock_bad.expected --log $(CHECKS)/selftest/clock.log -- \
+		python3 scripts/check_clock.py tests/cases/clock_bad.rpt
+
+checks-selftest: floorplan-selftest vt-selftest clock-selftest xcheck-selftest
