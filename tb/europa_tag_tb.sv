@@ -1,0 +1,2002 @@
+// Self-checking testbench of europa_tag, written from the Europa-TAG interface
+module automatic europa_tag_tb;
+  import europa_tag_tb_pkg::*;
+  import europa_tag_scoreboard_pkg::*;
+
+  // Edges from a reset pin or mbist_en to the logic behind it: two
+  // synchronizer flops and the register that then resets.
+  localparam int RESET_EDGES = 4;
+  localparam int CLEAR_CYCLES = 1024;
+
+  // ---------------------------------------------------------------------------
+  // clocks
+
+  real period_ns;
+  logic clk;
+  logic axi_clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+      if (clk) axi_clk = ~axi_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // design
+
+  logic rst_n;
+  logic axi_rst_n;
+  logic mbist_en;
+  logic mbist_start;
+  logic mbist_done;
+  logic mbist_fail;
+  logic scan_mode;
+  logic scan_en;
+  logic [23:0] scan_in;
+  logic [23:0] scan_out;
+
+  logic mesh_req_valid;
+  logic mesh_req_ready;
+  logic [47:0] mesh_req_addr;
+  logic [3:0] mesh_req_op;
+  logic [7:0] mesh_req_id;
+  logic mesh_rsp_valid;
+  logic mesh_rsp_ready;
+  logic [23:0] mesh_rsp_data;
+
+  logic dc_cmd_valid;
+  logic dc_cmd_ready;
+  logic [63:0] dc_cmd_data;
+  logic dc_cpl_valid;
+  logic dc_cpl_ready;
+  logic [15:0] dc_cpl_data;
+  logic mc_cmd_valid;
+  logic mc_cmd_ready;
+  logic [63:0] mc_cmd_data;
+  logic mc_cpl_valid;
+  logic mc_cpl_ready;
+  logic [15:0] mc_cpl_data;
+
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  europa_tag dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .mesh_req_valid (mesh_req_valid),
+    .mesh_req_ready (mesh_req_ready),
+    .mesh_req_addr  (mesh_req_addr),
+    .mesh_req_op    (mesh_req_op),
+    .mesh_req_id    (mesh_req_id),
+    .mesh_rsp_valid (mesh_rsp_valid),
+    .mesh_rsp_ready (mesh_rsp_ready),
+    .mesh_rsp_data  (mesh_rsp_data),
+    .dc_cmd_valid   (dc_cmd_valid),
+    .dc_cmd_ready   (dc_cmd_ready),
+    .dc_cmd_data    (dc_cmd_data),
+    .dc_cpl_valid   (dc_cpl_valid),
+    .dc_cpl_ready   (dc_cpl_ready),
+    .dc_cpl_data    (dc_cpl_data),
+    .mc_cmd_valid   (mc_cmd_valid),
+    .mc_cmd_ready   (mc_cmd_ready),
+    .mc_cmd_data    (mc_cmd_data),
+    .mc_cpl_valid   (mc_cpl_valid),
+    .mc_cpl_ready   (mc_cpl_ready),
+    .mc_cpl_data    (mc_cpl_data),
+    .axi_clk        (axi_clk),
+    .axi_rst_n      (axi_rst_n),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .mbist_en       (mbist_en),
+    .mbist_start    (mbist_start),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // run state
+
+  typedef struct {
+    bit [47:0] address;
+    int op;
+    bit measured;
+  } stimulus_t;
+
+  typedef struct {
+    int purpose;
+    bit [40:0] sector_address;
+    bit any_address;
+    int bank;
+  } hold_t;
+
+  tag_scoreboard sb;
+  bit trace;
+  string test;
+  int seed;
+  longint cycle;
+  longint run_limit;
+  longint last_progress;
+  bit checking;
+
+  // resets as the bench drives them, counted in edges of their own clock
+  int reset_low_edges;
+  int reset_high_edges;
+  int bist_high_edges;
+  int bist_low_edges;
+  int axi_low_edges;
+  longint core_release_at;
+  longint ready_rose_at;
+  bit awaiting_ready;
+  bit accept_disabled;
+
+  // request stimulus
+  stimulus_t directed[$];
+  bit random_traffic;
+  bit workload_traffic;
+  bit sweep_traffic;
+  int sweep_next;
+  int entry_cap;
+  bit id_busy[256];
+  int presented_id;
+  bit presented_measured;
+  int accepted_count;
+  longint last_accept_at;
+
+  // random pools
+  int pool_keys[$];
+  bit [26:0] pool_tags[$];
+  int pool_sectors;
+
+  // workload streams and throughput window
+  int workload_keys[$];
+  int stream_left[2];
+  bit [47:0] stream_address[2];
+  int stream_op[2];
+  int next_bank;
+  bit window_open;
+  longint window_start;
+  longint window_end;
+  int window_accepts;
+  int window_misses;
+
+  // readies and completions
+  int rsp_ready_percent;
+  bit rsp_hold;
+  int dc_ready_percent;
+  int mc_ready_percent;
+  bit dc_hold;
+  int cpl_delay_min;
+  int cpl_delay_max;
+  bit hold_all;
+  hold_t holds[$];
+  tag_flight released[$];
+  bit presented_keys[int];
+  int dc_presented_tag;
+  int mc_presented_tag;
+
+  // output protocol tracking
+  logic previous_rsp_valid;
+  logic previous_rsp_ready;
+  logic [23:0] previous_rsp_data;
+  logic previous_dc_valid;
+  logic previous_dc_ready;
+  logic [63:0] previous_dc_data;
+  logic previous_mc_valid;
+  logic previous_mc_ready;
+  logic [63:0] previous_mc_data;
+  longint dc_presented_at;
+
+  // BIST timing
+  longint bist_start_at;
+  longint bist_done_at;
+  bit bist_counting;
+  int bist_cycles_max;
+
+  // ---------------------------------------------------------------------------
+  // reporting
+
+  task automatic stop_run(string reason);
+    $display("ERROR cycle %0d: %s", cycle, reason);
+    sb.describe();
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function void check(bit condition, string text);
+    if (!condition) sb.error(text);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // completion holds
+
+  function bit held(tag_flight flight);
+    foreach (released[index]) if (released[index] == flight) return 1'b0;
+    if (hold_all) return 1'b1;
+    foreach (holds[index]) begin
+      if (holds[index].purpose >= 0 && holds[index].purpose != flight.purpose) continue;
+      if (holds[index].bank >= 0 && holds[index].bank != int'(flight.sector_address[3])) continue;
+      if (!holds[index].any_address && holds[index].sector_address != flight.sector_address) continue;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function void hold(int purpose, bit [47:0] address);
+    hold_t entry;
+    entry.purpose = purpose;
+    entry.sector_address = sector_address_of(address);
+    entry.any_address = 1'b0;
+    entry.bank = -1;
+    holds.push_back(entry);
+  endfunction
+
+  function void hold_bank(int purpose, int bank);
+    hold_t entry;
+    entry.purpose = purpose;
+    entry.sector_address = '0;
+    entry.any_address = 1'b1;
+    entry.bank = bank;
+    holds.push_back(entry);
+  endfunction
+
+  function void release_hold(int purpose, bit [47:0] address);
+    for (int index = holds.size() - 1; index >= 0; index--) begin
+      if (holds[index].purpose == purpose && !holds[index].any_address
+          && holds[index].sector_address == sector_address_of(address)) holds.delete(index);
+    end
+  endfunction
+
+  function void release_all_holds();
+    holds.delete();
+    released.delete();
+    hold_all = 1'b0;
+  endfunction
+
+  // let one held completion through: the first in flight with this purpose, or of this sector
+  function bit release_one(int purpose, bit [47:0] address, bit any_address);
+    foreach (sb.dc_flight[tag]) begin
+      if (sb.dc_flight[tag].purpose == purpose && (any_address || sb.dc_flight[tag].sector_address == sector_address_of(address))) begin
+        released.push_back(sb.dc_flight[tag]);
+        return 1'b1;
+      end
+    end
+    foreach (sb.mc_flight[tag]) begin
+      if (sb.mc_flight[tag].purpose == purpose && (any_address || sb.mc_flight[tag].sector_address == sector_address_of(address))) begin
+        released.push_back(sb.mc_flight[tag]);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // completion scheduler: random delays, any order, and an order of triggers
+  // that the model can follow
+
+  function bit deliverable(tag_flight flight);
+    int keys[$];
+    bit ready;
+    sb.trigger_keys(flight, keys);
+    ready = 1'b1;
+    foreach (keys[index]) begin
+      if (!sb.set_quiet(keys[index]) || presented_keys.exists(keys[index])) ready = 1'b0;
+      if (mesh_req_valid && set_key_of(mesh_req_addr) == keys[index]) ready = 1'b0;
+    end
+    if (!ready) begin
+      foreach (keys[index]) sb.wanted[keys[index]] = 1'b1;
+    end
+    return ready;
+  endfunction
+
+  function void mark_wanted(tag_flight flight);
+    int keys[$];
+    sb.trigger_keys(flight, keys);
+    foreach (keys[index]) begin
+      sb.wanted[keys[index]] = 1'b1;
+      presented_keys[keys[index]] = 1'b1;
+    end
+  endfunction
+
+  function tag_flight pick_completion(int channel);
+    tag_flight candidates[$];
+    if (channel == CHANNEL_DC) begin
+      foreach (sb.dc_flight[tag]) begin
+        if (sb.dc_flight[tag].due_at == 0) sb.dc_flight[tag].due_at = cycle + longint'($urandom_range(cpl_delay_max, cpl_delay_min));
+        if (!sb.dc_flight[tag].presented && sb.dc_flight[tag].due_at <= cycle && !held(sb.dc_flight[tag])
+            && deliverable(sb.dc_flight[tag])) candidates.push_back(sb.dc_flight[tag]);
+      end
+    end else begin
+      foreach (sb.mc_flight[tag]) begin
+        if (sb.mc_flight[tag].due_at == 0) sb.mc_flight[tag].due_at = cycle + longint'($urandom_range(cpl_delay_max, cpl_delay_min));
+        if (!sb.mc_flight[tag].presented && sb.mc_flight[tag].due_at <= cycle && !held(sb.mc_flight[tag])
+            && deliverable(sb.mc_flight[tag])) candidates.push_back(sb.mc_flight[tag]);
+      end
+    end
+    if (candidates.size() == 0) return null;
+    return candidates[$urandom_range(candidates.size() - 1, 0)];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // request stimulus
+
+  function int free_id();
+    int start;
+    start = $urandom_range(255, 0);
+    for (int step = 0; step < 256; step++) begin
+      if (!id_busy[(start + step) % 256]) return (start + step) % 256;
+    end
+    return -1;
+  endfunction
+
+  function bit [47:0] with_low_bits(bit [47:0] address);
+    address[6:0] = 7'($urandom_range(127, 0));
+    return address;
+  endfunction
+
+  // a candidate that the model can follow and that keeps queues and slots short of full
+  function bit acceptable(bit [47:0] address, int op, bit strict);
+    int outcome;
+    int key;
+    int eligible;
+    set_data_t data;
+    if (!sb.request_allowed(address, op)) return 1'b0;
+    if (op > 3) return !sb.sector_busy(address);
+    outcome = sb.peek(address, op);
+    if (sb.peek_needs_entry && sb.live_entries(bank_of(address)) >= entry_cap) return 1'b0;
+    if (!strict) return 1'b1;
+    if (outcome == OUT_WAIT_WAY || outcome == OUT_WAIT_SLOT) return 1'b0;
+    if ((sb.peek_needs_slot || (outcome == OUT_WAIT_LINK && op != OP_PROBE)) && sb.slot_demand() + 1 > SLOT_COUNT) return 1'b0;
+    if (outcome == OUT_ALLOCATE || outcome == OUT_WAIT_LINK) begin
+      key = set_key_of(address);
+      data = sb.set_of(key);
+      eligible = 0;
+      for (int way = 0; way < 4; way++) begin
+        if (!way_pending(data, way) && !sb.slot_undrained_way(key, way)) eligible++;
+      end
+      if (eligible <= 1) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function bit next_random(output bit [47:0] address, output int op);
+    int pick;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      pick = pool_keys[$urandom_range(pool_keys.size() - 1, 0)];
+      address = with_low_bits(make_address(pick & 1, pick >> 1, pool_tags[$urandom_range(pool_tags.size() - 1, 0)],
+                                           $urandom_range(pool_sectors - 1, 0)));
+      pick = $urandom_range(99, 0);
+      op = pick < 35 ? OP_READ : pick < 65 ? OP_WRITE : pick < 80 ? OP_PROBE : pick < 96 ? OP_INVALIDATE : $urandom_range(15, 4);
+      if (acceptable(address, op, 1'b1)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // hit streams: alternate banks, walk the valid sectors of one line per stream
+  function bit next_workload(output bit [47:0] address, output int op);
+    int bank;
+    int key;
+    int way;
+    set_data_t data;
+    bank = next_bank;
+    if (stream_left[bank] == 0) begin
+      for (int attempt = 0; attempt < 16 && stream_left[bank] == 0; attempt++) begin
+        key = workload_keys[$urandom_range(workload_keys.size() - 1, 0)];
+        if ((key & 1) != bank) continue;
+        data = sb.set_of(key);
+        way = $urandom_range(3, 0);
+        if (way_empty(data, way) || way_pending(data, way)) continue;
+        stream_address[bank] = make_address(bank, key >> 1, way_tag(data, way), 0);
+        stream_left[bank] = $urandom_range(4, 1);
+        stream_op[bank] = $urandom_range(3, 0) == 0 ? OP_WRITE : OP_READ;
+      end
+      if (stream_left[bank] == 0) return 1'b0;
+    end
+    address = with_low_bits(stream_address[bank]);
+    address[9:7] = 3'(4 - stream_left[bank]);
+    op = stream_op[bank];
+    stream_left[bank]--;
+    next_bank = 1 - bank;
+    return 1'b1;
+  endfunction
+
+  function bit next_sweep(output bit [47:0] address, output int op);
+    if (sweep_next >= 2048) return 1'b0;
+    address = with_low_bits(make_address(sweep_next & 1, sweep_next >> 1, 27'($urandom()), $urandom_range(7, 0)));
+    op = OP_PROBE;
+    if (!sb.request_allowed(address, op) || sb.sector_busy(address)) return 1'b0;
+    sweep_next++;
+    return 1'b1;
+  endfunction
+
+  // choose what to present next; the chosen request is held until accepted
+  task automatic present_next();
+    bit [47:0] address;
+    int op;
+    bit measured;
+    bit found;
+    int id;
+    found = 1'b0;
+    measured = 1'b0;
+    id = free_id();
+    if (id < 0) begin
+      mesh_req_valid <= 1'b0;
+      return;
+    end
+    if (directed.size() > 0) begin
+      if (acceptable(directed[0].address, directed[0].op, 1'b0)) begin
+        address = directed[0].address;
+        op = directed[0].op;
+        measured = directed[0].measured;
+        void'(directed.pop_front());
+        found = 1'b1;
+      end
+    end else if (sweep_traffic) begin
+      found = next_sweep(address, op);
+    end else if (workload_traffic) begin
+      found = next_workload(address, op);
+    end else if (random_traffic) begin
+      found = next_random(address, op);
+    end
+    if (!found) begin
+      mesh_req_valid <= 1'b0;
+      return;
+    end
+    id_busy[id] = 1'b1;
+    presented_id = id;
+    presented_measured = measured;
+    mesh_req_valid <= 1'b1;
+    mesh_req_addr <= address;
+    mesh_req_op <= 4'(op);
+    mesh_req_id <= 8'(id);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // the main clocked process: sample, check, then drive
+
+  always @(posedge clk) begin
+    bit rsp_fire;
+    bit dc_fire;
+    bit mc_fire;
+    bit req_fire;
+    bit dc_cpl_fire;
+    bit mc_cpl_fire;
+    bit in_reset;
+    bit reset_effective;
+    int outcome;
+    tag_flight flight;
+    logic [15:0] completion_word;
+
+    cycle++;
+    sb.now = cycle;
+
+    // reset and mode tracking
+    if (!rst_n) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end else begin
+      if (reset_low_edges > 0) core_release_at = cycle;
+      reset_low_edges = 0;
+      reset_high_edges++;
+    end
+    if (mbist_en) begin
+      bist_high_edges++;
+      bist_low_edges = 0;
+    end else begin
+      if (bist_high_edges > 0) core_release_at = cycle;
+      bist_high_edges = 0;
+      bist_low_edges++;
+    end
+    in_reset = reset_low_edges >= RESET_EDGES || bist_high_edges >= RESET_EDGES;
+    reset_effective = reset_low_edges == RESET_EDGES || bist_high_edges == RESET_EDGES;
+    if (reset_effective && checking) begin
+      sb.core_reset(bist_high_edges == RESET_EDGES && rst_n);
+      awaiting_ready = 1'b1;
+      dc_presented_tag = -1;
+      mc_presented_tag = -1;
+      dc_cpl_valid <= 1'b0;
+      mc_cpl_valid <= 1'b0;
+    end
+    if (reset_effective && !checking && reset_low_edges == RESET_EDGES) begin
+      checking = 1'b1;
+      awaiting_ready = 1'b1;
+    end
+    while (sb.retired.size() > 0) id_busy[sb.retired.pop_front()] = 1'b0;
+
+    rsp_fire = mesh_rsp_valid && mesh_rsp_ready;
+    dc_fire = dc_cmd_valid && dc_cmd_ready;
+    mc_fire = mc_cmd_valid && mc_cmd_ready;
+    req_fire = mesh_req_valid && mesh_req_ready;
+    dc_cpl_fire = dc_cpl_valid && dc_cpl_ready;
+    mc_cpl_fire = mc_cpl_valid && mc_cpl_ready;
+
+    if (checking) begin
+      if (in_reset) begin
+        check(!mesh_req_ready, "mesh_req_ready high while the core is in reset or BIST mode");
+        check(!mesh_rsp_valid, "mesh_rsp_valid high while the core is in reset or BIST mode");
+        check(!dc_cmd_valid, "dc_cmd_valid high while the core is in reset or BIST mode");
+        check(!mc_cmd_valid, "mc_cmd_valid high while the core is in reset or BIST mode");
+        check(!dc_cpl_ready, "dc_cpl_ready high while the core is in reset or BIST mode");
+        check(!mc_cpl_ready, "mc_cpl_ready high while the core is in reset or BIST mode");
+      end else begin
+        if (reset_high_edges > RESET_EDGES && bist_low_edges > RESET_EDGES) begin
+          check(dc_cpl_ready, "dc_cpl_ready low outside reset");
+          check(mc_cpl_ready, "mc_cpl_ready low outside reset");
+        end
+
+        // outputs of the design first, then what it accepted
+        if (trace && rsp_fire) $display("%0d rsp %s", cycle, response_text(mesh_rsp_data));
+        if (trace && dc_fire) $display("%0d dc %s", cycle, dc_text(dc_cmd_data));
+        if (trace && mc_fire) $display("%0d mc %s", cycle, mc_text(mc_cmd_data));
+        if (trace && req_fire) $display("%0d req id %0d addr %h op %0d", cycle, presented_id, mesh_req_addr, mesh_req_op);
+        if (rsp_fire) sb.response(mesh_rsp_data);
+        if (dc_fire) sb.dc_command(dc_cmd_data, dc_presented_at);
+        if (mc_fire) sb.mc_command(mc_cmd_data);
+
+        // mesh_req_ready after a reset: the clear and every old completion first
+        if (mesh_req_ready && awaiting_ready && core_release_at > 0) begin
+          ready_rose_at = cycle;
+          check(cycle - core_release_at >= CLEAR_CYCLES,
+                $sformatf("mesh_req_ready rose %0d cycles after the reset ended, before the array clear", cycle - core_release_at));
+          check(sb.stale_in_flight() == 0,
+                $sformatf("mesh_req_ready rose while %0d completions of commands sent before the reset were outstanding", sb.stale_in_flight()));
+          awaiting_ready = 1'b0;
+        end
+        if (mesh_req_ready && accept_disabled) sb.error("mesh_req_ready high while CONFIG.accept is 0");
+
+        if (req_fire) begin
+          outcome = sb.accept(presented_id, mesh_req_addr, int'(mesh_req_op), presented_measured);
+          accepted_count++;
+          last_accept_at = cycle;
+          if (window_open && cycle >= window_start && cycle < window_end) begin
+            window_accepts++;
+            if (outcome != OUT_HIT) window_misses++;
+          end
+        end
+        if (trace && (dc_cpl_fire || mc_cpl_fire)) $display("%0d cpl dc %0d %0d mc %0d %0d", cycle, dc_cpl_fire, dc_cpl_data[4:0], mc_cpl_fire, mc_cpl_data[4:0]);
+        if (dc_cpl_fire) sb.completion(CHANNEL_DC, int'(dc_cpl_data[4:0]));
+        if (mc_cpl_fire) sb.completion(CHANNEL_MC, int'(mc_cpl_data[4:0]));
+      end
+
+      // handshakes hold until they complete
+      if (!in_reset && reset_low_edges == 0 && bist_high_edges == 0) begin
+        if (previous_rsp_valid && !previous_rsp_ready) begin
+          check(mesh_rsp_valid && mesh_rsp_data == previous_rsp_data, "mesh response withdrawn or changed before its transfer");
+        end
+        if (previous_dc_valid && !previous_dc_ready) begin
+          check(dc_cmd_valid && dc_cmd_data == previous_dc_data, "DRAM-cache command withdrawn or changed before its transfer");
+        end
+        if (previous_mc_valid && !previous_mc_ready) begin
+          check(mc_cmd_valid && mc_cmd_data == previous_mc_data, "memory command withdrawn or changed before its transfer");
+        end
+      end
+      if (rsp_fire || dc_fire || mc_fire || req_fire || dc_cpl_fire || mc_cpl_fire) last_progress = cycle;
+    end
+    if (dc_cmd_valid && (!previous_dc_valid || previous_dc_ready)) dc_presented_at = cycle;
+    previous_rsp_valid = mesh_rsp_valid;
+    previous_rsp_ready = mesh_rsp_ready;
+    previous_rsp_data = mesh_rsp_data;
+    previous_dc_valid = dc_cmd_valid;
+    previous_dc_ready = dc_cmd_ready;
+    previous_dc_data = dc_cmd_data;
+    previous_mc_valid = mc_cmd_valid;
+    previous_mc_ready = mc_cmd_ready;
+    previous_mc_data = mc_cmd_data;
+    sb.prune_slots();
+
+    // BIST timing from the pin
+    if (bist_counting && mbist_done && bist_done_at == 0) bist_done_at = cycle;
+
+    // drive: readies
+    mesh_rsp_ready <= !rsp_hold && $urandom_range(99, 0) < rsp_ready_percent;
+    dc_cmd_ready <= !dc_hold && $urandom_range(99, 0) < dc_ready_percent;
+    mc_cmd_ready <= $urandom_range(99, 0) < mc_ready_percent;
+
+    // drive: completions, one per channel at a time
+    sb.wanted.delete();
+    presented_keys.delete();
+    if (dc_cpl_fire) dc_presented_tag = -1;
+    if (mc_cpl_fire) mc_presented_tag = -1;
+    if (dc_presented_tag >= 0 && sb.dc_flight.exists(dc_presented_tag)) mark_wanted(sb.dc_flight[dc_presented_tag]);
+    if (mc_presented_tag >= 0 && sb.mc_flight.exists(mc_presented_tag)) mark_wanted(sb.mc_flight[mc_presented_tag]);
+    if (dc_presented_tag < 0 && checking) begin
+      flight = pick_completion(CHANNEL_DC);
+      if (flight != null) begin
+        if (trace) $display("%0d present dc tag %0d stale %0d", cycle, flight.tag, flight.stale);
+        flight.presented = 1'b1;
+        dc_presented_tag = flight.tag;
+        mark_wanted(flight);
+        completion_word = 16'(flight.tag) | (16'($urandom()) & 16'hFFE0);
+        dc_cpl_valid <= 1'b1;
+        dc_cpl_data <= completion_word;
+      end else begin
+        dc_cpl_valid <= 1'b0;
+      end
+    end
+    if (mc_presented_tag < 0 && checking) begin
+      flight = pick_completion(CHANNEL_MC);
+      if (flight != null) begin
+        flight.presented = 1'b1;
+        mc_presented_tag = flight.tag;
+        mark_wanted(flight);
+        completion_word = 16'(flight.tag) | (16'($urandom()) & 16'hFFE0);
+        mc_cpl_valid <= 1'b1;
+        mc_cpl_data <= completion_word;
+      end else begin
+        mc_cpl_valid <= 1'b0;
+      end
+    end
+
+    // drive: requests
+    if (req_fire && checking && !in_reset) begin
+      present_next();
+    end else if (!mesh_req_valid && checking) begin
+      present_next();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // watchdog
+
+  always @(posedge clk) begin
+    if (cycle > run_limit) stop_run($sformatf("run exceeded its limit of %0d cycles", run_limit));
+    if (checking && !sb.idle() && cycle - last_progress > 40000 && !hold_all && holds.size() == 0) begin
+      stop_run("no transfer on any channel for 40000 cycles while work was outstanding");
+    end
+    if (sb.errors >= 20) stop_run("too many errors");
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master on axi_clk
+
+  bit axi_busy;
+  bit axi_abort;
+  longint axi_write_done_at;
+  bit axi_in_reset;
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      axi_low_edges++;
+    end else begin
+      axi_low_edges = 0;
+    end
+    axi_in_reset = axi_low_edges >= RESET_EDGES || (checking && reset_low_edges >= RESET_EDGES + 2);
+    if (checking && axi_in_reset) begin
+      check(!s_axi_awready && !s_axi_wready && !s_axi_arready, "AXI4-Lite ready high while its logic is in reset");
+    end
+    if (checking && axi_low_edges >= RESET_EDGES) begin
+      check(!s_axi_bvalid && !s_axi_rvalid, "AXI4-Lite response valid while the AXI4-Lite logic is in reset");
+    end
+  end
+
+  task automatic axi_wait_free();
+    while (axi_busy) @(posedge axi_clk);
+    axi_busy = 1'b1;
+  endtask
+
+  // order 0: address and data together, 1: address first, 2: data first
+  // Inputs driven from sequences change a quarter period after the edge, since
+  // the simulator runs nonblocking assignments of initial blocks as blocking ones.
+  task automatic drive_point();
+    #(period_ns / 4.0);
+  endtask
+
+  // order 0: address and data together, 1: address first, 2: data first
+  task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe, input int order,
+                           output bit [1:0] response, output bit aborted);
+    bit address_done;
+    bit data_done;
+    bit finished;
+    int waited;
+    axi_wait_free();
+    aborted = 1'b0;
+    response = 2'b11;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    finished = 1'b0;
+    @(posedge axi_clk);
+    drive_point();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_awvalid = order != 2;
+    s_axi_wvalid = order != 1;
+    s_axi_bready = 1'b0;
+    waited = 0;
+    while (!finished) begin
+      @(posedge axi_clk);
+      waited++;
+      if (trace) $display("%0d axi write aw %0d/%0d w %0d/%0d b %0d/%0d", cycle, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready,
+                          s_axi_bvalid, s_axi_bready);
+      if (s_axi_bvalid && !(address_done && data_done)) sb.error("AXI4-Lite write response before its address and data");
+      if (s_axi_bvalid && s_axi_bready) begin
+        response = s_axi_bresp;
+        finished = 1'b1;
+      end
+      if (s_axi_awvalid && s_axi_awready) address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready) data_done = 1'b1;
+      if (address_done && data_done && axi_write_done_at == 0) axi_write_done_at = cycle;
+      if (axi_abort || waited > 4000) begin
+        if (!axi_abort) sb.error($sformatf("AXI4-Lite write of %h did not complete", address));
+        aborted = 1'b1;
+        finished = 1'b1;
+      end
+      drive_point();
+      s_axi_awvalid = !finished && !address_done && (order != 2 || data_done);
+      s_axi_wvalid = !finished && !data_done && (order != 1 || address_done);
+      s_axi_bready = !finished && address_done && data_done && $urandom_range(2, 0) != 0;
+    end
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response, output bit aborted);
+    bit address_done;
+    bit finished;
+    int waited;
+    axi_wait_free();
+    aborted = 1'b0;
+    data = '0;
+    response = 2'b11;
+    address_done = 1'b0;
+    finished = 1'b0;
+    @(posedge axi_clk);
+    drive_point();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    waited = 0;
+    while (!finished) begin
+      @(posedge axi_clk);
+      waited++;
+      if (s_axi_rvalid && !address_done) sb.error("AXI4-Lite read data before its address");
+      if (s_axi_rvalid && s_axi_rready) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        finished = 1'b1;
+      end
+      if (s_axi_arvalid && s_axi_arready) address_done = 1'b1;
+      if (axi_abort || waited > 4000) begin
+        if (!axi_abort) sb.error($sformatf("AXI4-Lite read of %h did not complete", address));
+        aborted = 1'b1;
+        finished = 1'b1;
+      end
+      drive_point();
+      s_axi_arvalid = !finished && !address_done;
+      s_axi_rready = !finished && address_done && $urandom_range(2, 0) != 0;
+    end
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic write_reg(input bit [11:0] address, input bit [31:0] data);
+    bit [1:0] response;
+    bit aborted;
+    axi_write(address, data, 4'hF, $urandom_range(2, 0), response, aborted);
+    check(response == 2'b00, $sformatf("register write to %h responded %0d", address, response));
+  endtask
+
+  task automatic read_reg(input bit [11:0] address, output bit [31:0] data);
+    bit [1:0] response;
+    bit aborted;
+    axi_read(address, data, response, aborted);
+    check(response == 2'b00, $sformatf("register read of %h responded %0d", address, response));
+  endtask
+
+  task automatic check_reg(input bit [11:0] address, input bit [31:0] expected, input bit [31:0] mask, input string what);
+    bit [31:0] data;
+    read_reg(address, data);
+    check((data & mask) == (expected & mask), $sformatf("%s reads %h, expected %h (mask %h)", what, data, expected, mask));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // sequencing helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic send(bit [47:0] address, int op);
+    stimulus_t item;
+    item.address = with_low_bits(address);
+    item.op = op;
+    item.measured = 1'b0;
+    directed.push_back(item);
+  endtask
+
+  task automatic send_measured(bit [47:0] address, int op);
+    stimulus_t item;
+    item.address = with_low_bits(address);
+    item.op = op;
+    item.measured = 1'b1;
+    directed.push_back(item);
+  endtask
+
+  // every directed request accepted
+  task automatic wait_sent(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (directed.size() > 0 || mesh_req_valid) begin
+      @(posedge clk);
+      if (++waited > limit) stop_run("directed requests were not accepted");
+    end
+  endtask
+
+  // every accepted request answered, nothing of the model in flight that a hold does not keep
+  task automatic wait_answered(int limit = 40000);
+    int waited;
+    wait_sent(limit);
+    waited = 0;
+    while (sb.requests.size() > 0) begin
+      @(posedge clk);
+      if (++waited > limit) stop_run("requests were not answered");
+    end
+  endtask
+
+  task automatic wait_quiet(int limit = 60000);
+    int waited;
+    wait_answered(limit);
+    waited = 0;
+    while (!sb.idle() || sb.busy_slots_settled() > 0) begin
+      @(posedge clk);
+      if (++waited > limit) stop_run("the design did not become idle");
+    end
+    wait_cycles(8);
+  endtask
+
+  function bit [47:0] line(int bank, int set_index, bit [26:0] tag, int sector);
+    return make_address(bank, set_index, tag, sector);
+  endfunction
+
+  function bit [26:0] random_tag();
+    return 27'($urandom());
+  endfunction
+
+  // the design is ready after a reset: clear done and old completions back
+  task automatic wait_ready(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!mesh_req_ready) begin
+      @(posedge clk);
+      if (++waited > limit) stop_run("mesh_req_ready did not rise after the reset");
+    end
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(12);
+    drive_point();
+    axi_rst_n = 1'b1;
+    wait_cycles(4);
+    drive_point();
+    rst_n = 1'b1;
+    wait_cycles(RESET_EDGES + 2);
+  endtask
+
+  task automatic core_reset(int length);
+    @(posedge clk);
+    drive_point();
+    rst_n = 1'b0;
+    wait_cycles(length);
+    drive_point();
+    rst_n = 1'b1;
+  endtask
+
+  // the registers that the model predicts, in a quiet moment
+  task automatic check_counters(string when);
+    check_reg(REG_ECC_CORRECTED, 32'(sb.ecc_corrected), 32'hFFFF_FFFF, {"ECC_CORRECTED ", when});
+    check_reg(REG_ECC_UNCORRECTABLE, 32'(sb.ecc_uncorrectable), 32'hFFFF_FFFF, {"ECC_UNCORRECTABLE ", when});
+    check_reg(REG_ECC_LAST, sb.ecc_last, 32'hFFFF_FFFF, {"ECC_LAST ", when});
+    check_reg(REG_STALE_CPL, 32'(sb.stale_completions), 32'hFFFF_FFFF, {"STALE_CPL ", when});
+  endtask
+
+  task automatic check_occupancy(string when);
+    check_reg(REG_MQ_OCCUPANCY, sb.occupancy(), 32'hFFFF_FFFF, {"MQ_OCCUPANCY ", when});
+  endtask
+
+  // release everything, wait until the model is idle, check the registers and finish
+  task automatic finish_run();
+    random_traffic = 1'b0;
+    workload_traffic = 1'b0;
+    sweep_traffic = 1'b0;
+    release_all_holds();
+    rsp_hold = 1'b0;
+    dc_hold = 1'b0;
+    wait_quiet();
+    check_occupancy("when idle");
+    check_reg(REG_STATUS, 32'h0, 32'hF, "STATUS when idle");
+    check_counters("at the end");
+    wait_cycles(8);
+    $display("run %s: %0d requests, %0d hits, %0d allocations, %0d waits, %0d victims, %0d drain reads, %0d demand commands, %0d stale completions, %0d cycles",
+             test, accepted_count, sb.count_hits, sb.count_allocations, sb.count_waits, sb.count_victims, sb.count_drains,
+             sb.count_demands, sb.count_stale, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (sb.errors > 0) begin
+      $display("%0d errors", sb.errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // warm lines: read or write misses that fill the sets, completions prompt
+
+  task automatic warm(int keys[$], int ways, int sectors, int write_percent);
+    for (int sector = 0; sector < sectors; sector++) begin
+      foreach (keys[index]) begin
+        for (int way = 0; way < ways; way++) begin
+          send(line(keys[index] & 1, keys[index] >> 1, 27'(32'h0100_0000 + keys[index] * 8 + way), sector),
+               $urandom_range(99, 0) < write_percent ? OP_WRITE : OP_READ);
+        end
+      end
+    end
+    wait_quiet();
+  endtask
+
+  function bit [26:0] warm_tag(int key, int way);
+    return 27'(32'h0100_0000 + key * 8 + way);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // run 1: sustained address-interleaved hits
+
+  task automatic run_workload();
+    int keys[$];
+    int key;
+    power_on();
+    wait_ready();
+    for (int index = 0; index < 12; index++) begin
+      key = $urandom_range(2047, 0) & ~1;
+      keys.push_back(key);
+      keys.push_back(key | 1);
+    end
+    warm(keys, 4, 4, 25);
+    workload_keys = keys;
+    stream_left[0] = 0;
+    stream_left[1] = 0;
+    window_start = cycle + 300;
+    window_end = window_start + 4000;
+    window_open = 1'b1;
+    workload_traffic = 1'b1;
+    while (cycle < window_end) @(posedge clk);
+    workload_traffic = 1'b0;
+    window_open = 1'b0;
+    wait_quiet();
+    check(window_misses == 0, $sformatf("%0d requests of the hit window missed", window_misses));
+    $display("FIGURE lookups_per_kcycle %0d", window_accepts * 1000 / (window_end - window_start));
+    check(window_accepts * 3 >= (window_end - window_start) * 2,
+          $sformatf("%0d hits accepted in %0d cycles, under two in three", window_accepts, window_end - window_start));
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ECC injection into the next write-back, made by a read hit that moves LRU
+
+  task automatic inject_and_write(int key, int first, int second, bit two);
+    bit [31:0] value;
+    set_data_t data;
+    int way;
+    value = 32'h8000_0000 | 32'(first) | (32'(second) << 8) | 32'h0001_0000 | (two ? 32'h0002_0000 : 32'h0);
+    write_reg(REG_ECC_INJECT, value);
+    sb.inject_armed = 1'b1;
+    sb.inject_mask = '0;
+    if (first < 184) sb.inject_mask[first] = 1'b1;
+    if (two && second < 184) sb.inject_mask[second] = 1'b1;
+    // a read hit that moves LRU, so that it writes the set back
+    data = sb.set_of(key);
+    way = lru_order(lru_of(data), 0);
+    send(line(key & 1, key >> 1, way_tag(data, way), 0), OP_READ);
+    wait_answered();
+    wait_cycles(8);
+    check(!sb.inject_armed, "bench: the injection found no write-back");
+    check_reg(REG_ECC_INJECT, 32'h0, 32'h8000_0000, "ECC_INJECT.armed after the write-back");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // run 2: uncontended hit latency, also with a full miss queue
+
+  // one hit at a time into an idle pipeline; requests held by withheld completions stay outstanding
+  task automatic isolated_hits(int keys[$], int count);
+    int key;
+    int way;
+    int op;
+    int waited;
+    int held_requests;
+    set_data_t data;
+    held_requests = sb.requests.size();
+    for (int index = 0; index < count; index++) begin
+      key = keys[$urandom_range(keys.size() - 1, 0)];
+      data = sb.set_of(key);
+      way = $urandom_range(3, 0);
+      if (way_empty(data, way)) continue;
+      op = $urandom_range(2, 0);
+      wait_cycles(12);
+      send_measured(line(key & 1, key >> 1, way_tag(data, way), $urandom_range(1, 0)), op);
+      wait_sent();
+      waited = 0;
+      while (sb.requests.size() > held_requests) begin
+        @(posedge clk);
+        if (++waited > 2000) stop_run("an isolated hit was not answered");
+      end
+    end
+  endtask
+
+  task automatic run_latency();
+    int keys[$];
+    int full[$];
+    int key;
+    bit [47:0] address;
+    power_on();
+    wait_ready();
+    for (int index = 0; index < 4; index++) begin
+      key = $urandom_range(2047, 0) & ~1;
+      keys.push_back(key);
+      keys.push_back(key | 1);
+    end
+    warm(keys, 4, 2, 30);
+    isolated_hits(keys, 40);
+
+    // bank 0 holds eight misses whose completions are withheld
+    entry_cap = MQ_DEPTH;
+    hold_bank(FOR_MEMORY_READ, 0);
+    hold_bank(FOR_FILL, 0);
+    for (int index = 0; index < MQ_DEPTH; index++) begin
+      key = ($urandom_range(1023, 0) << 1);
+      while (sb.sets.exists(key)) key = ($urandom_range(1023, 0) << 1);
+      full.push_back(key);
+      send(line(0, key >> 1, random_tag(), 0), OP_READ);
+    end
+    wait_sent();
+    while (sb.mc_flight.size() < MQ_DEPTH || sb.dc_flight.size() < MQ_DEPTH) @(posedge clk);
+    wait_cycles(16);
+    check_occupancy("with eight misses in bank 0");
+    check_reg(REG_STATUS, 32'h8, 32'hF, "STATUS with entries live");
+    isolated_hits(keys, 30);
+    release_all_holds();
+    entry_cap = 6;
+    wait_quiet();
+
+    // hits that correct a single-bit error
+    for (int index = 0; index < 6; index++) begin
+      key = keys[index];
+      inject_and_write(key, $urandom_range(183, 0), 0, 1'b0);
+      wait_cycles(12);
+      send_measured(line(key & 1, key >> 1, warm_tag(key, (index + 2) % 4), 0), OP_PROBE);
+      wait_answered();
+    end
+    check_counters("after corrected hits");
+    $display("FIGURE uncontended_hit_latency_cycles %0d", sb.latency_max);
+    $display("measured %0d uncontended hits", sb.latency_count);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // run 3: memory BIST
+
+  task automatic bist_run_by_pin(output int cycles);
+    int waited;
+    bit [31:0] value;
+    bist_done_at = 0;
+    @(posedge clk);
+    drive_point();
+    mbist_start = 1'b1;
+    bist_start_at = cycle + 1;
+    bist_counting = 1'b1;
+    wait_cycles(4);
+    drive_point();
+    mbist_start = 1'b0;
+    waited = 0;
+    while (bist_done_at == 0) begin
+      @(posedge clk);
+      if (++waited > 20000) stop_run("mbist_done did not rise");
+    end
+    bist_counting = 1'b0;
+    check(!mbist_fail, "mbist_fail high on good macros");
+    read_reg(REG_MBIST_CYCLES, value);
+    cycles = int'(value[15:0]);
+    check(int'(bist_done_at - bist_start_at) >= cycles - 2 && int'(bist_done_at - bist_start_at) <= cycles + 8,
+          $sformatf("MBIST_CYCLES %0d against %0d cycles counted from start to done", cycles, bist_done_at - bist_start_at));
+  endtask
+
+  task automatic run_mbist();
+    int keys[$];
+    int key;
+    int cycles;
+    bit [31:0] value;
+    power_on();
+    wait_ready();
+    check_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    check_reg(REG_MBIST_STATUS, 32'h0, 32'h7, "MBIST_STATUS after power-on");
+    check_reg(REG_MBIST_FAIL, 32'h0, 32'hFFFF, "MBIST_FAIL after power-on");
+
+    // a start outside BIST mode does nothing
+    write_reg(REG_MBIST_CTRL, 32'h1);
+    wait_cycles(40);
+    check_reg(REG_MBIST_STATUS, 32'h0, 32'h7, "MBIST_STATUS after a start in functional mode");
+    check(!mbist_done, "mbist_done high after a start in functional mode");
+
+    // traffic, then BIST mode while misses are outstanding
+    for (int index = 0; index < 4; index++) begin
+      key = $urandom_range(2047, 0);
+      keys.push_back(key);
+    end
+    warm(keys, 2, 1, 50);
+    pool_keys = keys;
+    pool_tags.delete();
+    for (int index = 0; index < 6; index++) pool_tags.push_back(index < 2 ? warm_tag(keys[0], index) : random_tag());
+    pool_sectors = 4;
+    hold_bank(FOR_MEMORY_WRITE, 0);
+    hold_bank(FOR_MEMORY_WRITE, 1);
+    hold_bank(FOR_FILL, 0);
+    random_traffic = 1'b1;
+    wait_cycles(300);
+    random_traffic = 1'b0;
+    hold_all = 1'b1;
+    @(posedge clk);
+    drive_point();
+    mbist_en = 1'b1;
+    wait_cycles(RESET_EDGES + 4);
+    check_reg(REG_STATUS, 32'h2, 32'h2, "STATUS in BIST mode");
+
+    // a run started by the pin, then one by the register
+    bist_run_by_pin(cycles);
+    if (cycles > bist_cycles_max) bist_cycles_max = cycles;
+    check_reg(REG_MBIST_STATUS, 32'h2, 32'h7, "MBIST_STATUS after a passing run");
+    check_reg(REG_MBIST_FAIL, 32'h0, 32'hFFFF, "MBIST_FAIL after a passing run");
+    wait_cycles(50);
+    check(mbist_done, "mbist_done fell before the next start");
+
+    axi_write_done_at = 0;
+    write_reg(REG_MBIST_CTRL, 32'h1);
+    bist_start_at = axi_write_done_at;
+    wait_cycles(8);
+    check(!mbist_done, "mbist_done still high after a new start");
+    bist_done_at = 0;
+    bist_counting = 1'b1;
+    check_reg(REG_MBIST_STATUS, 32'h1, 32'h7, "MBIST_STATUS while running");
+    check_reg(REG_MBIST_CTRL, 32'h0, 32'h1, "MBIST_CTRL.start");
+    while (bist_done_at == 0) begin
+      @(posedge clk);
+      if (cycle - bist_start_at > 20000) stop_run("mbist_done did not rise after a register start");
+    end
+    bist_counting = 1'b0;
+    read_reg(REG_MBIST_CYCLES, value);
+    check(int'(bist_done_at - bist_start_at) >= int'(value[15:0]) - 2 && int'(bist_done_at - bist_start_at) <= int'(value[15:0]) + 12,
+          $sformatf("MBIST_CYCLES %0d against %0d cycles counted from the register write", value[15:0], bist_done_at - bist_start_at));
+    if (int'(value[15:0]) > bist_cycles_max) bist_cycles_max = int'(value[15:0]);
+    check(!mbist_fail, "mbist_fail high on good macros");
+    check_reg(REG_MBIST_STATUS, 32'h2, 32'h7, "MBIST_STATUS after the register run");
+
+    // a run cut short by leaving BIST mode, old completions held past the clear
+    @(posedge clk);
+    drive_point();
+    mbist_start = 1'b1;
+    wait_cycles(4);
+    drive_point();
+    mbist_start = 1'b0;
+    wait_cycles(700);
+    check(!mbist_done, "mbist_done high in the middle of a run");
+    @(posedge clk);
+    drive_point();
+    mbist_en = 1'b0;
+    wait_cycles(RESET_EDGES + 4);
+    check(!mbist_done, "mbist_done high after BIST mode ended");
+    wait_cycles(CLEAR_CYCLES + 200);
+    check(!mesh_req_ready || sb.stale_in_flight() == 0, "mesh_req_ready high with old completions outstanding");
+    hold_all = 1'b0;
+    release_all_holds();
+    wait_ready();
+    wait_cycles(20);
+    check(sb.count_stale > 0, "bench: no completion was outstanding across BIST mode");
+    check_reg(REG_STALE_CPL, 32'(sb.stale_completions), 32'hFFFF, "STALE_CPL after BIST mode");
+    check_reg(REG_STATUS, 32'h0, 32'h7, "STATUS after BIST mode");
+
+    // the arrays read as empty: the lines held before miss everywhere
+    foreach (keys[index]) begin
+      send(line(keys[index] & 1, keys[index] >> 1, warm_tag(keys[index], 0), 0), OP_PROBE);
+      send(line(keys[index] & 1, keys[index] >> 1, warm_tag(keys[index], 1), 0), OP_READ);
+    end
+    wait_quiet();
+    $display("FIGURE mbist_cycles %0d", bist_cycles_max);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // run 4: misses, victims, drains and the ordering cases
+
+  function tag_entry entry_for(bit [47:0] address);
+    foreach (sb.entries[index]) begin
+      if (sector_address_of(sb.entries[index].request.address) == sector_address_of(address)) return sb.entries[index];
+    end
+    return null;
+  endfunction
+
+  function bit outstanding(bit [47:0] address, int op);
+    foreach (sb.requests[id]) begin
+      if (sector_address_of(sb.requests[id].address) == sector_address_of(address) && sb.requests[id].op == op
+          && !sb.requests[id].responded) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function bit [47:0] dirty_line(int key);
+    set_data_t data;
+    data = sb.set_of(key);
+    for (int way = 0; way < 4; way++) begin
+      for (int sector = 0; sector < 8; sector++) begin
+        if (sector_state(data, way, sector) == STATE_DIRTY) return line(key & 1, key >> 1, way_tag(data, way), sector);
+      end
+    end
+    return '0;
+  endfunction
+
+  task automatic fill_set(int key, bit [26:0] tags[4], int sector, int op);
+    for (int way = 0; way < 4; way++) send(line(key & 1, key >> 1, tags[way], sector), op);
+  endtask
+
+  task automatic run_misses();
+    int key;
+    int keys[$];
+    bit [26:0] tags[4];
+    bit [26:0] other[4];
+    bit [47:0] x;
+    bit [47:0] address;
+    int count;
+    int accepted_before;
+    bit [47:0] full[$];
+    set_data_t data;
+    power_on();
+    wait_ready();
+
+    // same-set passes at every distance: each sees the set, LRU bits included, that the one before left
+    key = $urandom_range(1023, 0) << 1;
+    for (int way = 0; way < 4; way++) tags[way] = random_tag();
+    fill_set(key, tags, 0, OP_READ);
+    wait_quiet();
+    for (int gap = 0; gap < 10; gap++) begin
+      send(line(0, key >> 1, tags[gap % 4], 0), gap % 3 == 0 ? OP_WRITE : OP_READ);
+      wait_sent();
+      wait_cycles(gap);
+      send(line(0, key >> 1, tags[(gap + 2) % 4], 0), OP_READ);
+      wait_sent();
+      wait_cycles(gap);
+      x = line(0, key >> 1, random_tag(), 1);
+      send(x, OP_READ);
+      wait_sent();
+      wait_cycles(gap);
+      send(line(0, key >> 1, random_tag(), 2), OP_READ);
+      wait_quiet();
+      data = sb.set_of(key);
+      for (int way = 0; way < 4; way++) tags[way] = way_tag(data, way);
+    end
+
+    // clean and dirty victims, the needed sector drained first, the rest after the fill
+    key = $urandom_range(1023, 0) << 1;
+    for (int way = 0; way < 4; way++) tags[way] = random_tag();
+    fill_set(key, tags, 0, OP_READ);
+    wait_quiet();
+    send(line(0, key >> 1, tags[0], 1), OP_WRITE);
+    send(line(0, key >> 1, tags[0], 2), OP_WRITE);
+    send(line(0, key >> 1, tags[0], 5), OP_WRITE);
+    send(line(0, key >> 1, tags[0], 0), OP_WRITE);
+    wait_quiet();
+    for (int way = 1; way < 4; way++) send(line(0, key >> 1, tags[way], 0), OP_READ);
+    wait_quiet();
+    send(line(0, key >> 1, random_tag(), 2), OP_READ);
+    wait_quiet();
+    send(line(0, key >> 1, random_tag(), 3), OP_WRITE);
+    wait_quiet();
+
+    // rule 3: a read of a sector whose victim copy is still being written waits for that write
+    key = ($urandom_range(1023, 0) << 1) | 1;
+    for (int way = 0; way < 4; way++) tags[way] = random_tag();
+    fill_set(key, tags, 4, OP_WRITE);
+    wait_quiet();
+    x = line(1, key >> 1, tags[0], 4);
+    for (int way = 1; way < 4; way++) send(line(1, key >> 1, tags[way], 4), OP_PROBE);
+    send(line(1, key >> 1, tags[1], 4), OP_READ);
+    send(line(1, key >> 1, tags[2], 4), OP_READ);
+    send(line(1, key >> 1, tags[3], 4), OP_READ);
+    wait_quiet();
+    hold(FOR_MEMORY_WRITE, x);
+    send(line(1, key >> 1, random_tag(), 6), OP_READ);
+    wait_answered();
+    send(x, OP_READ);
+    wait_cycles(300);
+    check(sb.requests.size() == 1, "the read of a sector still being drained finished before its memory write");
+    release_hold(FOR_MEMORY_WRITE, x);
+    wait_quiet();
+
+    // fix 2: a probe and an invalidate of sectors still held in a victim slot wait for their writes
+    key = $urandom_range(1023, 0) << 1;
+    for (int way = 0; way < 4; way++) tags[way] = random_tag();
+    fill_set(key, tags, 1, OP_WRITE);
+    wait_quiet();
+    send(line(0, key >> 1, tags[0], 3), OP_WRITE);
+    wait_quiet();
+    for (int way = 1; way < 4; way++) send(line(0, key >> 1, tags[way], 1), OP_READ);
+    wait_quiet();
+    hold(FOR_MEMORY_WRITE, line(0, key >> 1, tags[0], 1));
+    hold(FOR_MEMORY_WRITE, line(0, key >> 1, tags[0], 3));
+    send(line(0, key >> 1, random_tag(), 0), OP_READ);
+    wait_answered();
+    send(line(0, key >> 1, tags[0], 1), OP_PROBE);
+    send(line(0, key >> 1, tags[0], 3), OP_INVALIDATE);
+    send(line(0, key >> 1, tags[0], 2), OP_PROBE);
+    wait_sent();
+    wait_cycles(200);
+    check(sb.requests.size() == 2, "a probe or invalidate of a sector held by a victim slot answered before its memory write");
+    // the slot writes its sectors one at a time under its one tag, lowest first
+    release_hold(FOR_MEMORY_WRITE, line(0, key >> 1, tags[0], 1));
+    wait_cycles(200);
+    check(sb.requests.size() == 1 && outstanding(line(0, key >> 1, tags[0], 3), OP_INVALIDATE),
+          "the probe did not answer after its sector's memory write");
+    release_hold(FOR_MEMORY_WRITE, line(0, key >> 1, tags[0], 3));
+    wait_quiet();
+
+    // R3: invalidate of a dirty sector, then a write and a read of it
+    key = ($urandom_range(1023, 0) << 1) | 1;
+    for (int way = 0; way < 4; way++) tags[way] = random_tag();
+    fill_set(key, tags, 2, OP_WRITE);
+    wait_quiet();
+    send(line(1, key >> 1, tags[1], 5), OP_READ);
+    wait_quiet();
+    x = line(1, key >> 1, tags[1], 2);
+    hold(FOR_MEMORY_WRITE, x);
+    send(x, OP_INVALIDATE);
+    send(x, OP_WRITE);
+    send(x, OP_READ);
+    wait_sent();
+    wait_cycles(200);
+    check(sb.requests.size() == 3, "requests behind an invalidate of a dirty sector answered before its memory write");
+    release_hold(FOR_MEMORY_WRITE, x);
+    wait_quiet();
+    // the same with the way left empty, so that the write misses on its tag
+    x = line(1, key >> 1, tags[2], 2);
+    hold(FOR_MEMORY_WRITE, x);
+    send(x, OP_INVALIDATE);
+    send(x, OP_WRITE);
+    send(x, OP_PROBE);
+    wait_sent();
+    wait_cycles(100);
+    release_hold(FOR_MEMORY_WRITE, x);
+    wait_quiet();
+
+    // R5: three requests to one sector, the third sent as the first one's update passes
+    key = $urandom_range(1023, 0) << 1;
+    x = line(0, key >> 1, random_tag(), 6);
+    hold(FOR_FILL, x);
+    send(x, OP_READ);
+    send(x, OP_WRITE);
+    wait_sent();
+    while (entry_for(x) == null || !entry_for(x).read_done || !entry_for(x).fill_sent) @(posedge clk);
+    wait_cycles(20);
+    check(outstanding(x, OP_READ) && outstanding(x, OP_WRITE), "a request to a sector answered before the sector's fill completed");
+    release_hold(FOR_FILL, x);
+    while (entry_for(x) != null && entry_for(x).kind == ENTRY_FILL) @(posedge clk);
+    send(x, OP_READ);
+    wait_quiet();
+
+    // R4: four dirty victims hold every slot, a fifth dirty eviction and then a dirty invalidate wait
+    keys.delete();
+    for (int index = 0; index < 5; index++) begin
+      key = ($urandom_range(1023, 0) << 1) | (index & 1);
+      while (sb.sets.exists(key)) key = ($urandom_range(1023, 0) << 1) | (index & 1);
+      keys.push_back(key);
+      for (int way = 0; way < 4; way++) send(line(key & 1, key >> 1, warm_tag(key, way), 0), OP_WRITE);
+    end
+    wait_quiet();
+    hold_bank(FOR_MEMORY_WRITE, 0);
+    hold_bank(FOR_MEMORY_WRITE, 1);
+    for (int index = 0; index < 4; index++) send(line(keys[index] & 1, keys[index] >> 1, random_tag(), 0), OP_READ);
+    wait_answered();
+    wait_cycles(40);
+    check_occupancy("with four busy victim slots");
+    x = line(keys[4] & 1, keys[4] >> 1, random_tag(), 1);
+    send(x, OP_READ);
+    wait_sent();
+    wait_cycles(100);
+    check(sb.entries_of_kind(ENTRY_WAIT_SLOT) == 1, "bench: the wait for a victim slot was not predicted");
+    check(outstanding(x, OP_READ) && sb.mc_flight.size() == 4, "a dirty eviction went ahead with every victim slot busy");
+    check(release_one(FOR_MEMORY_WRITE, '0, 1'b1), "bench: no memory write in flight");
+    wait_answered();
+    wait_cycles(40);
+    address = dirty_line(keys[4]);
+    send(address, OP_INVALIDATE);
+    wait_sent();
+    wait_cycles(100);
+    check(sb.entries_of_kind(ENTRY_WAIT_SLOT) == 1, "bench: the wait of an invalidate for a victim slot was not predicted");
+    check(outstanding(address, OP_INVALIDATE), "a dirty invalidate went ahead with every victim slot busy");
+    check(release_one(FOR_MEMORY_WRITE, '0, 1'b1), "bench: no memory write in flight");
+    count = 0;
+    while (sb.entries_of_kind(ENTRY_WAIT_SLOT) != 0) begin
+      @(posedge clk);
+      if (++count > 2000) stop_run("the dirty invalidate did not take the freed slot");
+    end
+    wait_cycles(100);
+    release_all_holds();
+    wait_quiet();
+
+    // R6: a way whose old line still drains is skipped although LRU points at it
+    key = ($urandom_range(1023, 0) << 1) | 1;
+    for (int way = 0; way < 4; way++) tags[way] = random_tag();
+    fill_set(key, tags, 0, OP_WRITE);
+    wait_quiet();
+    for (int way = 1; way < 4; way++) send(line(1, key >> 1, tags[way], 0), OP_READ);
+    wait_quiet();
+    hold(FOR_MEMORY_WRITE, line(1, key >> 1, tags[0], 0));
+    other[0] = random_tag();
+    send(line(1, key >> 1, other[0], 1), OP_READ);
+    wait_answered();
+    send(line(1, key >> 1, tags[2], 0), OP_READ);
+    send(line(1, key >> 1, tags[1], 0), OP_READ);
+    send(line(1, key >> 1, tags[3], 0), OP_READ);
+    wait_answered();
+    send(line(1, key >> 1, random_tag(), 1), OP_READ);
+    wait_answered();
+    release_all_holds();
+    wait_quiet();
+
+    // rule 4: every way fill pending, a fifth line waits for a way
+    key = $urandom_range(1023, 0) << 1;
+    for (int way = 0; way < 4; way++) tags[way] = random_tag();
+    for (int way = 0; way < 4; way++) hold(FOR_FILL, line(0, key >> 1, tags[way], 0));
+    fill_set(key, tags, 0, OP_READ);
+    wait_sent();
+    x = line(0, key >> 1, random_tag(), 0);
+    send(x, OP_WRITE);
+    wait_sent();
+    wait_cycles(100);
+    check(sb.entries_of_kind(ENTRY_WAIT_WAY) == 1, "bench: the wait for a way was not predicted");
+    release_hold(FOR_FILL, line(0, key >> 1, tags[2], 0));
+    wait_cycles(200);
+    release_all_holds();
+    wait_quiet();
+
+    // fix 3: demand commands go ahead of later drain reads and fills of their location
+    key = ($urandom_range(1023, 0) << 1) | 1;
+    for (int way = 0; way < 4; way++) tags[way] = random_tag();
+    fill_set(key, tags, 0, OP_READ);
+    wait_quiet();
+    dc_hold = 1'b1;
+    send(line(1, key >> 1, tags[0], 0), OP_WRITE);
+    send(line(1, key >> 1, tags[1], 0), OP_READ);
+    send(line(1, key >> 1, tags[2], 0), OP_READ);
+    send(line(1, key >> 1, tags[3], 0), OP_READ);
+    send(line(1, key >> 1, random_tag(), 0), OP_READ);
+    send(line(1, key >> 1, random_tag(), 0), OP_READ);
+    wait_sent();
+    wait_cycles(60);
+    dc_hold = 1'b0;
+    wait_quiet();
+
+    // miss queue full: a blocked head, hits behind it, and a tag update that must pass it
+    entry_cap = MQ_DEPTH + 1;
+    keys.delete();
+    for (int index = 0; index < 2; index++) keys.push_back(($urandom_range(1023, 0) << 1) | index);
+    warm(keys, 2, 1, 0);
+    hold_bank(FOR_FILL, 0);
+    hold_bank(FOR_MEMORY_READ, 0);
+    other[0] = random_tag();
+    full.delete();
+    for (int index = 0; index < MQ_DEPTH; index++) begin
+      key = $urandom_range(1023, 0) << 1;
+      while (sb.sets.exists(key) || key == keys[0]) key = $urandom_range(1023, 0) << 1;
+      full.push_back(line(0, key >> 1, other[0], index));
+      send(full[index], OP_READ);
+    end
+    wait_sent();
+    while (sb.mc_flight.size() < MQ_DEPTH || sb.dc_flight.size() < MQ_DEPTH) @(posedge clk);
+    wait_cycles(16);
+    check_occupancy("with the bank 0 miss queue full");
+    key = $urandom_range(1023, 0) << 1;
+    while (sb.sets.exists(key)) key = $urandom_range(1023, 0) << 1;
+    x = line(0, key >> 1, random_tag(), 0);
+    send(x, OP_READ);
+    send(line(0, keys[0] >> 1, warm_tag(keys[0], 0), 0), OP_READ);
+    send(line(1, keys[1] >> 1, warm_tag(keys[1], 1), 0), OP_PROBE);
+    wait_sent();
+    wait_cycles(100);
+    check(sb.mc_flight.size() == MQ_DEPTH, "a ninth miss of bank 0 sent its memory read with the queue full");
+    check(!outstanding(line(1, keys[1] >> 1, warm_tag(keys[1], 1), 0), OP_PROBE), "a bank 1 hit waited behind bank 0's blocked head");
+    check(release_one(FOR_MEMORY_READ, full[0], 1'b0) && release_one(FOR_FILL, full[0], 1'b0), "bench: the first miss has no commands in flight");
+    count = 0;
+    while (outstanding(full[0], OP_READ)) begin
+      @(posedge clk);
+      if (++count > 2000) stop_run("the tag update that frees an entry did not pass the blocked head");
+    end
+    wait_cycles(100);
+    check(entry_for(x) != null && entry_for(x).read_sent, "the blocked ninth miss did not go ahead when an entry freed");
+    release_all_holds();
+    entry_cap = 6;
+    wait_quiet();
+
+    // response FIFO full under mesh_rsp_ready low
+    keys.delete();
+    for (int index = 0; index < 4; index++) keys.push_back(($urandom_range(1023, 0) << 1) | (index & 1));
+    warm(keys, 4, 1, 0);
+    rsp_hold = 1'b1;
+    accepted_before = accepted_count;
+    for (int index = 0; index < 40; index++) begin
+      key = keys[index % 4];
+      send(line(key & 1, key >> 1, warm_tag(key, $urandom_range(3, 0)), 0), $urandom_range(2, 0));
+    end
+    wait_cycles(300);
+    count = accepted_count - accepted_before;
+    $display("accepted %0d of 40 hits while mesh_rsp_ready was low", count);
+    check(count < 40, "the slice kept accepting with its response port stalled");
+    rsp_hold = 1'b0;
+    wait_quiet();
+
+    // basic operations: probes, invalidates, unknown codes
+    key = ($urandom_range(1023, 0) << 1) | 1;
+    x = line(1, key >> 1, random_tag(), 3);
+    send(x, OP_PROBE);
+    send(x, OP_INVALIDATE);
+    send(x, 5);
+    send(x, 15);
+    send(x, OP_WRITE);
+    wait_quiet();
+    send(x, OP_PROBE);
+    send(x, 9);
+    send(x, OP_READ);
+    send(x, OP_INVALIDATE);
+    send(line(1, key >> 1, tags[0], 3), OP_INVALIDATE);
+    wait_quiet();
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // run 5: ECC injection and correction
+
+  task automatic run_ecc();
+    int keys[$];
+    int key;
+    int bits[$];
+    set_data_t data;
+    power_on();
+    wait_ready();
+    for (int index = 0; index < 2; index++) keys.push_back(($urandom_range(1023, 0) << 1) | index);
+    warm(keys, 4, 2, 30);
+
+    // one bit of every field: tags and states of each way, LRU, check bits
+    for (int way = 0; way < 4; way++) begin
+      bits.push_back(43 * way + $urandom_range(26, 0));
+      bits.push_back(43 * way + 27 + $urandom_range(15, 0));
+    end
+    bits.push_back(172);
+    bits.push_back(173);
+    bits.push_back(174);
+    bits.push_back(175);
+    bits.push_back(179);
+    bits.push_back(183);
+    foreach (bits[index]) begin
+      key = keys[index % 2];
+      inject_and_write(key, bits[index], 0, 1'b0);
+      data = sb.set_of(key);
+      send(line(key & 1, key >> 1, way_tag(data, index % 4), 1), index % 3 == 0 ? OP_READ : OP_PROBE);
+      wait_answered();
+      send(line(key & 1, key >> 1, way_tag(data, (index + 1) % 4), 0), OP_PROBE);
+      wait_answered();
+      check_counters($sformatf("after a single-bit error in bit %0d", bits[index]));
+    end
+    // a bit number past the codeword flips nothing
+    inject_and_write(keys[0], 200, 0, 1'b0);
+    send(line(keys[0] & 1, keys[0] >> 1, warm_tag(keys[0], 1), 0), OP_PROBE);
+    wait_answered();
+    check_counters("after an injection past the codeword");
+
+    // a miss into a set with a corrected error allocates normally
+    inject_and_write(keys[1], 60, 0, 1'b0);
+    send(line(keys[1] & 1, keys[1] >> 1, random_tag(), 6), OP_READ);
+    wait_quiet();
+    check_counters("after a miss that corrected an error");
+
+    // the counters and ECC_LAST clear on any write
+    write_reg(REG_ECC_CORRECTED, 32'h0);
+    sb.ecc_corrected = 0;
+    write_reg(REG_ECC_LAST, 32'h0);
+    sb.ecc_last[31] = 1'b0;
+    check_counters("after clearing");
+
+    // double-bit errors: status 1, nothing written back, the error stays, no allocation
+    inject_and_write(keys[0], 10, 100, 1'b1);
+    data = sb.set_of(keys[0]);
+    send(line(keys[0] & 1, keys[0] >> 1, way_tag(data, 0), 0), OP_READ);
+    wait_answered();
+    send(line(keys[0] & 1, keys[0] >> 1, way_tag(data, 1), 0), OP_WRITE);
+    wait_answered();
+    send(line(keys[0] & 1, keys[0] >> 1, random_tag(), 0), OP_READ);
+    wait_answered();
+    send(line(keys[0] & 1, keys[0] >> 1, way_tag(data, 2), 1), OP_INVALIDATE);
+    wait_quiet();
+    check_counters("after double-bit errors");
+    inject_and_write(keys[1], 50, 180, 1'b1);
+    send(line(keys[1] & 1, keys[1] >> 1, way_tag(data, 3), 0), OP_PROBE);
+    wait_answered();
+    send(line(keys[1] & 1, keys[1] >> 1, random_tag(), 2), OP_WRITE);
+    wait_quiet();
+    check_counters("after a data and check bit error");
+    write_reg(REG_ECC_UNCORRECTABLE, 32'h1234);
+    sb.ecc_uncorrectable = 0;
+    check_counters("after clearing the uncorrectable count");
+
+    // a core reset clears the arrays, and the registers return to reset
+    core_reset(8);
+    wait_ready();
+    check_counters("after a core reset");
+    send(line(keys[0] & 1, keys[0] >> 1, way_tag(data, 0), 0), OP_PROBE);
+    wait_quiet();
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // runs 6 and 8: random traffic over a few sets and tags
+
+  task automatic random_pools(int set_count, int tag_count, int sectors);
+    int key;
+    pool_keys.delete();
+    pool_tags.delete();
+    for (int index = 0; index < set_count; index++) begin
+      key = $urandom_range(2047, 0);
+      pool_keys.push_back(key);
+    end
+    for (int index = 0; index < tag_count; index++) pool_tags.push_back(random_tag());
+    pool_sectors = sectors;
+  endtask
+
+  task automatic run_random(bit backpressure);
+    power_on();
+    wait_ready();
+
+    // every value of addr[20:10] once
+    if (!backpressure) begin
+      sweep_next = 0;
+      sweep_traffic = 1'b1;
+      while (sweep_next < 2048) @(posedge clk);
+      sweep_traffic = 1'b0;
+      wait_quiet();
+    end
+
+    random_pools(backpressure ? 6 : 4, 7, 4);
+    cpl_delay_min = 1;
+    cpl_delay_max = 40;
+    if (backpressure) begin
+      rsp_ready_percent = 60;
+      dc_ready_percent = 50;
+      mc_ready_percent = 50;
+    end
+    random_traffic = 1'b1;
+    for (int phase = 0; phase < 8; phase++) begin
+      wait_cycles(2500);
+      if (backpressure) begin
+        rsp_hold = 1'b1;
+        wait_cycles($urandom_range(120, 20));
+        rsp_hold = 1'b0;
+        dc_hold = 1'b1;
+        wait_cycles($urandom_range(60, 10));
+        dc_hold = 1'b0;
+      end else if (phase == 3) begin
+        random_pools(3, 6, 8);
+      end
+    end
+    random_traffic = 1'b0;
+    rsp_ready_percent = 100;
+    dc_ready_percent = 100;
+    mc_ready_percent = 100;
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // run 7: resets
+
+  task automatic run_resets();
+    bit [31:0] value;
+    bit [1:0] response;
+    bit aborted;
+    int stale_expected;
+    int keys[$];
+
+    // power-on with a request and a register read waiting at the port
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(6);
+    send(line(0, 5, random_tag(), 0), OP_READ);
+    fork
+      begin
+        axi_read(REG_ID, value, response, aborted);
+        check(value == ID_VALUE && response == 0, $sformatf("first register read after power-on returned %h", value));
+      end
+      begin
+        wait_cycles(10);
+        drive_point();
+        axi_rst_n = 1'b1;
+        wait_cycles(6);
+        drive_point();
+        rst_n = 1'b1;
+      end
+    join
+    wait_sent();
+    check(last_accept_at == ready_rose_at, "the request waiting through power-on was not taken in the first ready cycle");
+    wait_quiet();
+    check_reg(REG_CONFIG, 32'h1, 32'hFFFF_FFFF, "CONFIG after power-on");
+    check_reg(REG_STATUS, 32'h0, 32'hF, "STATUS after power-on");
+
+    // registers: wstrb, unlisted addresses, read-only writes, CONFIG.accept
+    begin
+      axi_write(12'h044, 32'h1, 4'hF, 0, response, aborted);
+      check(response == 2'b10, "write to an unlisted address did not respond SLVERR");
+      axi_read(12'h048, value, response, aborted);
+      check(response == 2'b10 && value == 0, "read of an unlisted address did not respond SLVERR with zero");
+      axi_read(12'h00C, value, response, aborted);
+      check(response == 2'b10 && value == 0, "read of 0x00C did not respond SLVERR with zero");
+      axi_write(REG_ID, 32'h0, 4'hF, 1, response, aborted);
+      check(response == 2'b00, "write to ID did not respond OKAY");
+      check_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+      axi_write(REG_CONFIG, 32'h0, 4'h2, 2, response, aborted);
+      check_reg(REG_CONFIG, 32'h1, 32'hFFFF_FFFF, "CONFIG after a write with byte 0 not enabled");
+      write_reg(REG_CONFIG, 32'h0);
+      wait_cycles(8);
+      accept_disabled = 1'b1;
+      send(line(1, 9, random_tag(), 0), OP_PROBE);
+      wait_cycles(100);
+      accept_disabled = 1'b0;
+      write_reg(REG_CONFIG, 32'h1);
+      wait_quiet();
+    end
+
+    // core reset alone in mid-traffic, completions returned after it
+    keys.push_back($urandom_range(2047, 0));
+    keys.push_back($urandom_range(2047, 0));
+    warm(keys, 3, 1, 50);
+    pool_keys = keys;
+    pool_tags.delete();
+    for (int index = 0; index < 6; index++) pool_tags.push_back(index < 3 ? warm_tag(keys[0], index) : random_tag());
+    pool_sectors = 4;
+    hold_bank(FOR_FILL, 1);
+    random_traffic = 1'b1;
+    wait_cycles(400);
+    random_traffic = 1'b0;
+    hold_all = 1'b1;
+    begin
+      fork
+        begin
+          // a register read waiting through the reset
+          wait_cycles(3);
+          axi_read(REG_CONFIG, value, response, aborted);
+          check(value == 32'h1, "CONFIG read across a core reset");
+        end
+        begin
+          // an old completion waits at its port through the reset and goes in its first ready cycle
+          wait_cycles(RESET_EDGES + 2);
+          check(release_one(FOR_FILL, '0, 1'b1), "bench: no fill in flight at the reset");
+        end
+        core_reset(30);
+      join
+    end
+    send(line(0, 7, random_tag(), 2), OP_WRITE);
+    wait_cycles(20);
+    check_reg(REG_STATUS, 32'h1, 32'h1, "STATUS.clear just after a core reset");
+    wait_cycles(CLEAR_CYCLES + 100);
+    check(!mesh_req_ready || sb.stale_in_flight() == 0, "mesh_req_ready high while old completions were outstanding");
+    stale_expected = sb.stale_in_flight();
+    check_reg(REG_STATUS, stale_expected > 0 ? 32'h4 : 32'h0, 32'h7, "STATUS while old completions are outstanding");
+    release_all_holds();
+    wait_ready();
+    wait_sent();
+    check(last_accept_at == ready_rose_at, "the request waiting through the core reset was not taken in the first ready cycle");
+    wait_quiet();
+    check(stale_expected > 0, "bench: no completion was outstanding across the core reset");
+    check_reg(REG_STALE_CPL, 32'(sb.stale_completions), 32'hFFFF, "STALE_CPL after a core reset");
+    write_reg(REG_STALE_CPL, 32'h0);
+    sb.stale_completions = 0;
+
+    // AXI4-Lite reset alone in mid-transfer, traffic running on
+    random_traffic = 1'b1;
+    fork
+      begin
+        axi_write(REG_CONFIG, 32'h1, 4'hF, 1, response, aborted);
+      end
+      begin
+        wait_cycles(3);
+        axi_abort = 1'b1;
+        @(posedge axi_clk);
+        drive_point();
+        axi_rst_n = 1'b0;
+      end
+    join
+    axi_abort = 1'b0;
+    wait_cycles(40);
+    fork
+      begin
+        axi_read(REG_CONFIG, value, response, aborted);
+        check(value == 32'h1 && response == 0, "first register read after the AXI4-Lite reset");
+      end
+      begin
+        wait_cycles(20);
+        @(posedge axi_clk);
+        drive_point();
+        axi_rst_n = 1'b1;
+      end
+    join
+    random_traffic = 1'b0;
+    wait_quiet();
+    check_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the AXI4-Lite reset");
+    check_counters("after the AXI4-Lite reset");
+
+    // a read whose data waits when the AXI4-Lite reset comes
+    fork
+      begin
+        axi_read(REG_ID, value, response, aborted);
+      end
+      begin
+        while (!(s_axi_arvalid && s_axi_arready)) @(posedge axi_clk);
+        axi_abort = 1'b1;
+        @(posedge axi_clk);
+        drive_point();
+        axi_rst_n = 1'b0;
+      end
+    join
+    axi_abort = 1'b0;
+    wait_cycles(20);
+    drive_point();
+    axi_rst_n = 1'b1;
+    wait_cycles(10);
+    check_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a read cut by the AXI4-Lite reset");
+
+    // a short core reset, then traffic at once
+    core_reset(RESET_EDGES + 1);
+    send(line(1, 3, random_tag(), 1), OP_READ);
+    wait_ready();
+    wait_quiet();
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // start
+
+  initial begin
+    sb = new();
+    if (!$value$plusargs("test=%s", test)) test = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    sb.trace = trace;
+    void'($urandom(seed));
+    cycle = 0;
+    checking = 1'b0;
+    run_limit = 400000;
+    last_progress = 0;
+    reset_low_edges = 0;
+    reset_high_edges = 0;
+    bist_high_edges = 0;
+    bist_low_edges = 0;
+    axi_low_edges = 0;
+    core_release_at = 0;
+    awaiting_ready = 1'b0;
+    accept_disabled = 1'b0;
+    random_traffic = 1'b0;
+    workload_traffic = 1'b0;
+    sweep_traffic = 1'b0;
+    sweep_next = 0;
+    entry_cap = 6;
+    foreach (id_busy[index]) id_busy[index] = 1'b0;
+    presented_id = 0;
+    presented_measured = 1'b0;
+    accepted_count = 0;
+    last_accept_at = 0;
+    pool_sectors = 4;
+    next_bank = 0;
+    window_open = 1'b0;
+    window_accepts = 0;
+    window_misses = 0;
+    rsp_ready_percent = 100;
+    rsp_hold = 1'b0;
+    dc_ready_percent = 100;
+    mc_ready_percent = 100;
+    dc_hold = 1'b0;
+    cpl_delay_min = 1;
+    cpl_delay_max = 12;
+    hold_all = 1'b0;
+    dc_presented_tag = -1;
+    mc_presented_tag = -1;
+    previous_rsp_valid = 1'b0;
+    previous_rsp_ready = 1'b0;
+    previous_rsp_data = '0;
+    previous_dc_valid = 1'b0;
+    previous_dc_ready = 1'b0;
+    previous_dc_data = '0;
+    previous_mc_valid = 1'b0;
+    previous_mc_ready = 1'b0;
+    previous_mc_data = '0;
+    dc_presented_at = 0;
+    bist_start_at = 0;
+    bist_done_at = 0;
+    bist_counting = 1'b0;
+    bist_cycles_max = 0;
+    axi_busy = 1'b0;
+    axi_abort = 1'b0;
+    axi_in_reset = 1'b0;
+    axi_write_done_at = 0;
+    ready_rose_at = 0;
+
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    mbist_en = 1'b0;
+    mbist_start = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mesh_req_valid = 1'b0;
+    mesh_req_addr = '0;
+    mesh_req_op = '0;
+    mesh_req_id = '0;
+    mesh_rsp_ready = 1'b0;
+    dc_cmd_ready = 1'b0;
+    dc_cpl_valid = 1'b0;
+    dc_cpl_data = '0;
+    mc_cmd_ready = 1'b0;
+    mc_cpl_valid = 1'b0;
+    mc_cpl_data = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "mbist": run_mbist();
+      "misses": run_misses();
+      "ecc": run_ecc();
+      "backpressure": run_random(1'b1);
+      "resets": run_resets();
+      "random": run_random(1'b0);
+      default: stop_run({"unknown test ", test});
+    endcase
+  end
+
+endmodule
