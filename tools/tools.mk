@@ -1,0 +1,28 @@
+# Tool invocations of the flow stages: gatesyn synthesizes, laypnr floorplans and places,
+# openroad draws the picture and ImageMagick scales it down
+
+PNR := laypnr -exit
+
+$(NETLIST): $(BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	SYNTH_DIR=$(@D) RTL_FILES="$(RTL)" gatesyn tools/synth.tcl 2>&1 | tee $(@D)/synth.log
+
+$(FLOORPLAN): $(BUILD)/stamps/floorplan
+	@mkdir -p $(@D)
+	NETLIST=$(NETLIST) STAGE_DIR=$(@D) $(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+
+$(GPLACE): $(BUILD)/stamps/gplace
+	@mkdir -p $(@D)
+	DB_IN=$(FLOORPLAN) STAGE_DIR=$(@D) PLACE_STEP=global $(PNR) flow/place.tcl 2>&1 | tee $(@D)/gplace.log
+
+$(PLACE): $(BUILD)/stamps/place
+	@mkdir -p $(@D)
+	DB_IN=$(GPLACE) STAGE_DIR=$(@D) PLACE_STEP=legal $(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log
+
+$(PICTURE): $(BUILD)/stamps/picture
+	DEF_IN=$(PLACE:.odb=.def) PICTURE=$(@:.png=_large.png) QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+		flow/picture.tcl 2>&1 | tee $(@D)/picture.log
+	convert $(@:.png=_large.png) -resize 900x -colors 32 $@
+
+ci-flow: $(GPLACE)
+	DB_IN=$(GPLACE) $(PNR) flow/checks.tcl 2>&1 | tee $(BUILD)/gplace/checks.log
