@@ -1,0 +1,55 @@
+# Europa-TAG implementation flow
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := europa_tag
+BUILD ?= build/flow
+THREADS ?= 4
+MQ_DEPTH ?= 8
+SDC ?= constraints/europa_tag.sdc
+RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN := $(BUILD)/floorplan/$(TOP).odb
+GPLACE := $(BUILD)/gplace/$(TOP).odb
+PLACE := $(BUILD)/place/$(TOP).odb
+PICTURE := $(BUILD)/place/$(TOP).png
+
+export THREADS MQ_DEPTH
+export SDC_FILE := $(SDC)
+
+.PHONY: synth floorplan gplace place picture ci-flow FORCE
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+gplace: $(GPLACE)
+place: $(PLACE)
+picture: $(PICTURE)
+
+# A stage reruns when the content of its inputs or its settings change, not their dates:
+# $(call stamp,FILES,SETTINGS) rewrites the stamp only when their hash changes
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FLOW_SCRIPTS := flow/setup.tcl flow/scan.tcl
+
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl,MQ_DEPTH=$(MQ_DEPTH))
+
+$(BUILD)/stamps/floorplan: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(SDC) $(FLOW_SCRIPTS) flow/floorplan.tcl,THREADS=$(THREADS))
+
+$(BUILD)/stamps/gplace: $(FLOORPLAN) FORCE
+	$(call stamp,$(FLOORPLAN:.odb=.def) $(SDC) $(FLOW_SCRIPTS) flow/place.tcl,THREADS=$(THREADS))
+
+$(BUILD)/stamps/place: $(GPLACE) FORCE
+	$(call stamp,$(GPLACE:.odb=.def) $(SDC) $(FLOW_SCRIPTS) flow/place.tcl,THREADS=$(THREADS))
+
+$(BUILD)/stamps/picture: $(PLACE) FORCE
+	$(call stamp,$(PLACE:.odb=.def) flow/picture.tcl,)
+
+include tools/tools.mk

@@ -1,0 +1,233 @@
+# Floorplan: outline, rows, macros, pins, taps, power grid, scan flops
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+read_sdc $::env(SDC_FILE)
+
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+report_cells $out/synthesized_cells.rpt
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { expr {double($value) / $::dbu} }
+proc units {value} { expr {round($value * $::dbu)} }
+
+# Synthesized area
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Outline. The die is 1.4 times as wide as tall, and the core is 53% full of synthesized cells
+# and macros. The core keeps a margin to the die edge for the pins and snaps to rows and sites.
+set utilization 0.53
+set aspect_ratio 1.4
+set core_margin 1.08
+set site_width 0.054
+set row_height 0.27
+set core_needed [expr {($cell_area + $macro_area) / $utilization}]
+set a $aspect_ratio
+set b [expr {-2.0 * $core_margin * ($aspect_ratio + 1.0)}]
+set c [expr {4.0 * $core_margin * $core_margin - $core_needed}]
+set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set core_width [expr {round(($aspect_ratio * $die_height - 2.0 * $core_margin) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - 2.0 * $core_margin) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2.0 * $core_margin}]
+set die_height [expr {$core_height + 2.0 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_layers
+
+# Macros. Each row is one column, its 256x64 above its 256x128, with all pins on the west edge
+# at R0. Each bank field holds two facing pairs (MY, channel, R0), so every column's pins face a
+# channel that holds that row's input flops and collar. The fields sit at mid height. Bank 0
+# field follows the west strip and bank 1 field is its mirror against the east edge, with rows
+# numbered from the centre outwards.
+set channel_width 12.0
+set west_strip 12.0
+set rows_per_bank 4
+foreach inst $macros {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^g_bank\[([01])\]\.g_row\[([0-3])\]\.u_row\.u_ram(128|64)$} $name -> bank row size]
+            && ![regexp {^u_row_b([01])_r([0-3])\.u_ram(128|64)$} $name -> bank row size]} {
+        error "macro $name is not a row macro"
+    }
+    set macro($bank,$row,$size) $inst
+}
+set macro_width [microns [[$macro(0,0,128) getMaster] getWidth]]
+set height_128 [microns [[$macro(0,0,128) getMaster] getHeight]]
+set height_64 [microns [[$macro(0,0,64) getMaster] getHeight]]
+set field_width [expr {$rows_per_bank * $macro_width + 2 * $channel_width}]
+set column_offsets [list 0.0 [expr {$macro_width + $channel_width}] [expr {2 * $macro_width + $channel_width}] \
+                        [expr {3 * $macro_width + 2 * $channel_width}]]
+set column_orientations {MY R0 MY R0}
+set core_right [expr {$core_margin + $core_width}]
+set field_left(0) $west_strip
+set field_left(1) [expr {$core_right - $field_width}]
+set field_bottom [expr {$core_margin + round(($core_height - $height_128 - $height_64) / 2.0 / $row_height) * $row_height}]
+set centre_left [expr {$field_left(0) + $field_width}]
+set centre_right $field_left(1)
+foreach bank {0 1} columns {{3 2 1 0} {0 1 2 3}} {
+    foreach row {0 1 2 3} column $columns {
+        set x [expr {$field_left($bank) + [lindex $column_offsets $column]}]
+        set orientation [lindex $column_orientations $column]
+        place_macro -macro_name [$macro($bank,$row,128) getName] -location [list $x $field_bottom] -orientation $orientation
+        place_macro -macro_name [$macro($bank,$row,64) getName] -location [list $x [expr {$field_bottom + $height_128}]] \
+            -orientation $orientation
+    }
+}
+foreach inst $macros {
+    $inst setPlacementStatus FIRM
+}
+
+# Rows stop 1 um short of every macro
+set macro_halo 1.0
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Taps. Every row piece gets taps no more than 40 um apart and no more than 20 um from its ends,
+# the short pieces in the channels included, which the kit's tap insertion leaves without.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set tap_width [$tap_master getWidth]
+set tap_pitch 40.0
+set site_units [units $site_width]
+set tap_count 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [$box xMin]
+    set length [expr {[$box xMax] - $left}]
+    set taps [expr {max(1, int(ceil([microns $length] / $tap_pitch)))}]
+    for {set index 0} {$index < $taps} {incr index} {
+        set centre [expr {$left + ($index + 0.5) * $length / $taps}]
+        set x [expr {$left + int(($centre - $tap_width / 2.0 - $left) / $site_units) * $site_units}]
+        set x [expr {min(max($x, $left), [$box xMax] - $tap_width)}]
+        set tap [odb::dbInst_create $block $tap_master welltap_$tap_count]
+        $tap setOrient [$row getOrient]
+        $tap setLocation $x [$box yMin]
+        $tap setPlacementStatus LOCKED
+        incr tap_count
+    }
+}
+puts "taps: $tap_count"
+
+# Pins. Mesh stop on the north edge over the centre with clk and rst_n in its middle, memory
+# channels on the south edge over the centre, register port, BIST and scan on the west edge.
+proc ports_matching {patterns} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+# The mesh pins get a stretch a fifth longer than they need at two M5 tracks apart, centred on
+# clk and rst_n, so that these two end up in their middle.
+set pin_margin 2.0
+set centre_middle [expr {($centre_left + $centre_right) / 2.0}]
+place_pin -pin_name clk -layer M5 -location [list [expr {$centre_middle - 0.1}] $die_height] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre_middle + 0.1}] $die_height] -force_to_die_boundary
+set mesh_pins [ports_matching {mesh_*}]
+set mesh_half_span [expr {0.6 * [llength $mesh_pins] * 2 * 0.048}]
+set_io_pin_constraint -pin_names $mesh_pins \
+    -region top:[expr {$centre_middle - $mesh_half_span}]-[expr {$centre_middle + $mesh_half_span}]
+set_io_pin_constraint -pin_names [ports_matching {dc_* mc_*}] \
+    -region bottom:[expr {$centre_left + $pin_margin}]-[expr {$centre_right - $pin_margin}]
+set_io_pin_constraint -pin_names [ports_matching {s_axi_* axi_clk axi_rst_n mbist_* scan_*}] -region left:*
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $pin_margin
+
+# Power grid: M1 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the pins.
+# M6 and M8 run the same way, so sparse M7 straps join them. Over the macros, M5 straps cross
+# their M4 supply pins and join the M6 straps.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 10.8
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Vias at the default pitch break the kit's spacing rules on V6 and V8
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_.*} -halo $macro_halo -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.7 -offset 1.35
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# Scan flops in place of plain flops
+swap_scan_flops
+
+set report [open $out/floorplan.rpt w]
+puts $report "die_um [format "%.3f %.3f" $die_width $die_height]"
+puts $report "core_um [format "%.3f %.3f" $core_width $core_height]"
+puts $report "core_margin_um $core_margin"
+puts $report "synthesized_cell_area_um2 [format %.1f $cell_area]"
+puts $report "macro_area_um2 [format %.1f $macro_area]"
+puts $report "utilization [format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"
+puts $report "aspect_ratio [format %.4f [expr {$die_width / $die_height}]]"
+puts $report "macro_halo_um $macro_halo"
+puts $report "channel_um $channel_width"
+puts $report "west_strip_um $west_strip"
+puts $report "bank0_field_um [format "%.3f %.3f" $field_left(0) [expr {$field_left(0) + $field_width}]]"
+puts $report "bank1_field_um [format "%.3f %.3f" $field_left(1) [expr {$field_left(1) + $field_width}]]"
+puts $report "taps $tap_count"
+foreach inst $macros {
+    set box [$inst getBBox]
+    puts $report "macro [$inst getName] [$inst getOrient] [format {%.3f %.3f %.3f %.3f} [microns [$box xMin]] \
+        [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]"
+}
+close $report
+
+# Pin order along each edge, for the neighbours' owners
+set pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$y >= $die_height - $core_margin} {
+        lappend pins [list north $x [$bterm getName] $x $y]
+    } elseif {$y <= $core_margin} {
+        lappend pins [list south $x [$bterm getName] $x $y]
+    } elseif {$x <= $core_margin} {
+        lappend pins [list west $y [$bterm getName] $x $y]
+    } else {
+        lappend pins [list east $y [$bterm getName] $x $y]
+    }
+}
+set report [open $out/pins.rpt w]
+foreach pin [lsort -index 0 [lsort -real -index 1 $pins]] {
+    lassign $pin edge -> name x y
+    puts $report [format "%-5s %-24s %8.3f %8.3f" $edge $name $x $y]
+}
+close $report
+
+write_db $out/$top.odb
+write_def $out/$top.def
+puts "floorplan: [expr {[clock seconds] - $stage_start}] s"
