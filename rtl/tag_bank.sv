@@ -124,6 +124,48 @@ module tag_bank
     return result;
   endfunction
 
+  // Set fields are written only at constant positions. A write at a computed
+  // position becomes a shift by a negative amount in the synthesized netlist,
+  // and netlist simulation reads that shift differently from the RTL.
+  function automatic logic [DATA_BITS-1:0] set_state(
+    input logic [DATA_BITS-1:0]   set,
+    input logic [1:0]             way,
+    input logic [SECTOR_BITS-1:0] sector,
+    input logic [1:0]             state
+  );
+    logic [DATA_BITS-1:0] result;
+    result = set;
+    for (int way_index = 0; way_index < WAYS; way_index++) begin
+      for (int sector_index = 0; sector_index < SECTORS; sector_index++) begin
+        if ((way == 2'(way_index)) && (sector == SECTOR_BITS'(sector_index))) begin
+          result[way_index * WAY_FIELD + TAG_BITS + 2 * sector_index +: 2] = state;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // New line with only the requested sector fill pending
+  function automatic logic [DATA_BITS-1:0] set_line(
+    input logic [DATA_BITS-1:0]   set,
+    input logic [1:0]             way,
+    input logic [TAG_BITS-1:0]    tag,
+    input logic [SECTOR_BITS-1:0] sector
+  );
+    logic [DATA_BITS-1:0]    result;
+    logic [SECTORS-1:0][1:0] line_states;
+    result = set;
+    for (int sector_index = 0; sector_index < SECTORS; sector_index++) begin
+      line_states[sector_index] = (sector == SECTOR_BITS'(sector_index)) ? STATE_PENDING : STATE_INVALID;
+    end
+    for (int way_index = 0; way_index < WAYS; way_index++) begin
+      if (way == 2'(way_index)) begin
+        result[way_index * WAY_FIELD +: WAY_FIELD] = {line_states, tag};
+      end
+    end
+    return result;
+  endfunction
+
   function automatic logic [SLOT_BITS-1:0] first_slot(input logic [SLOTS-1:0] match);
     logic [SLOT_BITS-1:0] index;
     index = '0;
@@ -499,14 +541,12 @@ module tag_bank
     logic       write;
     logic [2:0] touched;
     logic [1:0] new_state;
-    logic [7:0] state_position;
 
     owned = stage4_pass.kind != PASS_NEW;
     write = request.op == OP_WRITE;
     new_set = lookup_set;
     touched = lru;
     new_state = sector_state;
-    state_position = '0;
 
     result = '0;
     result.forward_ok = stage4_array & ~stage4_uncorrectable;
@@ -545,8 +585,7 @@ module tag_bank
       result.frees = owned;
     end else if (stage4_pass.kind == PASS_UPDATE) begin
       new_state = write ? STATE_DIRTY : STATE_CLEAN;
-      state_position = 8'(stage4_pass.way) * 8'(WAY_FIELD) + 8'(TAG_BITS) + 8'(2 * request.sector);
-      new_set[state_position +: 2] = new_state;
+      new_set = set_state(new_set, stage4_pass.way, request.sector, new_state);
       result.write_back = 1'b1;
       result.responds = 1'b1;
       result.response.way = stage4_pass.way;
@@ -565,8 +604,7 @@ module tag_bank
           if (sector_hit) begin
             touched = lru_touch(lru, hit_way);
             new_state = write ? STATE_DIRTY : sector_state;
-            state_position = 8'(hit_way) * 8'(WAY_FIELD) + 8'(TAG_BITS) + 8'(2 * request.sector);
-            new_set[state_position +: 2] = new_state;
+            new_set = set_state(new_set, hit_way, request.sector, new_state);
             new_set[LRU_LSB +: 3] = touched;
             result.write_back = stage4_corrected | (touched != lru) | (new_state != sector_state);
             result.responds = 1'b1;
@@ -579,8 +617,7 @@ module tag_bank
             result.frees = owned;
           end else if (tag_hit) begin
             // Sector miss: the way keeps its line
-            state_position = 8'(hit_way) * 8'(WAY_FIELD) + 8'(TAG_BITS) + 8'(2 * request.sector);
-            new_set[state_position +: 2] = STATE_PENDING;
+            new_set = set_state(new_set, hit_way, request.sector, STATE_PENDING);
             new_set[LRU_LSB +: 3] = lru_touch(lru, hit_way);
             result.write_back = 1'b1;
             result.needs_entry = ~owned;
@@ -594,8 +631,7 @@ module tag_bank
             result.read_slot = first_slot(address_match);
           end else if (victim_found) begin
             // Tag miss: the victim way takes the new line
-            new_set[int'(victim_way) * WAY_FIELD +: WAY_FIELD] =
-              {(2 * SECTORS)'(STATE_PENDING) << (2 * int'(request.sector)), request.tag};
+            new_set = set_line(new_set, victim_way, request.tag, request.sector);
             new_set[LRU_LSB +: 3] = lru_touch(lru, victim_way);
             result.write_back = 1'b1;
             result.needs_slot = |victim_dirty;
@@ -632,8 +668,7 @@ module tag_bank
 
         OP_INVALIDATE: begin
           if (sector_hit) begin
-            state_position = 8'(hit_way) * 8'(WAY_FIELD) + 8'(TAG_BITS) + 8'(2 * request.sector);
-            new_set[state_position +: 2] = STATE_INVALID;
+            new_set = set_state(new_set, hit_way, request.sector, STATE_INVALID);
             result.write_back = 1'b1;
             if (sector_state == STATE_DIRTY) begin
               // The dirty sector leaves as a one-sector victim
