@@ -429,7 +429,8 @@ responses send none.
 Miss queue
 ----------
 
-Each bank has ``MQ_DEPTH`` entries (8 in this implementation; see the plan).
+Each bank has ``MQ_DEPTH`` entries (12 in this implementation; the plan derives
+the depth from the cell counts).
 An entry is allocated by a request that can't finish at its lookup, and holds
 its actions: wait for another entry, memory read, fill, tag update, response.
 
@@ -437,8 +438,9 @@ its actions: wait for another entry, memory read, fill, tag update, response.
    invalidating or waiting) takes a new entry in the wait state, linked to the
    youngest live entry of that sector. It repeats its lookup when that entry
    completes. Requests to one sector thus complete in order of acceptance.
-2. A fill into a way waits until the victim engine has read out the victim's
-   copy of that same sector, if it was dirty.
+2. A fill waits until no victim slot holds an unread dirty copy of its
+   DRAM-cache location (bank, set, way and sector), whichever miss made that
+   victim.
 3. A memory read of a sector that a victim slot still holds undrained waits
    until that sector's memory write has completed.
 4. Victim choice skips ways as stated above. If no way is eligible the entry
@@ -453,10 +455,14 @@ repeated lookup that finds an uncorrectable error responds with status 1 and
 frees its entry. A fill-pending sector that no live entry holds (possible only
 after such an error) is treated as invalid.
 
-A miss sends its memory read and its fill together, each as soon as its rule
-allows and its tag is free on its channel. When both completions have
-returned, the entry passes the bank pipeline once more as a tag update, which
-sets the sector clean (read) or dirty (write) and responds.
+A miss sends its memory read as soon as rule 3 allows and its tag is free on
+``mc``. The memory controller delivers the sector's data to the DRAM-cache
+controller under the read's tag and returns the completion once the data is
+there. The miss then sends its fill with the same tag, as soon as rule 2 allows
+and the tag is free on ``dc``. A fill is thus never left waiting for data that
+a reset withdrew. When the fill's completion has returned, the entry passes the
+bank pipeline once more as a tag update, which sets the sector clean (read) or
+dirty (write) and responds.
 
 A request that needs an entry and finds none free at its lookup is cancelled
 before its write-back, together with every younger pass of its bank. Cancelled
