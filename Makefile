@@ -53,3 +53,43 @@ $(BUILD)/stamps/picture: $(PLACE) FORCE
 	$(call stamp,$(PLACE:.odb=.def) flow/picture.tcl,)
 
 include tools/tools.mk
+include tools/eqcheck.mk
+include tools/xcheck.mk
+include tests/checks.mk
+include model/model.mk
+
+# Sign-off command: the function checks on the RTL, and the early checks on the placed design
+SIGNOFF_CONFIG := signoff/europa_tag.toml
+SIGNOFF_JOBS ?= 8
+CI_OUT := build/ci
+
+.PHONY: bench mutants coverage early model-test ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/coverage
+
+early: $(PLACE)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE:.odb=.def) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# The continuous-integration sequence, in order
+ci:
+	$(MAKE) bench
+	$(MAKE) mutants
+	$(MAKE) coverage
+	$(MAKE) ci-flow
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) floorplan-check vt-check floorplan-selftest-placed
+	$(MAKE) checks-selftest
+	$(MAKE) xcheck xcheck-selftest
+	$(MAKE) model-test
