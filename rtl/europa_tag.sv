@@ -65,20 +65,25 @@ module europa_tag
   logic axi_rst;
   logic bist_mode;
   logic hold;
+  logic port_hold;
+  logic core_rst_port;
+  logic axi_rst_port;
   logic power_on;
 
   tag_reset_sync u_core_reset (
     .clk         (clk),
     .rst_n_async (rst_n),
     .scan_mode   (scan_mode),
-    .rst         (core_rst)
+    .rst         (core_rst),
+    .rst_port    (core_rst_port)
   );
 
   tag_reset_sync u_axi_reset (
     .clk         (axi_clk),
     .rst_n_async (axi_rst_n),
     .scan_mode   (scan_mode),
-    .rst         (axi_rst)
+    .rst         (axi_rst),
+    .rst_port    (axi_rst_port)
   );
 
   tag_sync u_bist_sync (
@@ -89,6 +94,7 @@ module europa_tag
 
   // BIST mode holds the functional logic as a core reset does
   assign hold = core_rst | bist_mode;
+  assign port_hold = core_rst_port | bist_mode;
   assign power_on = core_rst & axi_rst;
 
   // Chains are stitched in the layout
@@ -202,6 +208,7 @@ module europa_tag
   tag_ingress u_ingress (
     .clk            (clk),
     .hold           (hold),
+    .port_hold      (port_hold),
     .scan_mode      (scan_mode),
     .accept_allowed (accept_allowed),
     .mesh_req_valid (mesh_req_valid),
@@ -373,6 +380,7 @@ module europa_tag
   ) u_cmd (
     .clk             (clk),
     .hold            (hold),
+    .port_hold       (port_hold),
     .power_on        (power_on),
     .demand_valid    (demand_valid),
     .demand          (demand),
@@ -443,12 +451,14 @@ module europa_tag
     .cycles      (mbist_cycles)
   );
 
-  assign mbist_fail = mbist_done & mbist_fail_any;
+  // fail_any is set and cleared with done, so the pin comes from a flop
+  assign mbist_fail = mbist_fail_any;
 
   // Registers
   tag_regs u_regs (
     .axi_clk             (axi_clk),
     .axi_rst             (axi_rst),
+    .axi_port_rst        (axi_rst_port),
     .clk                 (clk),
     .rst                 (core_rst),
     .s_axi_awvalid       (s_axi_awvalid),

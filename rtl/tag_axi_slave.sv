@@ -6,6 +6,7 @@
 module tag_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst,
+  input  logic        axi_port_rst,
   input  logic        core_rst,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -53,13 +54,25 @@ module tag_axi_slave (
   logic   w_handshake;
   logic   ar_handshake;
   logic   ready_allowed;
+  logic   address_ready;
+  logic   data_ready;
+  logic   read_ready;
 
   assign aw_handshake = s_axi_awvalid & s_axi_awready;
   assign w_handshake = s_axi_wvalid & s_axi_wready;
   assign ar_handshake = s_axi_arvalid & s_axi_arready;
 
-  // No transfer is taken while either side is in reset
-  assign ready_allowed = ~axi_rst & ~core_rst;
+  // The core reset closes the ports through the ready flops only, because a
+  // gate from that clk flop to the pins would have 1 ps of the output budget
+  // after a clk edge between two axi_clk edges. A transfer taken in the first
+  // cycle of a core reset waits here until the register file leaves reset.
+  assign ready_allowed = ~core_rst;
+
+  // The flops follow the AXI4-Lite reset one edge late, so its synchronized
+  // flop masks the pins too
+  assign s_axi_awready = address_ready & ~axi_port_rst;
+  assign s_axi_wready = data_ready & ~axi_port_rst;
+  assign s_axi_arready = read_ready & ~axi_port_rst;
 
   // Next state
   always_comb begin
@@ -118,18 +131,18 @@ module tag_axi_slave (
       address_held <= 1'b0;
       data_held <= 1'b0;
       request <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
+      address_ready <= 1'b0;
+      data_ready <= 1'b0;
+      read_ready <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
       state <= state_next;
       address_held <= address_held_next;
       data_held <= data_held_next;
-      s_axi_awready <= ready_allowed & ~address_held_next & (state_next == IDLE || state_next == WRITE_COLLECT);
-      s_axi_wready <= ready_allowed & ~data_held_next & (state_next == IDLE || state_next == WRITE_COLLECT);
-      s_axi_arready <= ready_allowed & (state_next == READ_ACCEPT);
+      address_ready <= ready_allowed & ~address_held_next & (state_next == IDLE || state_next == WRITE_COLLECT);
+      data_ready <= ready_allowed & ~data_held_next & (state_next == IDLE || state_next == WRITE_COLLECT);
+      read_ready <= ready_allowed & (state_next == READ_ACCEPT);
       s_axi_bvalid <= state_next == WRITE_RESPONSE;
       s_axi_rvalid <= state_next == READ_RESPONSE;
       // The last acknowledge falls one clk cycle after its request, before

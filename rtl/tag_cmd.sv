@@ -12,6 +12,7 @@ module tag_cmd
 ) (
   input  logic                       clk,
   input  logic                       hold,
+  input  logic                       port_hold,
   input  logic                       power_on,
 
   input  logic [1:0]                 demand_valid,
@@ -222,15 +223,9 @@ module tag_cmd
   assign dc_cpl_taken = dc_cpl_valid & dc_cpl_ready;
   assign mc_cpl_taken = mc_cpl_valid & mc_cpl_ready;
 
-  always_ff @(posedge clk) begin
-    if (hold) begin
-      dc_cpl_ready <= 1'b0;
-      mc_cpl_ready <= 1'b0;
-    end else begin
-      dc_cpl_ready <= 1'b1;
-      mc_cpl_ready <= 1'b1;
-    end
-  end
+  // No completion is taken at an edge that resets the logic behind it
+  assign dc_cpl_ready = ~port_hold;
+  assign mc_cpl_ready = ~port_hold;
 
   always_ff @(posedge clk) begin
     if (power_on) begin

@@ -10,6 +10,7 @@ module tag_ingress
 (
   input  logic                clk,
   input  logic                hold,
+  input  logic                port_hold,
   input  logic                scan_mode,
   input  logic                accept_allowed,
 
@@ -122,13 +123,19 @@ module tag_ingress
     assign queue_space[bank] = (5'(occupancy) + 5'(push) + 5'(mesh_req_ready)) < 5'(QUEUE_DEPTH);
   end
 
+  // The flop follows the hold one edge late, so the port hold also masks the
+  // port itself and no request is taken at an edge that resets the logic behind it
+  logic ready_flop;
+
   always_ff @(posedge clk) begin
     if (hold) begin
-      mesh_req_ready <= 1'b0;
+      ready_flop <= 1'b0;
     end else begin
-      mesh_req_ready <= accept_allowed & (&queue_space);
+      ready_flop <= accept_allowed & (&queue_space);
     end
   end
+
+  assign mesh_req_ready = ready_flop & ~port_hold;
 
   // Response FIFO and register
   logic [15:0]  fifo [FIFO_DEPTH];

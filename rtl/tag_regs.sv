@@ -4,6 +4,7 @@
 module tag_regs (
   input  logic        axi_clk,
   input  logic        axi_rst,
+  input  logic        axi_port_rst,
   input  logic        clk,
   input  logic        rst,
   input  logic        s_axi_awvalid,
@@ -85,6 +86,7 @@ module tag_regs (
   tag_axi_slave u_axi_slave (
     .axi_clk        (axi_clk),
     .axi_rst        (axi_rst),
+    .axi_port_rst   (axi_port_rst),
     .core_rst       (rst),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
