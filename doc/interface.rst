@@ -498,7 +498,9 @@ slice has an eight-entry response FIFO and stops accepting requests when it
 could overflow.
 
 Hits respond in order of acceptance within a bank. Responses of different banks,
-and misses, may return in any order.
+and misses, may return in any order. A lookup with an uncorrectable error and an
+unknown operation respond at once, so they may overtake an older request to the
+same sector that is still waiting in the miss queue.
 
 Completions are always accepted (``dc_cpl_ready`` and ``mc_cpl_ready`` high)
 except while the core is in reset or in BIST mode. A completion whose tag no
@@ -522,8 +524,11 @@ their own domain by two flops. The clocks must run during reset.
      - queued requests, outstanding misses, victim slots and pending responses
        are dropped and every mesh ID is freed without a response; a command or
        response whose handshake has not completed is withdrawn; registers
-       return to their reset values; ``mesh_req_ready``, the AXI4-Lite ready
-       signals and both completion readies are low. The record of command tags
+       return to their reset values; ``mesh_req_ready`` and both completion
+       readies are low from the first edge of the reset, and the AXI4-Lite
+       ready signals from the next ``axi_clk`` edge. An AXI4-Lite transfer
+       taken before that edge is held by the slave and carried out when the
+       reset ends. The record of command tags
        in flight is kept, and a tag is not reused until its completion has
        returned.
    * - core reset ends
