@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV and 35 ps of setup uncertainty, scan flops and clock gates in, and ideal clocks before the
+tree. Cells exclude taps and macros. Hold, overflow and DRC wait for the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - MQ_DEPTH
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - 01
+     - working tree after ``cff0883``
+     - placement
+     - 8
+     - -695.6
+     - -2,872.6
+     - not run
+     - not run
+     - not run
+     - 40,856
+     - 6,282
+     - ``01_first_placement.rst``
+   * - 02
+     - ``d0bcaef``
+     - placement
+     - 8
+     - +73.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 40,582
+     - 6,260
+     - ``02_queue_depth.rst``
+   * - 03
+     - ``d0bcaef``
+     - placement
+     - 12
+     - +83.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 44,542
+     - 6,893
+     - ``02_queue_depth.rst``
