@@ -313,7 +313,9 @@ Operations
 
 A probe or an invalidate that does not hit the sector, but whose sector is
 held undrained by a victim slot, waits until that sector's memory write has
-completed and then responds miss. An invalidate that hits responds with the way
+completed and then repeats its lookup. Since rule 1 holds every later request
+to the sector behind it, that lookup responds miss, unless the set has taken an
+uncorrectable error in the meantime (status 1). An invalidate that hits responds with the way
 that held the sector. A read or write miss allocates a way: on a
 tag miss it takes the victim way, hands the victim's dirty sectors to a victim
 slot, writes the new tag and sets every other sector of the way invalid; on a
