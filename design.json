@@ -28,7 +28,7 @@
     "files": ["tb/europa_tag_tb_pkg.sv", "tb/europa_tag_scoreboard_pkg.sv", "tb/europa_tag_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 4,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -37,6 +37,8 @@
       "+test=ecc",
       "+test=backpressure +seed=2",
       "+test=resets",
+      "+test=registers",
+      "+test=queues",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

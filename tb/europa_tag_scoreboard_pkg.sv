@@ -6,6 +6,13 @@ package europa_tag_scoreboard_pkg;
   // eligibility and the count of busy slots are taken as unsettled.
   localparam int SETTLE_CYCLES = 16;
 
+  // Cycles from a miss's acceptance until its fill's need of a victim sector
+  // must steer the drain reads: its lookup, a wake-up and a busy bank.
+  localparam int NEED_CYCLES = 40;
+
+  // Cycles after which a lookup has surely passed its bank, stalls included.
+  localparam int LOOKUP_CYCLES = 200;
+
   class tag_scoreboard;
     longint now = 0;
     int errors = 0;
@@ -197,6 +204,28 @@ package europa_tag_scoreboard_pkg;
       return null;
     endfunction
 
+    // a fill not yet sent into this slot's location and sector
+    function bit fill_waits_on(tag_slot slot, int sector);
+      foreach (entries[index]) begin
+        if (entries[index].kind == ENTRY_FILL && !entries[index].fill_sent && entries[index].way == slot.way
+            && set_key_of(entries[index].request.address) == slot.set_key
+            && sector_of(entries[index].request.address) == sector) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // since when a waiting fill has needed the sector, or -1
+    function longint fill_needs_since(tag_slot slot, int sector);
+      longint since;
+      since = -1;
+      foreach (entries[index]) begin
+        if (entries[index].kind == ENTRY_FILL && !entries[index].fill_sent && entries[index].way == slot.way
+            && set_key_of(entries[index].request.address) == slot.set_key && sector_of(entries[index].request.address) == sector
+            && (since < 0 || entries[index].fill_since < since)) since = entries[index].fill_since;
+      end
+      return since;
+    endfunction
+
     function int busy_slots();
       int count;
       count = 0;
@@ -299,13 +328,27 @@ package europa_tag_scoreboard_pkg;
       return 1'b0;
     endfunction
 
+    // An allocation whose memory read waits for a victim's memory write (rule 3) shows
+    // nothing until that write completes, so once it has surely been looked up it keeps
+    // its set unresolved no longer.
+    function int blocked_passes(int key, bit is_floating);
+      int count;
+      count = 0;
+      foreach (requests[id]) begin
+        if (requests[id].seen == SEEN_COMMAND && requests[id].floating == is_floating && requests[id].read_blocked
+            && now - requests[id].looked_at >= LOOKUP_CYCLES && set_key_of(requests[id].address) == key) count++;
+      end
+      return count;
+    endfunction
+
     function bit set_settled(int key);
-      return (!floating.exists(key) || floating[key] == 0) && (!settle_until.exists(key) || now >= settle_until[key]);
+      return (!floating.exists(key) || floating[key] == blocked_passes(key, 1'b1))
+             && (!settle_until.exists(key) || now >= settle_until[key]);
     endfunction
 
     // a completion on key may change the set: nothing of the set may be in flight
     function bit set_quiet(int key);
-      return set_settled(key) && (!unresolved.exists(key) || unresolved[key] == 0);
+      return set_settled(key) && (!unresolved.exists(key) || unresolved[key] == blocked_passes(key, 1'b0));
     endfunction
 
     // whether a new request may be sent now without an order that the ports can't show
@@ -313,8 +356,9 @@ package europa_tag_scoreboard_pkg;
       int key;
       int outcome;
       key = set_key_of(address);
+      if (op > 3) return 1'b1;
       if (set_settled(key) && !(wanted.exists(key) && wanted[key])) return 1'b1;
-      if (op > 3 || !sector_busy(address)) return 1'b0;
+      if (!sector_busy(address)) return 1'b0;
       if (wanted.exists(key) && wanted[key]) begin
         outcome = peek(address, op);
         return outcome == OUT_WAIT_LINK;
@@ -494,6 +538,9 @@ package europa_tag_scoreboard_pkg;
           entry.fill_sent = 1'b0;
           entry.fill_done = 1'b0;
           entry.allocated_sequence = pass_number;
+          entry.fill_since = now;
+          request.read_blocked = slot_holding(request.address) != null;
+          request.looked_at = now;
           entry.request.response = make_response(request.id, 1'b0, way, request.op == OP_WRITE ? STATE_DIRTY : STATE_CLEAN,
                                                  STATUS_DONE, 1'b0);
           if (dirty != 0) slot = new_slot(key, way, way_tag(data, way), dirty, dirty[sector] ? sector : -1, entry, 1'b0);
@@ -568,10 +615,11 @@ package europa_tag_scoreboard_pkg;
       request.accepted_at = now;
       request.measured = measured;
       request.response_seen_at = -1;
-      busy = sector_busy(address);
+      busy = op <= 3 && sector_busy(address);
       requests[id] = request;
       outcome = evaluate(request, null, 1'b1);
-      request.ordered = outcome == OUT_HIT && !busy;
+      // hits, errors and unknown codes answer in order; a hit behind a busy sector may have waited
+      request.ordered = (outcome == OUT_HIT && !busy) || outcome == OUT_UNKNOWN_OP || outcome == OUT_UNCORRECTABLE;
       request.pass_number = pass_number;
       if (request.ordered) begin
         if (bank_of(address) == 0) ordered_bank0.push_back(request);
@@ -725,6 +773,10 @@ package europa_tag_scoreboard_pkg;
           end
           if (data[15:8] != 0) error($sformatf("fill carries a requester ID: %s", dc_text(data)));
           check_tag(entry, tag, "fill");
+          if (!entry.read_done || entry.read_done_at >= presented_at) begin
+            error($sformatf("fill of %h presented at cycle %0d before its memory read completed: %s", entry.request.address,
+                            presented_at, dc_text(data)));
+          end
           foreach (slots[index]) begin
             if (!slots[index].freed && slots[index].set_key == key && slots[index].way == way
                 && slots[index].dirty[sector] && !slots[index].read_done[sector]) begin
@@ -766,15 +818,27 @@ package europa_tag_scoreboard_pkg;
                             slot.read_sent, dc_text(data)));
             return;
           end
-          if (slot.first_sector >= 0 && !slot.read_sent[slot.first_sector]) begin
-            if (sector != slot.first_sector) error($sformatf("drain read of sector %0d ahead of sector %0d, which the fill needs",
-                                                             sector, slot.first_sector));
-          end else begin
-            if (!slot.invalidation && slot.owner != null && !slot.owner.fill_sent) begin
-              error($sformatf("drain read of sector %0d before the demand fill", sector));
+          // a sector that a waiting fill needs may go ahead of the rest
+          if (!fill_waits_on(slot, sector)) begin
+            if (slot.first_sector >= 0 && !slot.read_sent[slot.first_sector]) begin
+              if (sector != slot.first_sector) error($sformatf("drain read of sector %0d ahead of sector %0d, which the fill needs",
+                                                               sector, slot.first_sector));
+            end else begin
+              if (!slot.invalidation && slot.owner != null && !slot.owner.fill_sent) begin
+                error($sformatf("drain read of sector %0d before the demand fill", sector));
+              end
+              for (int lower = 0; lower < sector; lower++) begin
+                if (slot.dirty[lower] && !slot.read_sent[lower] && !fill_waits_on(slot, lower)) begin
+                  error($sformatf("drain read of sector %0d ahead of lower sector %0d", sector, lower));
+                end
+              end
             end
-            for (int lower = 0; lower < sector; lower++) begin
-              if (slot.dirty[lower] && !slot.read_sent[lower]) error($sformatf("drain read of sector %0d ahead of lower sector %0d", sector, lower));
+            for (int other = 0; other < 8; other++) begin
+              if (slot.dirty[other] && !slot.read_sent[other] && fill_needs_since(slot, other) >= 0
+                  && fill_needs_since(slot, other) + NEED_CYCLES <= presented_at) begin
+                error($sformatf("drain read of bank %0d set %0d way %0d sector %0d ahead of sector %0d, which a fill has waited on since cycle %0d",
+                                key & 1, key >> 1, way, sector, other, fill_needs_since(slot, other)));
+              end
             end
           end
           check_demand_order(data[31:16], slot.allocated_sequence, presented_at, "drain read");
@@ -898,8 +962,12 @@ package europa_tag_scoreboard_pkg;
       end
       case (flight.purpose)
         FOR_MEMORY_READ, FOR_FILL: begin
-          if (flight.purpose == FOR_MEMORY_READ) flight.entry.read_done = 1'b1;
-          else flight.entry.fill_done = 1'b1;
+          if (flight.purpose == FOR_MEMORY_READ) begin
+            flight.entry.read_done = 1'b1;
+            flight.entry.read_done_at = now;
+          end else begin
+            flight.entry.fill_done = 1'b1;
+          end
           if (flight.entry.read_done && flight.entry.fill_done) begin
             key = set_key_of(flight.entry.request.address);
             tag_update(flight.entry);

@@ -225,6 +225,10 @@ module automatic europa_tag_tb;
   logic [63:0] previous_mc_data;
   longint dc_presented_at;
 
+  // register values that the bench wrote
+  bit [31:0] config_value;
+  bit [31:0] inject_written;
+
   // BIST timing
   longint bist_start_at;
   longint bist_done_at;
@@ -379,7 +383,7 @@ module automatic europa_tag_tb;
     int eligible;
     set_data_t data;
     if (!sb.request_allowed(address, op)) return 1'b0;
-    if (op > 3) return !sb.sector_busy(address);
+    if (op > 3) return 1'b1;
     outcome = sb.peek(address, op);
     if (sb.peek_needs_entry && sb.live_entries(bank_of(address)) >= entry_cap) return 1'b0;
     if (!strict) return 1'b1;
@@ -568,6 +572,7 @@ module automatic europa_tag_tb;
         if (trace && mc_fire) $display("%0d mc %s", cycle, mc_text(mc_cmd_data));
         if (trace && req_fire) $display("%0d req id %0d addr %h op %0d", cycle, presented_id, mesh_req_addr, mesh_req_op);
         if (rsp_fire) sb.response(mesh_rsp_data);
+        if (dc_cmd_valid && (!previous_dc_valid || previous_dc_ready)) dc_presented_at = cycle;
         if (dc_fire) sb.dc_command(dc_cmd_data, dc_presented_at);
         if (mc_fire) sb.mc_command(mc_cmd_data);
 
@@ -610,7 +615,6 @@ module automatic europa_tag_tb;
       end
       if (rsp_fire || dc_fire || mc_fire || req_fire || dc_cpl_fire || mc_cpl_fire) last_progress = cycle;
     end
-    if (dc_cmd_valid && (!previous_dc_valid || previous_dc_ready)) dc_presented_at = cycle;
     previous_rsp_valid = mesh_rsp_valid;
     previous_rsp_ready = mesh_rsp_ready;
     previous_rsp_data = mesh_rsp_data;
@@ -692,6 +696,18 @@ module automatic europa_tag_tb;
   longint axi_write_done_at;
   bit axi_in_reset;
 
+  // the slave's open transfer, as its handshakes show it
+  bit axi_address_taken;
+  bit axi_data_taken;
+  bit axi_read_taken;
+  logic axi_previous_bvalid;
+  logic axi_previous_bready;
+  logic [1:0] axi_previous_bresp;
+  logic axi_previous_rvalid;
+  logic axi_previous_rready;
+  logic [31:0] axi_previous_rdata;
+  logic [1:0] axi_previous_rresp;
+
   always @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       axi_low_edges++;
@@ -705,6 +721,47 @@ module automatic europa_tag_tb;
     if (checking && axi_low_edges >= RESET_EDGES) begin
       check(!s_axi_bvalid && !s_axi_rvalid, "AXI4-Lite response valid while the AXI4-Lite logic is in reset");
     end
+
+    // one transfer at a time, and a response held until it is taken
+    if (!axi_rst_n || axi_low_edges > 0) begin
+      axi_address_taken = 1'b0;
+      axi_data_taken = 1'b0;
+      axi_read_taken = 1'b0;
+    end else if (checking) begin
+      if (s_axi_awvalid && s_axi_awready && (axi_address_taken || axi_read_taken)) begin
+        sb.error("AXI4-Lite write address taken while another transfer was open");
+      end
+      if (s_axi_wvalid && s_axi_wready && (axi_data_taken || axi_read_taken)) begin
+        sb.error("AXI4-Lite write data taken while another transfer was open");
+      end
+      if (s_axi_arvalid && s_axi_arready && (axi_address_taken || axi_data_taken || axi_read_taken)) begin
+        sb.error("AXI4-Lite read address taken while another transfer was open");
+      end
+      if (s_axi_bvalid && !(axi_address_taken && axi_data_taken)) sb.error("AXI4-Lite write response without its address and data");
+      if (s_axi_rvalid && !axi_read_taken) sb.error("AXI4-Lite read data without its address");
+      if (axi_previous_bvalid && !axi_previous_bready) begin
+        check(s_axi_bvalid && s_axi_bresp == axi_previous_bresp, "AXI4-Lite write response withdrawn or changed before its transfer");
+      end
+      if (axi_previous_rvalid && !axi_previous_rready) begin
+        check(s_axi_rvalid && s_axi_rdata == axi_previous_rdata && s_axi_rresp == axi_previous_rresp,
+              "AXI4-Lite read data withdrawn or changed before its transfer");
+      end
+      if (s_axi_awvalid && s_axi_awready) axi_address_taken = 1'b1;
+      if (s_axi_wvalid && s_axi_wready) axi_data_taken = 1'b1;
+      if (s_axi_arvalid && s_axi_arready) axi_read_taken = 1'b1;
+      if (s_axi_bvalid && s_axi_bready) begin
+        axi_address_taken = 1'b0;
+        axi_data_taken = 1'b0;
+      end
+      if (s_axi_rvalid && s_axi_rready) axi_read_taken = 1'b0;
+    end
+    axi_previous_bvalid = s_axi_bvalid && axi_rst_n;
+    axi_previous_bready = s_axi_bready;
+    axi_previous_bresp = s_axi_bresp;
+    axi_previous_rvalid = s_axi_rvalid && axi_rst_n;
+    axi_previous_rready = s_axi_rready;
+    axi_previous_rdata = s_axi_rdata;
+    axi_previous_rresp = s_axi_rresp;
   end
 
   task automatic axi_wait_free();
@@ -898,6 +955,42 @@ module automatic europa_tag_tb;
     end
   endtask
 
+  function int flights_of(int purpose, int bank);
+    int count;
+    count = 0;
+    foreach (sb.dc_flight[tag]) begin
+      if (sb.dc_flight[tag].purpose == purpose && !sb.dc_flight[tag].stale
+          && int'(sb.dc_flight[tag].sector_address[3]) == bank) count++;
+    end
+    foreach (sb.mc_flight[tag]) begin
+      if (sb.mc_flight[tag].purpose == purpose && !sb.mc_flight[tag].stale
+          && int'(sb.mc_flight[tag].sector_address[3]) == bank) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic wait_flights(int purpose, int bank, int count, string what, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (flights_of(purpose, bank) < count) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        stop_run($sformatf("%s: %0d of %0d commands in flight after %0d cycles", what, flights_of(purpose, bank), count, limit));
+      end
+    end
+  endtask
+
+  // a held miss finishes: its memory read completes, then its fill once the fill is sent
+  task automatic complete_miss(bit [47:0] address);
+    int waited;
+    check(release_one(FOR_MEMORY_READ, address, 1'b0), $sformatf("bench: no memory read of %h in flight", address));
+    waited = 0;
+    while (!release_one(FOR_FILL, address, 1'b0)) begin
+      @(posedge clk);
+      if (++waited > 2000) stop_run($sformatf("the fill of %h was not sent after its memory read completed", address));
+    end
+  endtask
+
   task automatic power_on();
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -1017,6 +1110,7 @@ module automatic europa_tag_tb;
     int way;
     value = 32'h8000_0000 | 32'(first) | (32'(second) << 8) | 32'h0001_0000 | (two ? 32'h0002_0000 : 32'h0);
     write_reg(REG_ECC_INJECT, value);
+    inject_written = value & 32'h7FFF_FFFF;
     sb.inject_armed = 1'b1;
     sb.inject_mask = '0;
     if (first < 184) sb.inject_mask[first] = 1'b1;
@@ -1075,7 +1169,17 @@ module automatic europa_tag_tb;
     warm(keys, 4, 2, 30);
     isolated_hits(keys, 40);
 
-    // bank 0 holds eight misses whose completions are withheld
+    // hits that correct a single-bit error
+    for (int index = 0; index < 6; index++) begin
+      key = keys[index];
+      inject_and_write(key, $urandom_range(183, 0), 0, 1'b0);
+      wait_cycles(12);
+      send_measured(line(key & 1, key >> 1, warm_tag(key, (index + 2) % 4), 0), OP_PROBE);
+      wait_answered();
+    end
+    check_counters("after corrected hits");
+
+    // bank 0 holds a full queue of misses whose completions are withheld
     entry_cap = MQ_DEPTH;
     hold_bank(FOR_MEMORY_READ, 0);
     hold_bank(FOR_FILL, 0);
@@ -1086,24 +1190,15 @@ module automatic europa_tag_tb;
       send(line(0, key >> 1, random_tag(), 0), OP_READ);
     end
     wait_sent();
-    while (sb.mc_flight.size() < MQ_DEPTH || sb.dc_flight.size() < MQ_DEPTH) @(posedge clk);
+    wait_flights(FOR_MEMORY_READ, 0, MQ_DEPTH, "misses filling bank 0");
     wait_cycles(16);
-    check_occupancy("with eight misses in bank 0");
+    check_occupancy("with a full queue in bank 0");
     check_reg(REG_STATUS, 32'h8, 32'hF, "STATUS with entries live");
     isolated_hits(keys, 30);
     release_all_holds();
     entry_cap = 6;
     wait_quiet();
 
-    // hits that correct a single-bit error
-    for (int index = 0; index < 6; index++) begin
-      key = keys[index];
-      inject_and_write(key, $urandom_range(183, 0), 0, 1'b0);
-      wait_cycles(12);
-      send_measured(line(key & 1, key >> 1, warm_tag(key, (index + 2) % 4), 0), OP_PROBE);
-      wait_answered();
-    end
-    check_counters("after corrected hits");
     $display("FIGURE uncontended_hit_latency_cycles %0d", sb.latency_max);
     $display("measured %0d uncontended hits", sb.latency_count);
     finish_run();
@@ -1509,47 +1604,6 @@ module automatic europa_tag_tb;
     dc_hold = 1'b0;
     wait_quiet();
 
-    // miss queue full: a blocked head, hits behind it, and a tag update that must pass it
-    entry_cap = MQ_DEPTH + 1;
-    keys.delete();
-    for (int index = 0; index < 2; index++) keys.push_back(($urandom_range(1023, 0) << 1) | index);
-    warm(keys, 2, 1, 0);
-    hold_bank(FOR_FILL, 0);
-    hold_bank(FOR_MEMORY_READ, 0);
-    other[0] = random_tag();
-    full.delete();
-    for (int index = 0; index < MQ_DEPTH; index++) begin
-      key = $urandom_range(1023, 0) << 1;
-      while (sb.sets.exists(key) || key == keys[0]) key = $urandom_range(1023, 0) << 1;
-      full.push_back(line(0, key >> 1, other[0], index));
-      send(full[index], OP_READ);
-    end
-    wait_sent();
-    while (sb.mc_flight.size() < MQ_DEPTH || sb.dc_flight.size() < MQ_DEPTH) @(posedge clk);
-    wait_cycles(16);
-    check_occupancy("with the bank 0 miss queue full");
-    key = $urandom_range(1023, 0) << 1;
-    while (sb.sets.exists(key)) key = $urandom_range(1023, 0) << 1;
-    x = line(0, key >> 1, random_tag(), 0);
-    send(x, OP_READ);
-    send(line(0, keys[0] >> 1, warm_tag(keys[0], 0), 0), OP_READ);
-    send(line(1, keys[1] >> 1, warm_tag(keys[1], 1), 0), OP_PROBE);
-    wait_sent();
-    wait_cycles(100);
-    check(sb.mc_flight.size() == MQ_DEPTH, "a ninth miss of bank 0 sent its memory read with the queue full");
-    check(!outstanding(line(1, keys[1] >> 1, warm_tag(keys[1], 1), 0), OP_PROBE), "a bank 1 hit waited behind bank 0's blocked head");
-    check(release_one(FOR_MEMORY_READ, full[0], 1'b0) && release_one(FOR_FILL, full[0], 1'b0), "bench: the first miss has no commands in flight");
-    count = 0;
-    while (outstanding(full[0], OP_READ)) begin
-      @(posedge clk);
-      if (++count > 2000) stop_run("the tag update that frees an entry did not pass the blocked head");
-    end
-    wait_cycles(100);
-    check(entry_for(x) != null && entry_for(x).read_sent, "the blocked ninth miss did not go ahead when an entry freed");
-    release_all_holds();
-    entry_cap = 6;
-    wait_quiet();
-
     // response FIFO full under mesh_rsp_ready low
     keys.delete();
     for (int index = 0; index < 4; index++) keys.push_back(($urandom_range(1023, 0) << 1) | (index & 1));
@@ -1582,11 +1636,104 @@ module automatic europa_tag_tb;
     send(x, OP_INVALIDATE);
     send(line(1, key >> 1, tags[0], 3), OP_INVALIDATE);
     wait_quiet();
+
+    // miss queue full: a blocked head, hits behind it, and a tag update that must pass it
+    entry_cap = MQ_DEPTH + 1;
+    keys.delete();
+    for (int index = 0; index < 2; index++) keys.push_back(($urandom_range(1023, 0) << 1) | index);
+    warm(keys, 2, 1, 0);
+    hold_bank(FOR_FILL, 0);
+    hold_bank(FOR_MEMORY_READ, 0);
+    other[0] = random_tag();
+    full.delete();
+    for (int index = 0; index < MQ_DEPTH; index++) begin
+      key = $urandom_range(1023, 0) << 1;
+      while (sb.sets.exists(key) || key == keys[0]) key = $urandom_range(1023, 0) << 1;
+      full.push_back(line(0, key >> 1, other[0], index));
+      send(full[index], OP_READ);
+    end
+    wait_sent();
+    wait_flights(FOR_MEMORY_READ, 0, MQ_DEPTH, "misses filling bank 0");
+    wait_cycles(16);
+    check_occupancy("with the bank 0 miss queue full");
+    key = $urandom_range(1023, 0) << 1;
+    while (sb.sets.exists(key)) key = $urandom_range(1023, 0) << 1;
+    x = line(0, key >> 1, random_tag(), 0);
+    send(x, OP_READ);
+    send(line(0, keys[0] >> 1, warm_tag(keys[0], 0), 0), OP_READ);
+    send(line(1, keys[1] >> 1, warm_tag(keys[1], 1), 0), OP_PROBE);
+    wait_sent();
+    wait_cycles(100);
+    check(sb.mc_flight.size() == MQ_DEPTH, "a miss of bank 0 sent its memory read with the queue full");
+    check(!outstanding(line(1, keys[1] >> 1, warm_tag(keys[1], 1), 0), OP_PROBE), "a bank 1 hit waited behind bank 0's blocked head");
+    complete_miss(full[0]);
+    count = 0;
+    while (outstanding(full[0], OP_READ)) begin
+      @(posedge clk);
+      if (++count > 2000) stop_run("the tag update that frees an entry did not pass the blocked head");
+    end
+    wait_cycles(100);
+    check(entry_for(x) != null && entry_for(x).read_sent, "the blocked miss did not go ahead when an entry freed");
+    release_all_holds();
+    entry_cap = 6;
+    wait_quiet();
     finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
   // run 5: ECC injection and correction
+
+  // Every bit number of one injection field, each flip in its own write-back. The read hit
+  // that carries the next flip also reads and corrects the one before.
+  task automatic inject_sweep(int key, int field, int first, int last);
+    bit [31:0] value;
+    set_data_t data;
+    int way;
+    for (int bit_index = first; bit_index <= last; bit_index++) begin
+      value = 32'h8000_0000 | (field == 0 ? 32'(bit_index) | 32'h0001_0000 : (32'(bit_index) << 8) | 32'h0002_0000);
+      write_reg(REG_ECC_INJECT, value);
+      inject_written = value & 32'h7FFF_FFFF;
+      sb.inject_armed = 1'b1;
+      sb.inject_mask = '0;
+      if (bit_index < 184) sb.inject_mask[bit_index] = 1'b1;
+      data = sb.set_of(key);
+      way = lru_order(lru_of(data), 0);
+      send(line(key & 1, key >> 1, way_tag(data, way), 0), OP_READ);
+      wait_answered();
+      if (bit_index % 16 == 15) begin
+        check_reg(REG_ECC_LAST, sb.ecc_last, 32'hFFFF_FFFF, $sformatf("ECC_LAST after a flip of bit %0d by field %0d", bit_index - 1, field));
+      end
+    end
+    data = sb.set_of(key);
+    send(line(key & 1, key >> 1, way_tag(data, 0), 0), OP_PROBE);
+    wait_answered();
+    check_counters($sformatf("after flips of bits %0d to %0d by field %0d", first, last, field));
+  endtask
+
+  // Double-bit errors stay, since such a lookup writes nothing back, so one set counts many.
+  // Lookups of one set are kept apart, so that each reads the array.
+  task automatic count_uncorrectable(int keys[$], int count);
+    int key;
+    int op;
+    int marks[$];
+    write_reg(REG_ECC_UNCORRECTABLE, 32'h0);
+    sb.ecc_uncorrectable = 0;
+    marks = '{120, 128, 250};
+    for (int index = 0; index < count; index++) begin
+      key = keys[index % keys.size()];
+      op = index % 9 == 8 ? $urandom_range(15, 4) : index % 4;
+      send(line(key & 1, key >> 1, index % 3 == 0 ? random_tag() : warm_tag(key, index % 4), index % 8), op);
+      if (index % keys.size() == keys.size() - 1) begin
+        wait_answered();
+        if (marks.size() > 0 && sb.ecc_uncorrectable >= marks[0]) begin
+          check_reg(REG_ECC_UNCORRECTABLE, 32'(sb.ecc_uncorrectable), 32'hFFFF, $sformatf("ECC_UNCORRECTABLE at %0d or more", marks[0]));
+          void'(marks.pop_front());
+        end
+      end
+    end
+    wait_answered();
+    check_counters($sformatf("after %0d uncorrectable lookups", sb.ecc_uncorrectable));
+  endtask
 
   task automatic run_ecc();
     int keys[$];
@@ -1597,6 +1744,12 @@ module automatic europa_tag_tb;
     wait_ready();
     for (int index = 0; index < 2; index++) keys.push_back(($urandom_range(1023, 0) << 1) | index);
     warm(keys, 4, 2, 30);
+
+    // each injection field at every bit number, in each bank, and numbers past the codeword
+    inject_sweep(keys[0], 0, 0, 191);
+    inject_sweep(keys[1], 1, 0, 191);
+    inject_sweep(keys[1], 0, 248, 255);
+    inject_sweep(keys[0], 1, 248, 255);
 
     // one bit of every field: tags and states of each way, LRU, check bits
     for (int way = 0; way < 4; way++) begin
@@ -1631,12 +1784,22 @@ module automatic europa_tag_tb;
     wait_quiet();
     check_counters("after a miss that corrected an error");
 
-    // the counters and ECC_LAST clear on any write
-    write_reg(REG_ECC_CORRECTED, 32'h0);
-    sb.ecc_corrected = 0;
+    // ECC_LAST and ECC_CORRECTED each clear on a write to their own address
     write_reg(REG_ECC_LAST, 32'h0);
     sb.ecc_last[31] = 1'b0;
-    check_counters("after clearing");
+    check_counters("after a write to ECC_LAST");
+    write_reg(REG_ECC_CORRECTED, 32'h5A5A);
+    sb.ecc_corrected = 0;
+    check_counters("after a write to ECC_CORRECTED");
+
+    // lookups right behind one that corrects an error take its scrubbed set and count nothing
+    inject_and_write(keys[1], $urandom_range(174, 0), 0, 1'b0);
+    data = sb.set_of(keys[1]);
+    send(line(keys[1] & 1, keys[1] >> 1, way_tag(data, 1), 1), OP_PROBE);
+    send(line(keys[1] & 1, keys[1] >> 1, way_tag(data, 2), 0), OP_READ);
+    send(line(keys[1] & 1, keys[1] >> 1, way_tag(data, 3), 1), OP_PROBE);
+    wait_answered();
+    check_counters("after lookups behind a corrected one");
 
     // double-bit errors: status 1, nothing written back, the error stays, no allocation
     inject_and_write(keys[0], 10, 100, 1'b1);
@@ -1659,6 +1822,13 @@ module automatic europa_tag_tb;
     write_reg(REG_ECC_UNCORRECTABLE, 32'h1234);
     sb.ecc_uncorrectable = 0;
     check_counters("after clearing the uncorrectable count");
+
+    // past 127 and 255 uncorrectable lookups, unknown codes among them counting nothing
+    count_uncorrectable(keys, 300);
+
+    // waits for memory writes end with a response, not with a lookup of a set now in error
+    drain_wait_error(0);
+    drain_wait_error(1);
 
     // a core reset clears the arrays, and the registers return to reset
     core_reset(8);
@@ -1892,6 +2062,803 @@ module automatic europa_tag_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // run 9: AXI4-Lite channel order and the register map
+
+  // one address channel, raised after a delay and held until its handshake
+  task automatic axi_offer_address(bit write, bit [11:0] address, int delay);
+    int waited;
+    repeat (delay) @(posedge axi_clk);
+    if (delay > 0) drive_point();
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_awvalid = 1'b1;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+    end
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      if (++waited > 4000) stop_run($sformatf("AXI4-Lite address %h was not taken", address));
+    end while (!(write ? s_axi_awready : s_axi_arready));
+    drive_point();
+    if (write) s_axi_awvalid = 1'b0;
+    else s_axi_arvalid = 1'b0;
+  endtask
+
+  task automatic axi_offer_data(bit [31:0] data, bit [3:0] strobe, int delay);
+    int waited;
+    repeat (delay) @(posedge axi_clk);
+    if (delay > 0) drive_point();
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      if (++waited > 4000) stop_run($sformatf("AXI4-Lite write data %h was not taken", data));
+    end while (!s_axi_wready);
+    drive_point();
+    s_axi_wvalid = 1'b0;
+  endtask
+
+  // take a response after it has waited the given number of cycles
+  task automatic axi_take_response(bit write, int delay, output bit [31:0] data, output bit [1:0] response);
+    int seen;
+    int waited;
+    seen = 0;
+    waited = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (write && s_axi_bvalid && s_axi_bready) begin
+        response = s_axi_bresp;
+        data = '0;
+        break;
+      end
+      if (!write && s_axi_rvalid && s_axi_rready) begin
+        response = s_axi_rresp;
+        data = s_axi_rdata;
+        break;
+      end
+      if (++waited > 4000) stop_run("AXI4-Lite response did not come");
+      if (write ? s_axi_bvalid : s_axi_rvalid) seen++;
+      drive_point();
+      if (write) s_axi_bready = seen > delay;
+      else s_axi_rready = seen > delay;
+    end
+    drive_point();
+    if (write) s_axi_bready = 1'b0;
+    else s_axi_rready = 1'b0;
+  endtask
+
+  task automatic axi_claim();
+    axi_wait_free();
+    @(posedge axi_clk);
+    drive_point();
+  endtask
+
+  // a write whose address and data come after their own delays
+  task automatic axi_write_skewed(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, int address_delay, int data_delay,
+                                  int response_delay, string what);
+    bit [31:0] unused;
+    bit [1:0] response;
+    axi_claim();
+    fork
+      axi_offer_address(1'b1, address, address_delay);
+      axi_offer_data(data, strobe, data_delay);
+      axi_take_response(1'b1, response_delay, unused, response);
+    join
+    check(response == 2'b00, $sformatf("%s: write to %h responded %0d", what, address, response));
+    axi_busy = 1'b0;
+  endtask
+
+  // ECC_INJECT holds what is written, armed aside, so it shows where each byte landed
+  localparam bit [31:0] INJECT_FIELDS = 32'h0003_FFFF;
+
+  function bit [31:0] merge_bytes(bit [31:0] old_value, bit [31:0] data, bit [3:0] strobe);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (strobe[lane]) old_value[8 * lane +: 8] = data[8 * lane +: 8];
+    end
+    return old_value;
+  endfunction
+
+  task automatic axi_channel_order();
+    bit [31:0] inject_value;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [31:0] unused;
+    bit [1:0] response;
+    bit [1:0] second_response;
+    bit [3:0] strobe;
+
+    inject_value = '0;
+
+    // data ahead of the address, address ahead of the data, each by one to four cycles
+    for (int delay = 0; delay <= 4; delay++) begin
+      value = $urandom() & INJECT_FIELDS;
+      axi_write_skewed(REG_ECC_INJECT, value, 4'hF, delay, 0, delay % 3, $sformatf("data %0d cycles ahead", delay));
+      inject_value = value;
+      check_reg(REG_ECC_INJECT, inject_value, INJECT_FIELDS | 32'h8000_0000, $sformatf("ECC_INJECT after data %0d cycles ahead", delay));
+      value = $urandom() & INJECT_FIELDS;
+      strobe = 4'($urandom_range(15, 1));
+      axi_write_skewed(REG_ECC_INJECT, value, strobe, 0, delay, 2 - delay % 3, $sformatf("address %0d cycles ahead", delay));
+      inject_value = merge_bytes(inject_value, value, strobe) & INJECT_FIELDS;
+      check_reg(REG_ECC_INJECT, inject_value, INJECT_FIELDS | 32'h8000_0000,
+                $sformatf("ECC_INJECT after address %0d cycles ahead, strobes %b", delay, strobe));
+    end
+
+    // back to back: the next write's data, then address, offered while the response waits
+    for (int delay = 1; delay <= 3; delay++) begin
+      axi_claim();
+      value = $urandom() & INJECT_FIELDS;
+      data = $urandom() & INJECT_FIELDS;
+      strobe = 4'($urandom_range(15, 1));
+      fork
+        axi_offer_address(1'b1, REG_ECC_INJECT, 0);
+        axi_offer_data(value, 4'hF, 0);
+      join
+      fork
+        axi_take_response(1'b1, 2 + delay, unused, response);
+        axi_offer_data(data, strobe, 0);
+        axi_offer_address(1'b1, REG_ECC_INJECT, delay);
+      join
+      axi_take_response(1'b1, delay - 1, unused, second_response);
+      check(response == 2'b00 && second_response == 2'b00, "back-to-back writes did not respond OKAY");
+      axi_busy = 1'b0;
+      inject_value = merge_bytes(value, data, strobe) & INJECT_FIELDS;
+      check_reg(REG_ECC_INJECT, inject_value, INJECT_FIELDS | 32'h8000_0000, $sformatf("ECC_INJECT after back-to-back writes, strobes %b", strobe));
+    end
+
+    // write data offered while a read waits for its data to be taken, the address after the read
+    for (int delay = 0; delay <= 3; delay++) begin
+      axi_claim();
+      value = $urandom() & INJECT_FIELDS;
+      fork
+        axi_offer_address(1'b0, REG_ECC_INJECT, 0);
+        axi_take_response(1'b0, delay, data, response);
+        begin
+          do @(posedge axi_clk); while (!(s_axi_arvalid && s_axi_arready));
+          drive_point();
+          axi_offer_data(value, 4'hF, 0);
+        end
+      join
+      check(response == 2'b00 && (data & INJECT_FIELDS) == inject_value, $sformatf("read of ECC_INJECT with write data waiting gave %h", data));
+      fork
+        axi_offer_address(1'b1, REG_ECC_INJECT, delay);
+        axi_take_response(1'b1, 0, unused, response);
+      join
+      check(response == 2'b00, "write whose data waited through a read did not respond OKAY");
+      axi_busy = 1'b0;
+      inject_value = value;
+      check_reg(REG_ECC_INJECT, inject_value, INJECT_FIELDS | 32'h8000_0000, "ECC_INJECT after a write whose data waited through a read");
+    end
+
+    // a read and a write offered together, both channels of the write at once or the data late
+    for (int delay = 0; delay <= 2; delay++) begin
+      axi_claim();
+      value = $urandom() & INJECT_FIELDS;
+      fork
+        axi_offer_address(1'b0, REG_ID, 0);
+        axi_take_response(1'b0, delay, data, response);
+        axi_offer_address(1'b1, REG_ECC_INJECT, 0);
+        axi_offer_data(value, 4'hF, delay);
+        axi_take_response(1'b1, 1, unused, second_response);
+      join
+      check(response == 2'b00 && data == ID_VALUE, $sformatf("read of ID beside a write gave %h", data));
+      check(second_response == 2'b00, "write beside a read did not respond OKAY");
+      axi_busy = 1'b0;
+      inject_value = value;
+      check_reg(REG_ECC_INJECT, inject_value, INJECT_FIELDS | 32'h8000_0000, "ECC_INJECT after a write beside a read");
+    end
+    write_reg(REG_ECC_INJECT, 32'h0);
+    inject_written = '0;
+  endtask
+
+  // what a read of a listed address shows now, as value and mask of its fields
+
+  function bit register_expected(bit [11:0] address, output bit [31:0] value, output bit [31:0] mask);
+    value = '0;
+    mask = 32'hFFFF_FFFF;
+    case (address)
+      REG_ID: value = ID_VALUE;
+      REG_CONFIG: begin
+        value = config_value;
+        mask = 32'h1;
+      end
+      REG_STATUS: mask = 32'hF;
+      REG_ECC_CORRECTED: begin
+        value = 32'(sb.ecc_corrected);
+        mask = 32'hFFFF;
+      end
+      REG_ECC_UNCORRECTABLE: begin
+        value = 32'(sb.ecc_uncorrectable);
+        mask = 32'hFFFF;
+      end
+      REG_ECC_LAST: begin
+        value = sb.ecc_last;
+        mask = 32'h801F_FFFF;
+      end
+      REG_ECC_INJECT: begin
+        value = inject_written;
+        mask = 32'h8003_FFFF;
+      end
+      REG_MQ_OCCUPANCY: begin
+        value = sb.occupancy();
+        mask = 32'h0007_0F0F;
+      end
+      REG_STALE_CPL: begin
+        value = 32'(sb.stale_completions);
+        mask = 32'hFFFF;
+      end
+      REG_MBIST_CTRL: mask = 32'h1;
+      REG_MBIST_STATUS: mask = 32'h7;
+      REG_MBIST_FAIL: mask = 32'hFFFF;
+      REG_MBIST_CYCLES: mask = 32'hFFFF;
+      default: return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  // listed addresses and every address one address bit away from them
+  function void register_neighbours(ref bit [11:0] addresses[$]);
+    bit [11:0] listed[13];
+    bit seen[bit [11:0]];
+    listed = '{REG_ID, REG_CONFIG, REG_STATUS, REG_ECC_CORRECTED, REG_ECC_UNCORRECTABLE, REG_ECC_LAST, REG_ECC_INJECT,
+               REG_MQ_OCCUPANCY, REG_STALE_CPL, REG_MBIST_CTRL, REG_MBIST_STATUS, REG_MBIST_FAIL, REG_MBIST_CYCLES};
+    addresses.delete();
+    foreach (listed[index]) begin
+      for (int flip = 1; flip < 12; flip++) begin
+        bit [11:0] address;
+        address = flip < 2 ? listed[index] : listed[index] ^ (12'h1 << flip);
+        if (!seen.exists(address)) addresses.push_back(address);
+        seen[address] = 1'b1;
+      end
+    end
+  endfunction
+
+  task automatic check_register_map(string when);
+    bit [11:0] addresses[$];
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    bit [1:0] response;
+    bit aborted;
+    register_neighbours(addresses);
+    foreach (addresses[index]) begin
+      axi_read(addresses[index], value, response, aborted);
+      if (register_expected(addresses[index], expected, mask)) begin
+        check(response == 2'b00 && (value & mask) == (expected & mask),
+              $sformatf("read of %h %s gave %h response %0d, expected %h (mask %h)", addresses[index], when, value, response, expected, mask));
+      end else begin
+        check(response == 2'b10 && value == 0, $sformatf("read of unlisted %h %s gave %h response %0d", addresses[index], when, value, response));
+      end
+    end
+  endtask
+
+  task automatic check_listed(string when);
+    bit [11:0] listed[13];
+    bit [31:0] expected;
+    bit [31:0] mask;
+    listed = '{REG_ID, REG_CONFIG, REG_STATUS, REG_ECC_CORRECTED, REG_ECC_UNCORRECTABLE, REG_ECC_LAST, REG_ECC_INJECT,
+               REG_MQ_OCCUPANCY, REG_STALE_CPL, REG_MBIST_CTRL, REG_MBIST_STATUS, REG_MBIST_FAIL, REG_MBIST_CYCLES};
+    foreach (listed[index]) begin
+      void'(register_expected(listed[index], expected, mask));
+      check_reg(listed[index], expected, mask, $sformatf("register %h %s", listed[index], when));
+    end
+  endtask
+
+  // a write to one address, which must change only what its register says
+  task automatic write_one(bit [11:0] address, bit [31:0] data, string when);
+    bit [31:0] expected;
+    bit [31:0] mask;
+    bit [1:0] response;
+    bit aborted;
+    axi_write(address, data, 4'hF, $urandom_range(2, 0), response, aborted);
+    if (register_expected(address, expected, mask)) begin
+      check(response == 2'b00, $sformatf("write to %h %s responded %0d", address, when, response));
+    end else begin
+      check(response == 2'b10, $sformatf("write to unlisted %h %s responded %0d", address, when, response));
+    end
+  endtask
+
+  task automatic run_registers();
+    int keys[$];
+    bit [11:0] addresses[$];
+    bit [31:0] expected;
+    bit [31:0] mask;
+    power_on();
+    wait_ready();
+    config_value = 32'h1;
+    inject_written = '0;
+    check_register_map("after power-on");
+    axi_channel_order();
+
+    // counters that a stray write would clear: corrected, uncorrectable and the last error
+    for (int index = 0; index < 2; index++) keys.push_back(($urandom_range(1023, 0) << 1) | index);
+    warm(keys, 4, 1, 0);
+    inject_and_write(keys[0], $urandom_range(174, 0), 0, 1'b0);
+    send(line(keys[0] & 1, keys[0] >> 1, warm_tag(keys[0], 1), 0), OP_PROBE);
+    wait_answered();
+    inject_and_write(keys[1], $urandom_range(100, 0), $urandom_range(183, 101), 1'b1);
+    for (int index = 0; index < 3; index++) begin
+      send(line(keys[1] & 1, keys[1] >> 1, warm_tag(keys[1], index), 0), index == 0 ? OP_READ : OP_PROBE);
+      wait_answered();
+    end
+    inject_and_write(keys[0], 175 + $urandom_range(8, 0), 0, 1'b0);
+    send(line(keys[0] & 1, keys[0] >> 1, warm_tag(keys[0], 2), 0), OP_PROBE);
+    wait_answered();
+    check(sb.ecc_corrected == 2 && sb.ecc_uncorrectable == 3, "bench: the error counts were not made");
+    check_register_map("with errors counted");
+
+    // writes to unlisted addresses respond SLVERR and change nothing
+    register_neighbours(addresses);
+    foreach (addresses[index]) begin
+      if (!register_expected(addresses[index], expected, mask)) write_one(addresses[index], $urandom(), "with errors counted");
+    end
+    check_listed("after writes to unlisted addresses");
+
+    // read-only registers take writes and keep their values
+    write_one(REG_ID, 32'hFFFF_FFFF, "");
+    write_one(REG_STATUS, 32'hFFFF_FFFF, "");
+    write_one(REG_MQ_OCCUPANCY, 32'hFFFF_FFFF, "");
+    write_one(REG_MBIST_STATUS, 32'hFFFF_FFFF, "");
+    write_one(REG_MBIST_FAIL, 32'hFFFF_FFFF, "");
+    write_one(REG_MBIST_CYCLES, 32'hFFFF_FFFF, "");
+    write_one(REG_MBIST_CTRL, 32'h0, "");
+    check_listed("after writes to read-only registers");
+
+    // each clearing write reaches its own register alone
+    write_one(REG_ECC_LAST, 32'h0, "");
+    sb.ecc_last[31] = 1'b0;
+    check_listed("after a write to ECC_LAST");
+    write_one(REG_ECC_UNCORRECTABLE, $urandom(), "");
+    sb.ecc_uncorrectable = 0;
+    check_listed("after a write to ECC_UNCORRECTABLE");
+    write_one(REG_STALE_CPL, $urandom(), "");
+    sb.stale_completions = 0;
+    check_listed("after a write to STALE_CPL");
+    write_one(REG_ECC_CORRECTED, $urandom(), "");
+    sb.ecc_corrected = 0;
+    check_listed("after a write to ECC_CORRECTED");
+    write_one(REG_CONFIG, 32'hFFFF_FFFE, "");
+    config_value = 32'h0;
+    wait_cycles(8);
+    accept_disabled = 1'b1;
+    check_listed("with CONFIG.accept 0");
+    accept_disabled = 1'b0;
+    write_one(REG_CONFIG, 32'h1, "");
+    config_value = 32'h1;
+    check_register_map("at the end");
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // run 10: full queues, sector chains, waits for a way and victim locations
+
+  bit used_keys[int];
+
+  function int fresh_key(int bank);
+    int key;
+    key = ($urandom_range(1023, 0) << 1) | bank;
+    while (sb.sets.exists(key) || used_keys.exists(key)) key = ($urandom_range(1023, 0) << 1) | bank;
+    used_keys[key] = 1'b1;
+    return key;
+  endfunction
+
+  function int valid_sector(set_data_t data, int way);
+    for (int sector = 0; sector < 8; sector++) begin
+      if (sector_state(data, way, sector) == STATE_CLEAN || sector_state(data, way, sector) == STATE_DIRTY) return sector;
+    end
+    return -1;
+  endfunction
+
+  // read hits on the sibling and then the other pair, so that the LRU bits point at the way
+  task automatic point_lru(int key, int way);
+    int order[3];
+    set_data_t data;
+    order = '{way ^ 1, way < 2 ? 2 : 0, way < 2 ? 3 : 1};
+    data = sb.set_of(key);
+    foreach (order[index]) begin
+      check(valid_sector(data, order[index]) >= 0, "bench: no valid sector to hit in the way");
+      send(line(key & 1, key >> 1, way_tag(data, order[index]), valid_sector(data, order[index])), OP_READ);
+    end
+    wait_answered();
+    check(lru_order(lru_of(sb.set_of(key)), 0) == way, $sformatf("bench: the LRU bits do not point at way %0d", way));
+  endtask
+
+  // a fresh set with four lines at sector 0, the line in the given way dirty in the given
+  // sectors, and the LRU bits pointing at that way
+  task automatic dirty_victim_set(int bank, int victim_way, bit [7:0] dirty, output int key, output bit [26:0] tags[4]);
+    key = fresh_key(bank);
+    for (int way = 0; way < 4; way++) begin
+      tags[way] = random_tag();
+      send(line(bank, key >> 1, tags[way], 0), way == victim_way && dirty[0] ? OP_WRITE : OP_READ);
+    end
+    wait_quiet();
+    for (int sector = 1; sector < 8; sector++) begin
+      if (dirty[sector]) send(line(bank, key >> 1, tags[victim_way], sector), OP_WRITE);
+    end
+    wait_quiet();
+    point_lru(key, victim_way);
+  endtask
+
+  task automatic wait_fill_sent(bit [47:0] address, int limit, string what);
+    int waited;
+    waited = 0;
+    // an entry that is gone has had its fill
+    while (entry_for(address) != null && !entry_for(address).fill_sent) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        sb.error($sformatf("%s: the fill of %h was not sent within %0d cycles", what, address, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_read_sent(bit [47:0] address, int limit, string what);
+    int waited;
+    waited = 0;
+    while (entry_for(address) != null && !entry_for(address).read_sent) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        sb.error($sformatf("%s: the memory read of %h was not sent within %0d cycles", what, address, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_answer(bit [47:0] address, int op, int limit, string what);
+    int waited;
+    waited = 0;
+    while (outstanding(address, op)) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        sb.error($sformatf("%s: op %0d to %h was not answered within %0d cycles", what, op, address, limit));
+        return;
+      end
+    end
+  endtask
+
+  // one bank's queue at each occupancy, then misses that find it full among hits of both banks
+  task automatic queue_limits(int bank);
+    int hit_keys[$];
+    int warm_keys[$];
+    int error_key;
+    int key;
+    bit [47:0] full[$];
+    bit [47:0] blocked[$];
+    bit [31:0] occupancy;
+    entry_cap = MQ_DEPTH + 4;
+    hit_keys.push_back(fresh_key(bank));
+    hit_keys.push_back(fresh_key(bank));
+    hit_keys.push_back(fresh_key(1 - bank));
+    error_key = fresh_key(bank);
+    warm_keys = hit_keys;
+    warm_keys.push_back(error_key);
+    warm(warm_keys, 4, 2, 0);
+    // the first blocked miss reads a corrected error, which counts once, when it repeats
+    inject_and_write(error_key, $urandom_range(174, 0), 0, 1'b0);
+
+    hold_bank(FOR_MEMORY_READ, bank);
+    hold_bank(FOR_FILL, bank);
+    for (int index = 0; index < MQ_DEPTH; index++) begin
+      key = fresh_key(bank);
+      full.push_back(line(bank, key >> 1, random_tag(), index % 8));
+      send(full[index], index % 3 == 1 ? OP_WRITE : OP_READ);
+      wait_sent();
+      wait_flights(FOR_MEMORY_READ, bank, index + 1, $sformatf("misses filling bank %0d", bank));
+      wait_cycles(4);
+      check_occupancy($sformatf("with %0d misses in bank %0d", index + 1, bank));
+    end
+    isolated_hits(hit_keys, 12);
+
+    // misses among hits: each miss finds the queue full, goes back with the passes behind it and waits
+    rsp_ready_percent = 60;
+    blocked.push_back(line(bank, error_key >> 1, random_tag(), 3));
+    blocked.push_back(line(bank, fresh_key(bank) >> 1, random_tag(), 1));
+    blocked.push_back(line(bank, fresh_key(bank) >> 1, random_tag(), 6));
+    for (int index = 0; index < 3; index++) begin
+      send(blocked[index], index == 1 ? OP_WRITE : OP_READ);
+      for (int follower = 0; follower <= index; follower++) begin
+        key = hit_keys[follower % 2];
+        send(line(bank, key >> 1, warm_tag(key, (index + follower) % 4), 0), follower == 1 ? OP_PROBE : OP_READ);
+        send(line(1 - bank, hit_keys[2] >> 1, warm_tag(hit_keys[2], follower), 0), OP_READ);
+      end
+      send(line(bank, hit_keys[1] >> 1, warm_tag(hit_keys[1], index), 0), 4 + index);
+    end
+    wait_cycles(150);
+    foreach (blocked[index]) begin
+      check(entry_for(blocked[index]) == null || !entry_for(blocked[index]).read_sent,
+            $sformatf("a miss of bank %0d sent its memory read with the queue full", bank));
+    end
+    occupancy = '0;
+    occupancy[8 * bank +: 4] = 4'(MQ_DEPTH);
+    check_reg(REG_MQ_OCCUPANCY, occupancy, 32'h0007_0F0F, $sformatf("MQ_OCCUPANCY with bank %0d full and misses waiting", bank));
+
+    // entries free one at a time, and each waiting miss takes the next
+    for (int index = 0; index < MQ_DEPTH; index++) begin
+      complete_miss(full[index]);
+      if (index < 3) wait_read_sent(blocked[index], 600, $sformatf("waiting miss %0d of bank %0d taking a freed entry", index, bank));
+      wait_cycles(20);
+    end
+    release_all_holds();
+    rsp_ready_percent = 100;
+    wait_quiet();
+    check_occupancy($sformatf("after bank %0d emptied", bank));
+    check_counters($sformatf("after misses of bank %0d repeated", bank));
+    entry_cap = 6;
+  endtask
+
+  // one sector, every operation behind a held fill, and an unknown code that no entry holds
+  task automatic sector_chain(int bank);
+    bit [47:0] x;
+    int unknown;
+    x = line(bank, fresh_key(bank) >> 1, random_tag(), $urandom_range(7, 0));
+    unknown = $urandom_range(15, 4);
+    entry_cap = MQ_DEPTH;
+    hold(FOR_FILL, x);
+    send(x, OP_READ);
+    send(x, OP_WRITE);
+    send(x, OP_PROBE);
+    send(x, OP_READ);
+    send(x, OP_INVALIDATE);
+    send(x, OP_WRITE);
+    send(x, OP_PROBE);
+    send(x, unknown);
+    wait_sent();
+    wait_fill_sent(x, 400, "first of a sector chain");
+    wait_answer(x, unknown, 40, "unknown code behind a sector chain");
+    wait_cycles(40);
+    check(sb.entries.size() == 7, $sformatf("bench: %0d entries behind a held fill, expected 7", sb.entries.size()));
+    check(sb.requests.size() == 7, "a request of a sector chain answered before the fill of its first request");
+    release_hold(FOR_FILL, x);
+    wait_quiet();
+    entry_cap = 6;
+  endtask
+
+  // All four ways fill pending, way w at sector (round + w) mod 8, in a fresh set of each bank.
+  // A fifth line must wait until a tag update of its set completes and then take that way.
+  task automatic way_waits();
+    int keys[2];
+    bit [47:0] lines[2][4];
+    bit [47:0] fifth[2];
+    int fifth_op[2];
+    for (int round = 0; round < 8; round++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        keys[bank] = fresh_key(bank);
+        for (int way = 0; way < 4; way++) begin
+          lines[bank][way] = line(bank, keys[bank] >> 1, random_tag(), (round + way) % 8);
+          hold(FOR_FILL, lines[bank][way]);
+          send(lines[bank][way], (round + way + bank) % 3 == 0 ? OP_WRITE : OP_READ);
+        end
+      end
+      wait_sent();
+      wait_flights(FOR_FILL, 0, 4, "fills of four new lines in bank 0");
+      wait_flights(FOR_FILL, 1, 4, "fills of four new lines in bank 1");
+      for (int bank = 0; bank < 2; bank++) begin
+        fifth[bank] = line(bank, keys[bank] >> 1, random_tag(), $urandom_range(7, 0));
+        fifth_op[bank] = $urandom_range(1, 0);
+        send(fifth[bank], fifth_op[bank]);
+      end
+      wait_sent();
+      wait_cycles(60);
+      check(sb.entries_of_kind(ENTRY_WAIT_WAY) == 2, "bench: the waits for a way were not predicted");
+      for (int bank = 0; bank < 2; bank++) begin
+        check(outstanding(fifth[bank], fifth_op[bank]), $sformatf("a miss in bank %0d went ahead with every way fill pending", bank));
+      end
+      if (round % 2 == 0) begin
+        // one way's update frees it, the others stay pending
+        for (int bank = 0; bank < 2; bank++) release_hold(FOR_FILL, lines[bank][(round / 2 + bank) % 4]);
+        for (int bank = 0; bank < 2; bank++) wait_answer(fifth[bank], fifth_op[bank], 600, "a miss waiting for a way");
+      end
+      release_all_holds();
+      wait_quiet();
+    end
+  endtask
+
+  // A line with dirty sectors 1 and 3 is evicted by a read of line B, and requests right
+  // behind the eviction meet its victim copy before the slot is registered. The drain read
+  // of sector 1 and the memory write of sector 3 are held, so the slot stays busy.
+  // variant 0: B sector 2 right behind (no dirty copy at that location), then B sector 1
+  // variant 1: B sector 1 right behind (must wait for the drain read), then B sector 2
+  // variant 2: the evicted line's sector 1 right behind (its memory read waits for the write), then its sector 2
+  // variant 3: B sector 3 right behind, with B sector 0's memory read held, so that the drain read
+  // of sector 3, which that fill needs, must go ahead of sector 1 and of the demand fill
+  task automatic victim_follow(int bank, int victim_way, int variant);
+    int key;
+    bit [26:0] tags[4];
+    bit [26:0] new_tag;
+    bit [47:0] evicted_dirty;
+    bit [47:0] evicted_late;
+    bit [47:0] first;
+    bit [47:0] second;
+    bit [47:0] third;
+    bit [47:0] free_fill;
+    dirty_victim_set(bank, victim_way, 8'b0000_1010, key, tags);
+
+    new_tag = random_tag();
+    evicted_dirty = line(bank, key >> 1, tags[victim_way], 1);
+    evicted_late = line(bank, key >> 1, tags[victim_way], 3);
+    first = line(bank, key >> 1, new_tag, 0);
+    case (variant)
+      0: begin
+        second = line(bank, key >> 1, new_tag, 2);
+        third = line(bank, key >> 1, new_tag, 1);
+        free_fill = second;
+      end
+      1: begin
+        second = line(bank, key >> 1, new_tag, 1);
+        third = line(bank, key >> 1, new_tag, 2);
+        free_fill = third;
+      end
+      2: begin
+        second = evicted_dirty;
+        third = line(bank, key >> 1, tags[victim_way], 2);
+        free_fill = third;
+      end
+      default: begin
+        second = evicted_late;
+        second[47:21] = new_tag;
+        third = line(bank, key >> 1, new_tag, 2);
+        free_fill = third;
+      end
+    endcase
+    if (variant == 3) begin
+      hold(FOR_MEMORY_READ, first);
+    end else begin
+      hold(FOR_DRAIN_READ, evicted_dirty);
+      hold(FOR_MEMORY_WRITE, evicted_late);
+    end
+    send(first, OP_READ);
+    send(second, variant == 1 ? OP_WRITE : OP_READ);
+    send(third, OP_READ);
+    wait_sent();
+    if (variant == 3) begin
+      wait_fill_sent(second, 400, "a fill whose victim sector is not the lowest");
+      release_all_holds();
+    end
+    wait_fill_sent(first, 400, "the evicting miss");
+    wait_fill_sent(free_fill, 400, "a fill with no dirty victim copy at its location");
+    wait_cycles(40);
+    release_all_holds();
+    wait_quiet();
+  endtask
+
+  // the sector of a line whose memory write is in flight
+  function int flight_writing(bit [47:0] address);
+    foreach (sb.mc_flight[tag]) begin
+      if (sb.mc_flight[tag].purpose == FOR_MEMORY_WRITE && !sb.mc_flight[tag].stale
+          && sb.mc_flight[tag].sector_address[40:3] == address[47:10]) return int'(sb.mc_flight[tag].sector_address[2:0]);
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_writing(bit [47:0] address, int limit, output int sector);
+    int waited;
+    waited = 0;
+    sector = flight_writing(address);
+    while (sector < 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        sb.error($sformatf("no memory write of line %h was sent within %0d cycles", address, limit));
+        return;
+      end
+      sector = flight_writing(address);
+    end
+  endtask
+
+  // An evicted line dirty in all eight sectors, its memory writes held. With readers 0, a read
+  // or write of each sector must wait for that sector's write before its memory read. Otherwise
+  // probes and invalidates of the sectors wait and then respond miss; readers 1 puts probes on
+  // the even sectors, readers 2 on the odd ones.
+  task automatic drain_all_sectors(int bank, int victim_way, int readers);
+    int key;
+    bit [26:0] tags[4];
+    bit [47:0] evicted;
+    int order[8];
+    int ops[8];
+    int sector;
+    bit [7:0] written;
+    dirty_victim_set(bank, victim_way, 8'hFF, key, tags);
+    for (int sector = 0; sector < 8; sector++) hold(FOR_MEMORY_WRITE, line(bank, key >> 1, tags[victim_way], sector));
+    entry_cap = MQ_DEPTH;
+    send(line(bank, key >> 1, random_tag(), $urandom_range(7, 0)), OP_READ);
+    wait_answered();
+    order = '{5, 2, 7, 0, 3, 6, 1, 4};
+    foreach (order[index]) begin
+      if (readers == 0) ops[order[index]] = index % 2 == 0 ? OP_READ : OP_WRITE;
+      else ops[order[index]] = (order[index] + readers) % 2 == 1 ? OP_PROBE : OP_INVALIDATE;
+      send(line(bank, key >> 1, tags[victim_way], order[index]), ops[order[index]]);
+    end
+    wait_sent();
+    wait_cycles(100);
+
+    // the slot writes one sector at a time: let each write complete in turn
+    written = '0;
+    for (int step = 0; step < 8; step++) begin
+      wait_writing(line(bank, key >> 1, tags[victim_way], 0), 400, sector);
+      if (sector < 0) break;
+      for (int other = 0; other < 8; other++) begin
+        evicted = line(bank, key >> 1, tags[victim_way], other);
+        if (written[other]) continue;
+        if (readers == 0) check(entry_for(evicted) != null && !entry_for(evicted).read_sent,
+                                $sformatf("a read of sector %0d went ahead of its memory write", other));
+        else check(outstanding(evicted, ops[other]), $sformatf("op %0d of sector %0d answered before its memory write", ops[other], other));
+      end
+      evicted = line(bank, key >> 1, tags[victim_way], sector);
+      release_hold(FOR_MEMORY_WRITE, evicted);
+      written[sector] = 1'b1;
+      if (readers == 0) wait_read_sent(evicted, 300, $sformatf("a read of sector %0d after its memory write", sector));
+      else wait_answer(evicted, ops[sector], 300, $sformatf("sector %0d after its memory write", sector));
+    end
+    check(written == 8'hFF, $sformatf("memory writes of sectors %b were not sent", ~written));
+    release_all_holds();
+    wait_quiet();
+    entry_cap = 6;
+  endtask
+
+  // A probe and an invalidate wait for the memory writes of an evicted line's sectors, and
+  // the set takes a double-bit error meanwhile. They respond miss once the writes complete,
+  // with no second lookup, so the error is neither seen nor counted.
+  task automatic drain_wait_error(int bank);
+    int key;
+    bit [26:0] tags[4];
+    int way;
+    set_data_t data;
+    bit [31:0] value;
+    dirty_victim_set(bank, 1, 8'b0010_0100, key, tags);
+    hold(FOR_MEMORY_WRITE, line(bank, key >> 1, tags[1], 2));
+    hold(FOR_MEMORY_WRITE, line(bank, key >> 1, tags[1], 5));
+    send(line(bank, key >> 1, random_tag(), 0), OP_READ);
+    wait_answered();
+    send(line(bank, key >> 1, tags[1], 5), OP_PROBE);
+    send(line(bank, key >> 1, tags[1], 2), OP_INVALIDATE);
+    wait_sent();
+    wait_cycles(60);
+
+    // a read hit on the LRU way writes the set back with two flips
+    value = 32'h8003_0000 | 32'($urandom_range(86, 0)) | (32'($urandom_range(174, 87)) << 8);
+    write_reg(REG_ECC_INJECT, value);
+    inject_written = value & 32'h7FFF_FFFF;
+    sb.inject_armed = 1'b1;
+    sb.inject_mask = '0;
+    sb.inject_mask[value[7:0]] = 1'b1;
+    sb.inject_mask[value[15:8]] = 1'b1;
+    data = sb.set_of(key);
+    way = lru_order(lru_of(data), 0);
+    send(line(bank, key >> 1, way_tag(data, way), valid_sector(data, way)), OP_READ);
+    wait_cycles(60);
+    check(outstanding(line(bank, key >> 1, tags[1], 5), OP_PROBE) && outstanding(line(bank, key >> 1, tags[1], 2), OP_INVALIDATE),
+          "a probe or invalidate answered before the memory write of its sector");
+    release_all_holds();
+    wait_quiet();
+    check_counters($sformatf("after waits for memory writes in bank %0d", bank));
+  endtask
+
+  task automatic run_queues();
+    power_on();
+    wait_ready();
+    sector_chain(1);
+    sector_chain(0);
+    way_waits();
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int way = 0; way < 4; way++) begin
+        victim_follow(bank, way, 0);
+        victim_follow(bank, way, 1);
+      end
+      victim_follow(bank, 2 * bank, 2);
+      victim_follow(bank, 2 * bank + 1, 2);
+      victim_follow(bank, 3 - bank, 3);
+      drain_all_sectors(bank, $urandom_range(3, 0), 0);
+      drain_all_sectors(bank, $urandom_range(3, 0), 1);
+      drain_all_sectors(bank, $urandom_range(3, 0), 2);
+    end
+    queue_limits(1);
+    queue_limits(0);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // start
 
   initial begin
@@ -1956,6 +2923,16 @@ module automatic europa_tag_tb;
     axi_abort = 1'b0;
     axi_in_reset = 1'b0;
     axi_write_done_at = 0;
+    axi_address_taken = 1'b0;
+    axi_data_taken = 1'b0;
+    axi_read_taken = 1'b0;
+    axi_previous_bvalid = 1'b0;
+    axi_previous_bready = 1'b0;
+    axi_previous_bresp = '0;
+    axi_previous_rvalid = 1'b0;
+    axi_previous_rready = 1'b0;
+    axi_previous_rdata = '0;
+    axi_previous_rresp = '0;
     ready_rose_at = 0;
 
     rst_n = 1'b0;
@@ -1995,6 +2972,8 @@ module automatic europa_tag_tb;
       "backpressure": run_random(1'b1);
       "resets": run_resets();
       "random": run_random(1'b0);
+      "registers": run_registers();
+      "queues": run_queues();
       default: stop_run({"unknown test ", test});
     endcase
   end

@@ -2,7 +2,7 @@
 package europa_tag_tb_pkg;
 
   // sizes from the interface
-  localparam int MQ_DEPTH = 8;
+  localparam int MQ_DEPTH = 12;
   localparam int SLOT_COUNT = 4;
   localparam int SLOT_TAG_BASE = 12;
   localparam int SETS_PER_BANK = 1024;
@@ -268,6 +268,8 @@ package europa_tag_tb_pkg;
     int seen = 0;
     bit floating = 0;
     longint pass_number = 0;
+    bit read_blocked = 0;
+    longint looked_at = 0;
   endclass
 
   // one miss-queue entry, as far as the ports show it
@@ -279,11 +281,13 @@ package europa_tag_tb_pkg;
     int hardware_tag = -1;
     bit read_sent = 0;
     bit read_done = 0;
+    longint read_done_at = 0;
     bit fill_sent = 0;
     bit fill_done = 0;
     longint age = 0;
     longint allocated_sequence = 0;
     longint fill_seen_at = 0;
+    longint fill_since = 0;
   endclass
 
   // one victim slot
