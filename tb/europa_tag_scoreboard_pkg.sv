@@ -555,7 +555,6 @@ package europa_tag_scoreboard_pkg;
         OUT_WAIT_DRAIN: begin
           entry = own != null ? own : new_entry(request);
           entry.kind = ENTRY_WAIT_DRAIN;
-          entry.request.response = make_response(request.id, 1'b0, 0, STATE_INVALID, STATUS_DONE, corrected);
         end
         default: begin
           count_waits++;
@@ -1026,7 +1025,10 @@ package europa_tag_scoreboard_pkg;
         slot.freed_at = now;
         if (slot.hardware_index >= 0) slot_at.delete(slot.hardware_index);
       end
-      if (entry != null) begin
+      // a waiting probe or invalidate repeats its lookup, which may find a new error
+      if (entry != null && entry.kind == ENTRY_WAIT_DRAIN) begin
+        relook(entry);
+      end else if (entry != null) begin
         pass_number++;
         finish(entry.request, entry.request.response, entry);
         await_pass(entry.request, SEEN_RESPONSE, 1'b1);

@@ -163,6 +163,9 @@ module automatic europa_tag_tb;
   int bist_high_edges;
   int bist_low_edges;
   int axi_low_edges;
+  bit [1:0] core_low_history;
+  bit [1:0] core_low_axi_history;
+  bit [1:0] axi_low_history;
   longint core_release_at;
   longint ready_rose_at;
   bit awaiting_ready;
@@ -552,6 +555,15 @@ module automatic europa_tag_tb;
     dc_cpl_fire = dc_cpl_valid && dc_cpl_ready;
     mc_cpl_fire = mc_cpl_valid && mc_cpl_ready;
 
+    // The core is in reset at every edge two after one with the pin low, and its
+    // readies are closed from the first such edge.
+    if (checking && core_low_history[1]) begin
+      check(!mesh_req_ready, "mesh_req_ready high while the core is in reset");
+      check(!dc_cpl_ready, "dc_cpl_ready high while the core is in reset");
+      check(!mc_cpl_ready, "mc_cpl_ready high while the core is in reset");
+    end
+    core_low_history = {core_low_history[0], !rst_n};
+
     if (checking) begin
       if (in_reset) begin
         check(!mesh_req_ready, "mesh_req_ready high while the core is in reset or BIST mode");
@@ -714,10 +726,17 @@ module automatic europa_tag_tb;
     end else begin
       axi_low_edges = 0;
     end
-    axi_in_reset = axi_low_edges >= RESET_EDGES || (checking && reset_low_edges >= RESET_EDGES + 2);
+    // The AXI4-Lite logic is in reset at every edge two after one with its pin low. The
+    // readies close for a core reset one axi_clk edge after the core is in reset.
+    axi_in_reset = axi_low_history[1];
     if (checking && axi_in_reset) begin
       check(!s_axi_awready && !s_axi_wready && !s_axi_arready, "AXI4-Lite ready high while its logic is in reset");
     end
+    if (checking && core_low_axi_history[1]) begin
+      check(!s_axi_awready && !s_axi_wready && !s_axi_arready, "AXI4-Lite ready high in a core reset");
+    end
+    axi_low_history = {axi_low_history[0], !axi_rst_n};
+    core_low_axi_history = {core_low_axi_history[0], !rst_n};
     if (checking && axi_low_edges >= RESET_EDGES) begin
       check(!s_axi_bvalid && !s_axi_rvalid, "AXI4-Lite response valid while the AXI4-Lite logic is in reset");
     end
@@ -1826,9 +1845,11 @@ module automatic europa_tag_tb;
     // past 127 and 255 uncorrectable lookups, unknown codes among them counting nothing
     count_uncorrectable(keys, 300);
 
-    // waits for memory writes end with a response, not with a lookup of a set now in error
-    drain_wait_error(0);
-    drain_wait_error(1);
+    // waits for memory writes end with a repeated lookup, which sees an error taken meanwhile
+    drain_wait_error(0, 1'b1);
+    drain_wait_error(1, 1'b1);
+    drain_wait_error(1, 1'b0);
+    drain_wait_error(0, 1'b0);
 
     // a core reset clears the arrays, and the registers return to reset
     core_reset(8);
@@ -1898,6 +1919,47 @@ module automatic europa_tag_tb;
 
   // ---------------------------------------------------------------------------
   // run 7: resets
+
+  // A register access offered at the first axi_clk edge at which the core is in reset, while
+  // the readies may still be open. Whether it is taken then and held, or taken after the
+  // reset, it is carried out after the reset: a read of CONFIG returns the reset value 1
+  // where it was 0 before, and a write of 0 to CONFIG replaces the reset value.
+  task automatic held_across_reset(bit write);
+    bit [31:0] value;
+    bit [1:0] response;
+    if (!write) begin
+      write_reg(REG_CONFIG, 32'h0);
+      wait_cycles(8);
+      accept_disabled = 1'b1;
+    end
+    axi_claim();
+    rst_n = 1'b0;
+    accept_disabled = 1'b0;
+    fork
+      axi_offer_address(write, REG_CONFIG, 1);
+      if (write) axi_offer_data(32'h0, 4'hF, 1);
+      axi_take_response(write, 0, value, response);
+      begin
+        wait_cycles(30);
+        drive_point();
+        rst_n = 1'b1;
+      end
+    join
+    axi_busy = 1'b0;
+    check(response == 2'b00, $sformatf("register %s across a core reset responded %0d", write ? "write" : "read", response));
+    if (!write) check(value == 32'h1, $sformatf("CONFIG read across a core reset returned %h, not its reset value", value));
+    if (write) begin
+      wait_cycles(8);
+      accept_disabled = 1'b1;
+      check_reg(REG_CONFIG, 32'h0, 32'hFFFF_FFFF, "CONFIG after a write across a core reset");
+      wait_cycles(CLEAR_CYCLES + 100);
+      accept_disabled = 1'b0;
+      write_reg(REG_CONFIG, 32'h1);
+    end
+    send(line(1, 12, random_tag(), 4), OP_READ);
+    wait_ready();
+    wait_quiet();
+  endtask
 
   task automatic run_resets();
     bit [31:0] value;
@@ -2052,6 +2114,10 @@ module automatic europa_tag_tb;
     axi_rst_n = 1'b1;
     wait_cycles(10);
     check_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a read cut by the AXI4-Lite reset");
+
+    // register accesses offered as a core reset begins
+    held_across_reset(1'b0);
+    held_across_reset(1'b1);
 
     // a short core reset, then traffic at once
     core_reset(RESET_EDGES + 1);
@@ -2798,41 +2864,54 @@ module automatic europa_tag_tb;
   endtask
 
   // A probe and an invalidate wait for the memory writes of an evicted line's sectors, and
-  // the set takes a double-bit error meanwhile. They respond miss once the writes complete,
-  // with no second lookup, so the error is neither seen nor counted.
-  task automatic drain_wait_error(int bank);
+  // the set takes a single-bit or a double-bit error meanwhile. Each repeats its lookup once
+  // its write completes: after a double-bit error both respond status 1 and both count, after
+  // a single-bit error the first corrects and scrubs the set and the second finds it clean.
+  task automatic drain_wait_error(int bank, bit two);
     int key;
     bit [26:0] tags[4];
     int way;
     set_data_t data;
     bit [31:0] value;
+    bit [47:0] probed;
+    bit [47:0] invalidated;
     dirty_victim_set(bank, 1, 8'b0010_0100, key, tags);
-    hold(FOR_MEMORY_WRITE, line(bank, key >> 1, tags[1], 2));
-    hold(FOR_MEMORY_WRITE, line(bank, key >> 1, tags[1], 5));
+    probed = line(bank, key >> 1, tags[1], 5);
+    invalidated = line(bank, key >> 1, tags[1], 2);
+    hold(FOR_MEMORY_WRITE, invalidated);
+    hold(FOR_MEMORY_WRITE, probed);
     send(line(bank, key >> 1, random_tag(), 0), OP_READ);
     wait_answered();
-    send(line(bank, key >> 1, tags[1], 5), OP_PROBE);
-    send(line(bank, key >> 1, tags[1], 2), OP_INVALIDATE);
+    send(probed, OP_PROBE);
+    send(invalidated, OP_INVALIDATE);
     wait_sent();
     wait_cycles(60);
 
-    // a read hit on the LRU way writes the set back with two flips
-    value = 32'h8003_0000 | 32'($urandom_range(86, 0)) | (32'($urandom_range(174, 87)) << 8);
+    // a read hit on the LRU way writes the set back with the flips
+    if (two) value = 32'h8003_0000 | 32'($urandom_range(86, 0)) | (32'($urandom_range(174, 87)) << 8);
+    else value = 32'h8001_0000 | 32'($urandom_range(183, 0));
     write_reg(REG_ECC_INJECT, value);
     inject_written = value & 32'h7FFF_FFFF;
     sb.inject_armed = 1'b1;
     sb.inject_mask = '0;
     sb.inject_mask[value[7:0]] = 1'b1;
-    sb.inject_mask[value[15:8]] = 1'b1;
+    if (two) sb.inject_mask[value[15:8]] = 1'b1;
     data = sb.set_of(key);
     way = lru_order(lru_of(data), 0);
     send(line(bank, key >> 1, way_tag(data, way), valid_sector(data, way)), OP_READ);
     wait_cycles(60);
-    check(outstanding(line(bank, key >> 1, tags[1], 5), OP_PROBE) && outstanding(line(bank, key >> 1, tags[1], 2), OP_INVALIDATE),
+    check(!sb.inject_armed, "bench: the injection found no write-back");
+    check(outstanding(probed, OP_PROBE) && outstanding(invalidated, OP_INVALIDATE),
           "a probe or invalidate answered before the memory write of its sector");
+
+    // one write at a time, each followed by the repeated lookup that it releases
+    release_hold(FOR_MEMORY_WRITE, invalidated);
+    wait_answer(invalidated, OP_INVALIDATE, 400, "an invalidate after its memory write");
+    check(outstanding(probed, OP_PROBE), "a probe answered before the memory write of its sector");
+    check_counters($sformatf("after an invalidate waited for a memory write in bank %0d", bank));
     release_all_holds();
     wait_quiet();
-    check_counters($sformatf("after waits for memory writes in bank %0d", bank));
+    check_counters($sformatf("after a probe waited for a memory write in bank %0d", bank));
   endtask
 
   task automatic run_queues();
@@ -2877,6 +2956,9 @@ module automatic europa_tag_tb;
     bist_high_edges = 0;
     bist_low_edges = 0;
     axi_low_edges = 0;
+    core_low_history = '0;
+    core_low_axi_history = '0;
+    axi_low_history = '0;
     core_release_at = 0;
     awaiting_ready = 1'b0;
     accept_disabled = 1'b0;
