@@ -2,7 +2,7 @@
 module europa_tag
   import tag_pkg::*;
 #(
-  parameter int MQ_DEPTH = 8
+  parameter int MQ_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -140,6 +140,7 @@ module europa_tag
   logic                             slot_free_any;
   logic                             slot_freed;
   logic [2:0]                       slot_busy_count;
+  logic [1:0][SLOTS-1:0][SECTORS-1:0] fill_need;
 
   logic [1:0]                       fill_valid;
   dc_command_t [1:0]                fill_command;
@@ -304,6 +305,7 @@ module europa_tag
       .slots         (slots),
       .slot_free_any (slot_free_any),
       .slot_freed    (slot_freed),
+      .fill_need     (fill_need[bank]),
       .fill_valid    (fill_valid[bank]),
       .fill_command  (fill_command[bank]),
       .fill_taken    (fill_taken[bank]),
@@ -351,6 +353,7 @@ module europa_tag
     .allocate         (slot_allocate),
     .allocate_request (slot_request),
     .bank0_need       (slot_need[0]),
+    .fill_need        (fill_need[0] | fill_need[1]),
     .grant_ok         (slot_ok),
     .grant_index      (slot_index),
     .slots            (slots),

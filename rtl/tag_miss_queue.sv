@@ -2,55 +2,54 @@
 // its lookup, in one phase at a time: waiting (on an older entry of its sector,
 // a free victim slot, a way to evict or a victim's write to memory), ready to
 // pass the bank again, or filling with its memory read and DRAM-cache fill as
-// independent actions. Waits are checked as levels against the entries and the
-// victim slots, so an event that falls between a lookup and its entry is not
-// lost. Entries of one sector form a chain in order of arrival, and each waits
-// on the one before it.
+// independent actions: the fill follows the memory read's completion. Waits are
+// checked as levels against the entries and the victim slots, so an event that
+// falls between a lookup and its entry is not lost. Entries of one sector form
+// a chain in order of arrival, and each waits on the one before it.
 module tag_miss_queue
   import tag_pkg::*;
 #(
   parameter int   MQ_DEPTH = 8,
   parameter logic BANK = 1'b0
 ) (
-  input  logic                      clk,
-  input  logic                      hold,
-  input  logic                      scan_mode,
+  input  logic                            clk,
+  input  logic                            hold,
+  input  logic                            scan_mode,
 
-  output logic                      issue_valid,
-  output pass_t                     issue_pass,
-  input  logic                      issue_taken,
-  input  logic                      flush,
-  output logic                      full,
-  output logic [ENTRY_BITS-1:0]     free_index,
+  output logic                            issue_valid,
+  output pass_t                           issue_pass,
+  input  logic                            issue_taken,
+  input  logic                            flush,
+  output logic                            full,
+  output logic [ENTRY_BITS-1:0]           free_index,
 
-  input  request_t                  match_request,
-  output logic                      match_any,
-  output logic [ENTRY_BITS-1:0]     match_tail,
+  input  request_t                        match_request,
+  output logic                            match_any,
+  output logic [ENTRY_BITS-1:0]           match_tail,
 
-  input  queue_event_t              queue_event,
+  input  queue_event_t                    queue_event,
 
-  input  slot_status_t [SLOTS-1:0]  slots,
-  input  logic                      slot_free_any,
-  input  logic                      slot_freed,
+  input  slot_status_t [SLOTS-1:0]        slots,
+  input  logic                            slot_free_any,
+  input  logic                            slot_freed,
+  output logic [SLOTS-1:0][SECTORS-1:0]   fill_need,
 
-  output logic                      fill_valid,
-  output dc_command_t               fill_command,
-  input  logic                      fill_taken,
-  output logic                      read_valid,
-  output mc_command_t               read_command,
-  input  logic                      read_taken,
-  input  logic [MQ_DEPTH-1:0]       dc_tag_busy,
-  input  logic [MQ_DEPTH-1:0]       mc_tag_busy,
-  input  logic                      fill_done,
-  input  logic                      read_done,
-  input  logic [ENTRY_BITS-1:0]     done_entry_dc,
-  input  logic [ENTRY_BITS-1:0]     done_entry_mc,
+  output logic                            fill_valid,
+  output dc_command_t                     fill_command,
+  input  logic                            fill_taken,
+  output logic                            read_valid,
+  output mc_command_t                     read_command,
+  input  logic                            read_taken,
+  input  logic [MQ_DEPTH-1:0]             dc_tag_busy,
+  input  logic [MQ_DEPTH-1:0]             mc_tag_busy,
+  input  logic                            fill_done,
+  input  logic                            read_done,
+  input  logic [ENTRY_BITS-1:0]           done_entry_dc,
+  input  logic [ENTRY_BITS-1:0]           done_entry_mc,
 
-  output logic [3:0]                occupancy,
-  output logic                      live
+  output logic [3:0]                      occupancy,
+  output logic                            live
 );
-
-  localparam int INDEX_BITS = $clog2(MQ_DEPTH);
 
   // Entry control
   logic [MQ_DEPTH-1:0]   valid;
@@ -74,10 +73,11 @@ module tag_miss_queue
   // Entry payload, written at allocation
   request_t              request [MQ_DEPTH];
 
-  // Candidate registers
-  logic [INDEX_BITS-1:0] issue_entry;
-  logic [INDEX_BITS-1:0] fill_entry;
-  logic [INDEX_BITS-1:0] read_entry;
+  // Candidate registers, one bit per entry, so that no read can pass the last
+  // entry at a depth that is not a power of two
+  logic [MQ_DEPTH-1:0]   issue_select;
+  logic [MQ_DEPTH-1:0]   fill_select;
+  logic [MQ_DEPTH-1:0]   read_select;
 
   // Free entry for the next allocation
   logic [MQ_DEPTH-1:0] free;
@@ -133,6 +133,22 @@ module tag_miss_queue
     end
   end
 
+  // Victim sectors that a waiting fill needs, so the slot reads them out first
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int sector = 0; sector < SECTORS; sector++) begin
+        fill_need[slot][sector] = 1'b0;
+        for (int entry = 0; entry < MQ_DEPTH; entry++) begin
+          fill_need[slot][sector] = fill_need[slot][sector]
+                                    | (valid[entry] & (phase[entry] == PHASE_FILL)
+                                       & fill_wait[entry] & victim_unread[entry]
+                                       & (victim_slot[entry] == SLOT_BITS'(slot))
+                                       & (request[entry].sector == SECTOR_BITS'(sector)));
+        end
+      end
+    end
+  end
+
   // A way may have become free between a lookup and its entry
   logic slot_freed_before;
   logic retry_now;
@@ -148,11 +164,19 @@ module tag_miss_queue
   assign retry_now = queue_event.retry | slot_freed;
 
   // Phase an allocated or updated entry starts in
+  logic   link_live;
   phase_e start_phase;
 
   always_comb begin
+    link_live = 1'b0;
+    for (int entry = 0; entry < MQ_DEPTH; entry++) begin
+      link_live = link_live | (valid[entry] & (queue_event.link == ENTRY_BITS'(entry)));
+    end
+  end
+
+  always_comb begin
     start_phase = queue_event.phase;
-    if ((queue_event.phase == PHASE_WAIT_LINK) && !valid[INDEX_BITS'(queue_event.link)]) begin
+    if ((queue_event.phase == PHASE_WAIT_LINK) && !link_live) begin
       start_phase = PHASE_LOOKUP;
     end
     if ((queue_event.phase == PHASE_WAIT_RETRY) && (slot_freed | slot_freed_before)) begin
@@ -189,7 +213,7 @@ module tag_miss_queue
         in_pipe[entry] <= 1'b0;
       end else if (flush) begin
         in_pipe[entry] <= 1'b0;
-      end else if (issue_taken && (issue_entry == INDEX_BITS'(entry))) begin
+      end else if (issue_taken && issue_select[entry]) begin
         in_pipe[entry] <= 1'b1;
       end
     end
@@ -233,7 +257,7 @@ module tag_miss_queue
             end
           end
           PHASE_FILL: begin
-            if (fill_complete[entry] && read_complete[entry]) begin
+            if (fill_complete[entry]) begin
               phase[entry] <= PHASE_UPDATE;
             end
           end
@@ -247,10 +271,10 @@ module tag_miss_queue
         if (!read_blocked[entry]) begin
           read_wait[entry] <= 1'b0;
         end
-        if (fill_taken && (fill_entry == INDEX_BITS'(entry))) begin
+        if (fill_taken && fill_select[entry]) begin
           fill_sent[entry] <= 1'b1;
         end
-        if (read_taken && (read_entry == INDEX_BITS'(entry))) begin
+        if (read_taken && read_select[entry]) begin
           read_sent[entry] <= 1'b1;
         end
         if (fill_done && (done_entry_dc == ENTRY_BITS'(entry))) begin
@@ -298,28 +322,39 @@ module tag_miss_queue
                             & ((phase[entry] == PHASE_UPDATE) | (phase[entry] == PHASE_RESPOND));
       ready_lookup[entry] = valid[entry] & ~in_pipe[entry] & (phase[entry] == PHASE_LOOKUP);
       ready_fill[entry] = valid[entry] & (phase[entry] == PHASE_FILL) & ~fill_sent[entry]
-                          & ~(fill_wait[entry] & victim_unread[entry]) & ~dc_tag_busy[entry];
+                          & read_complete[entry] & ~(fill_wait[entry] & victim_unread[entry])
+                          & ~dc_tag_busy[entry];
       ready_read[entry] = valid[entry] & (phase[entry] == PHASE_FILL) & ~read_sent[entry]
                           & ~(read_wait[entry] & read_blocked[entry]) & ~mc_tag_busy[entry];
     end
   end
 
-  function automatic logic [INDEX_BITS-1:0] lowest(input logic [MQ_DEPTH-1:0] ready);
-    logic [INDEX_BITS-1:0] index;
+  function automatic logic [MQ_DEPTH-1:0] lowest(input logic [MQ_DEPTH-1:0] ready);
+    logic [MQ_DEPTH-1:0] pick;
+    logic                below;
+    pick = '0;
+    below = 1'b0;
+    for (int entry = 0; entry < MQ_DEPTH; entry++) begin
+      pick[entry] = ready[entry] & ~below;
+      below = below | ready[entry];
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] encode(input logic [MQ_DEPTH-1:0] select);
+    logic [ENTRY_BITS-1:0] index;
     index = '0;
-    for (int entry = MQ_DEPTH - 1; entry >= 0; entry--) begin
-      if (ready[entry]) begin
-        index = INDEX_BITS'(entry);
-      end
+    for (int entry = 0; entry < MQ_DEPTH; entry++) begin
+      index = index | (ENTRY_BITS'(entry) & {ENTRY_BITS{select[entry]}});
     end
     return index;
   endfunction
 
   // Each candidate register rests for one cycle after it is taken, while the
   // taken entry's state catches up
-  logic [INDEX_BITS-1:0] issue_next;
-  logic [INDEX_BITS-1:0] fill_next;
-  logic [INDEX_BITS-1:0] read_next;
+  logic [MQ_DEPTH-1:0] issue_next;
+  logic [MQ_DEPTH-1:0] fill_next;
+  logic [MQ_DEPTH-1:0] read_next;
 
   assign issue_next = (ready_finish != '0) ? lowest(ready_finish) : lowest(ready_lookup);
   assign fill_next = lowest(ready_fill);
@@ -344,44 +379,72 @@ module tag_miss_queue
   end
 
   always_ff @(posedge clk) begin
-    issue_entry <= issue_next;
-    fill_entry <= fill_next;
-    read_entry <= read_next;
+    issue_select <= issue_next;
+    fill_select <= fill_next;
+    read_select <= read_next;
+  end
+
+  // Candidate fields by AND-OR over the entries
+  logic [MQ_DEPTH-1:0] phase_update;
+  logic [MQ_DEPTH-1:0] phase_respond;
+  request_t            issue_request;
+  logic [1:0]          issue_way;
+  request_t            fill_request;
+  logic [1:0]          fill_way;
+  request_t            read_request;
+
+  always_comb begin
+    issue_request = '0;
+    issue_way = '0;
+    fill_request = '0;
+    fill_way = '0;
+    read_request = '0;
+    for (int entry = 0; entry < MQ_DEPTH; entry++) begin
+      phase_update[entry] = phase[entry] == PHASE_UPDATE;
+      phase_respond[entry] = phase[entry] == PHASE_RESPOND;
+      issue_request = issue_request | (request[entry] & {$bits(request_t){issue_select[entry]}});
+      issue_way = issue_way | (way[entry] & {2{issue_select[entry]}});
+      fill_request = fill_request | (request[entry] & {$bits(request_t){fill_select[entry]}});
+      fill_way = fill_way | (way[entry] & {2{fill_select[entry]}});
+      read_request = read_request | (request[entry] & {$bits(request_t){read_select[entry]}});
+    end
   end
 
   always_comb begin
     issue_pass = '0;
-    unique case (phase[issue_entry])
-      PHASE_UPDATE:  issue_pass.kind = PASS_UPDATE;
-      PHASE_RESPOND: issue_pass.kind = PASS_RESPOND;
-      default:       issue_pass.kind = PASS_LOOKUP;
-    endcase
-    issue_pass.request = request[issue_entry];
-    issue_pass.entry = ENTRY_BITS'(issue_entry);
-    issue_pass.way = way[issue_entry];
-    issue_pass.hit = hit[issue_entry];
-    issue_pass.corrected = corrected[issue_entry];
+    if ((issue_select & phase_update) != '0) begin
+      issue_pass.kind = PASS_UPDATE;
+    end else if ((issue_select & phase_respond) != '0) begin
+      issue_pass.kind = PASS_RESPOND;
+    end else begin
+      issue_pass.kind = PASS_LOOKUP;
+    end
+    issue_pass.request = issue_request;
+    issue_pass.entry = encode(issue_select);
+    issue_pass.way = issue_way;
+    issue_pass.hit = (issue_select & hit) != '0;
+    issue_pass.corrected = (issue_select & corrected) != '0;
   end
 
   always_comb begin
     fill_command = '0;
     fill_command.kind = DC_FILL;
-    fill_command.tag = {BANK, ENTRY_BITS'(fill_entry)};
+    fill_command.tag = {BANK, encode(fill_select)};
     fill_command.bank = BANK;
-    fill_command.set = request[fill_entry].set;
-    fill_command.way = way[fill_entry];
-    fill_command.sector = request[fill_entry].sector;
-    fill_command.line_tag = request[fill_entry].tag;
+    fill_command.set = fill_request.set;
+    fill_command.way = fill_way;
+    fill_command.sector = fill_request.sector;
+    fill_command.line_tag = fill_request.tag;
   end
 
   always_comb begin
     read_command = '0;
     read_command.kind = MC_READ;
-    read_command.tag = {BANK, ENTRY_BITS'(read_entry)};
-    read_command.line_tag = request[read_entry].tag;
-    read_command.set = request[read_entry].set;
+    read_command.tag = {BANK, encode(read_select)};
+    read_command.line_tag = read_request.tag;
+    read_command.set = read_request.set;
     read_command.bank = BANK;
-    read_command.sector = request[read_entry].sector;
+    read_command.sector = read_request.sector;
   end
 
   // Occupancy

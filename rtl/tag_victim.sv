@@ -1,9 +1,11 @@
 // Victim engine: four slots shared by both banks. A slot takes an evicted line
 // (or one invalidated dirty sector) from a bank's stage 5 and drains each dirty
 // sector with a drain read on the DRAM-cache channel and, once that completes,
-// a memory write. The sector that a waiting fill needs is read out first. A
-// slot has at most one command in flight on each channel, since both carry
-// the slot's own tag, and frees when its last dirty sector is written.
+// a memory write. Sectors that waiting fills need are read out first, the
+// evicting miss's own sector and any that a later sector miss into the way
+// waits on; the rest wait for the demand fill. A slot has at most one command
+// in flight on each channel, since both carry the slot's own tag, and frees
+// when its last dirty sector is written.
 module tag_victim
   import tag_pkg::*;
 (
@@ -14,6 +16,7 @@ module tag_victim
   input  logic [1:0]                      allocate,
   input  victim_request_t [1:0]           allocate_request,
   input  logic                            bank0_need,
+  input  logic [SLOTS-1:0][SECTORS-1:0]   fill_need,
   output logic [1:0]                      grant_ok,
   output logic [1:0][SLOT_BITS-1:0]       grant_index,
 
@@ -225,22 +228,32 @@ module tag_victim
     return index;
   endfunction
 
+  // Sectors that waiting fills need, taken one cycle late to keep the miss
+  // queues off the drain choice path. A need that is stale by then is for a
+  // sector already read, which the read_done bits mask.
+  logic [SLOTS-1:0][SECTORS-1:0] need_seen;
+
+  always_ff @(posedge clk) begin
+    need_seen <= fill_need;
+  end
+
   // Next drain read, a sector that a fill waits on first, else the lowest
   // slot's lowest sector
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic [SECTORS-1:0] unread;
+      logic [SECTORS-1:0] needed;
       logic [SECTORS-1:0] unwritten;
       unread = dirty[slot] & ~read_done[slot];
+      needed = unread & (need_seen[slot] | (first_valid[slot] ? (SECTORS'(1) << first_sector[slot]) : '0));
       unwritten = read_done[slot] & ~written[slot];
-      drain_first[slot] = valid[slot] & ~drain_busy[slot] & ~dc_tag_busy[slot]
-                          & first_valid[slot] & unread[first_sector[slot]];
+      drain_first[slot] = valid[slot] & ~drain_busy[slot] & ~dc_tag_busy[slot] & (needed != '0);
       // The rest of an evicted line waits for the demand fill to go out
       drain_ready[slot] = drain_first[slot]
                           | (valid[slot] & ~drain_busy[slot] & ~dc_tag_busy[slot] & ~after_fill[slot]
                              & (unread != '0));
-      drain_choice[slot] = drain_first[slot] ? first_sector[slot] : lowest_sector(unread);
+      drain_choice[slot] = drain_first[slot] ? lowest_sector(needed) : lowest_sector(unread);
       write_ready[slot] = valid[slot] & ~write_busy[slot] & ~mc_tag_busy[slot] & (unwritten != '0);
       write_choice[slot] = lowest_sector(unwritten);
     end
