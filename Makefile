@@ -7,7 +7,7 @@ SHELL := bash
 TOP := europa_tag
 BUILD ?= build/flow
 THREADS ?= 4
-MQ_DEPTH ?= 8
+MQ_DEPTH ?= 12
 SDC ?= constraints/europa_tag.sdc
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -16,16 +16,26 @@ FLOORPLAN := $(BUILD)/floorplan/$(TOP).odb
 GPLACE := $(BUILD)/gplace/$(TOP).odb
 PLACE := $(BUILD)/place/$(TOP).odb
 PICTURE := $(BUILD)/place/$(TOP).png
+CTS := $(BUILD)/cts/$(TOP).odb
+GROUTE := $(BUILD)/grt/$(TOP).odb
+ROUTE := $(BUILD)/route/$(TOP).odb
+FINAL := $(BUILD)/final/$(TOP).odb
+GDS := $(BUILD)/final/$(TOP).gds
 
 export THREADS MQ_DEPTH
 export SDC_FILE := $(SDC)
 
-.PHONY: synth floorplan gplace place picture ci-flow FORCE
+.PHONY: synth floorplan gplace place picture cts groute route final gds ci-flow FORCE
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 gplace: $(GPLACE)
 place: $(PLACE)
 picture: $(PICTURE)
+cts: $(CTS)
+groute: $(GROUTE)
+route: $(ROUTE)
+final: $(FINAL)
+gds: $(GDS)
 
 # A stage reruns when the content of its inputs or its settings change, not their dates:
 # $(call stamp,FILES,SETTINGS) rewrites the stamp only when their hash changes
@@ -51,6 +61,21 @@ $(BUILD)/stamps/place: $(GPLACE) FORCE
 
 $(BUILD)/stamps/picture: $(PLACE) FORCE
 	$(call stamp,$(PLACE:.odb=.def) flow/picture.tcl,)
+
+$(BUILD)/stamps/cts: $(PLACE) FORCE
+	$(call stamp,$(PLACE:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/clock.tcl,THREADS=$(THREADS))
+
+$(BUILD)/stamps/groute: $(CTS) FORCE
+	$(call stamp,$(CTS:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/route.tcl,THREADS=$(THREADS))
+
+$(BUILD)/stamps/route: $(GROUTE) FORCE
+	$(call stamp,$(GROUTE:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/route.tcl,THREADS=$(THREADS))
+
+$(BUILD)/stamps/final: $(ROUTE) FORCE
+	$(call stamp,$(ROUTE:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/final.tcl,THREADS=$(THREADS))
+
+$(BUILD)/stamps/gds: $(FINAL) FORCE
+	$(call stamp,$(FINAL:.odb=.def) flow/gds.py,)
 
 include tools/tools.mk
 include tools/eqcheck.mk

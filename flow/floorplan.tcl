@@ -67,6 +67,9 @@ foreach inst $macros {
 set macro_width [microns [[$macro(0,0,128) getMaster] getWidth]]
 set height_128 [microns [[$macro(0,0,128) getMaster] getHeight]]
 set height_64 [microns [[$macro(0,0,64) getMaster] getHeight]]
+# The 256x64 macro stands two rows above the 256x128 one. Its lowest read pin lies 48 nm above
+# its edge, too close to the lower macro's obstruction for the router to reach it when they abut.
+set stack_gap [expr {2 * $row_height}]
 set field_width [expr {$rows_per_bank * $macro_width + 2 * $channel_width}]
 set column_offsets [list 0.0 [expr {$macro_width + $channel_width}] [expr {2 * $macro_width + $channel_width}] \
                         [expr {3 * $macro_width + 2 * $channel_width}]]
@@ -74,7 +77,8 @@ set column_orientations {MY R0 MY R0}
 set core_right [expr {$core_margin + $core_width}]
 set field_left(0) $west_strip
 set field_left(1) [expr {$core_right - $field_width}]
-set field_bottom [expr {$core_margin + round(($core_height - $height_128 - $height_64) / 2.0 / $row_height) * $row_height}]
+set field_height [expr {$height_128 + $stack_gap + $height_64}]
+set field_bottom [expr {$core_margin + round(($core_height - $field_height) / 2.0 / $row_height) * $row_height}]
 set centre_left [expr {$field_left(0) + $field_width}]
 set centre_right $field_left(1)
 foreach bank {0 1} columns {{3 2 1 0} {0 1 2 3}} {
@@ -82,8 +86,8 @@ foreach bank {0 1} columns {{3 2 1 0} {0 1 2 3}} {
         set x [expr {$field_left($bank) + [lindex $column_offsets $column]}]
         set orientation [lindex $column_orientations $column]
         place_macro -macro_name [$macro($bank,$row,128) getName] -location [list $x $field_bottom] -orientation $orientation
-        place_macro -macro_name [$macro($bank,$row,64) getName] -location [list $x [expr {$field_bottom + $height_128}]] \
-            -orientation $orientation
+        place_macro -macro_name [$macro($bank,$row,64) getName] \
+            -location [list $x [expr {$field_bottom + $height_128 + $stack_gap}]] -orientation $orientation
     }
 }
 foreach inst $macros {
@@ -150,19 +154,23 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $pin_margin
 
 # Power grid: M1 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the pins.
 # M6 and M8 run the same way, so sparse M7 straps join them. Over the macros, M5 straps cross
-# their M4 supply pins and join the M6 straps.
+# their M4 supply pins and join the M6 straps. M2 rails lie on the M1 rails and carry the vias
+# up to M5: a via array straight from M1 has no M2 end past its last cut, and a cell's own V1
+# beside the rail then breaks V1.S.3.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 10.8
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 10.8
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 10.8
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M7 M8}
 

@@ -1,0 +1,256 @@
+# Clock trees: a placed trunk for clk, the macros ahead of their input flops, axi_clk matched
+
+source [file join [file dirname [info script]] setup.tcl]
+source $::env(PNR_HOOKS)
+read_sdc $::env(SDC_FILE)
+
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { expr {double($value) / $::dbu} }
+proc units {value} { expr {round($value * $::dbu)} }
+
+# The platform prices clock wire at 51 ohm/um; the tree is routed on M4 to M7, where M5's
+# 19 ohm/um is typical.
+set_wire_rc -clock -layer M5
+
+# Late arrival of a rising clock edge at a pin, at one corner
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+        error "no rising clock arrival at [get_full_name $pin] ($corner)"
+    }
+    return $late
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# A cell at the nearest site of the rows to a place, with that row's orientation
+proc place_on_row {inst x y} {
+    set x [units $x]
+    set y [units $y]
+    set width [[$inst getMaster] getWidth]
+    set best_distance Inf
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set left [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set left [expr {[$box xMin] + ($left - [$box xMin]) / $site * $site}]
+        set distance [expr {abs($left - $x) + abs([$box yMin] - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $left [$box yMin] [$row getOrient]]
+        }
+    }
+    lassign $best left bottom orientation
+    $inst setOrient $orientation
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus PLACED
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Macro clock pins off the tree while it is built. Left on, they get a branch of their own that
+# the tree builder clocks far ahead of their flops.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend macro_clock_pins $pin
+        $pin disconnect
+    }
+}
+
+# Trunk. One buffer below the clk pin and one at the die's centre, joined by M7 and M6.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set die [$block getDieArea]
+set centre_x [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set centre_y [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+lassign [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]] clk_x clk_y
+set trunk_north [insert_buffer -net clk -buffer_cell $trunk_cell -buffer_name clk_trunk_north -net_name clk_trunk]
+place_on_row $trunk_north $clk_x [expr {$clk_y - 4.0}]
+set trunk_net [[$trunk_north findITerm Y] getNet]
+set trunk_centre [insert_buffer -net [$trunk_net getName] -buffer_cell $trunk_cell -buffer_name clk_trunk_centre \
+                      -net_name clk_trunk]
+place_on_row $trunk_centre $centre_x $centre_y
+set tap_net [[$trunk_centre findITerm Y] getNet]
+foreach inst [list $trunk_north $trunk_centre] {
+    $inst setPlacementStatus LOCKED
+}
+set_dont_touch [list [$trunk_north getName] [$trunk_centre getName]]
+set trunk_nets {}
+foreach inst [list $trunk_north $trunk_centre] {
+    lappend trunk_nets [[[$inst findITerm A] getNet] getName]
+}
+route_on_layers M6-M7 $trunk_nets
+
+# Gated branches first, so that the tree above them sees their delay. Given its nets, the
+# tree builder builds below the trunk and leaves it as placed.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set tree_options [concat [list -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                              -root_buf BUFx12f_ASAP7_75t_SL] $::tree_skew_options]
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+clock_tree_synthesis -clk_nets [list [$tap_net getName] axi_clk] {*}$tree_options
+estimate_parasitics -placement
+
+# Late arrivals at the flops of a clock, at one corner. Flop and latch clock pins are named CLK
+# in the kit, which leaves out the macros' clk.
+proc flop_arrivals {clock corner} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            lappend arrivals [clock_arrival $pin $corner]
+        }
+    }
+    return $arrivals
+}
+
+# axi_clk. Its tree is short, so buffers at its root bring its flops to the mean arrival of
+# the clk flops at the slow corner; paths between the two clocks then see no offset. Buffers
+# of the tree's own kind keep the two clocks together at the fast corner too, where delay
+# cells slow down less.
+set clk_mean_ss [mean [flop_arrivals clk ss]]
+set delay_cell BUFx2_ASAP7_75t_SL
+set delay_count 0
+lassign [pin_centre [lindex [[$block findBTerm axi_clk] getBPins] 0]] axi_x axi_y
+while {[set axi_mean_ss [mean [flop_arrivals axi_clk ss]]] < $clk_mean_ss - 5.0} {
+    set delay [insert_buffer -net axi_clk -buffer_cell $delay_cell -buffer_name axi_clk_delay -net_name axi_clk_delay]
+    place_on_row $delay [expr {$axi_x + 2.0 + 0.5 * $delay_count}] $axi_y
+    set_dont_touch [$delay getName]
+    incr delay_count
+    estimate_parasitics -placement
+    if {$delay_count > 40} {
+        error "axi_clk still reaches its flops at $axi_mean_ss ps against $clk_mean_ss ps"
+    }
+}
+puts "axi_clk delay cells: $delay_count, mean arrival [format %.1f $axi_mean_ss] ps against [format %.1f $clk_mean_ss] ps"
+
+# Macro clock pins. The 16 macros get a small tree of their own from the trunk's end, and
+# buffers at its root delay it until the macros lead their input flops by about 30 ps at the
+# fast corner, so that most of the 50 ps hold at their inputs is met by skew.
+set macro_lead 30.0
+set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] macro_clock_root]
+place_on_row $macro_root [expr {$centre_x + 3.0}] $centre_y
+set macro_net [odb::dbNet_create $block macro_clock]
+[$macro_root findITerm A] connect $tap_net
+[$macro_root findITerm Y] connect $macro_net
+foreach pin $macro_clock_pins {
+    $pin connect $macro_net
+}
+global_connect
+clock_tree_synthesis -clk_nets [list macro_clock] {*}$tree_options
+estimate_parasitics -placement
+
+# Input flops of each macro, by their clock pins
+set macro_flops {}
+foreach pin $macro_clock_pins {
+    set inputs {}
+    foreach iterm [[$pin getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+            lappend inputs [get_pins [$iterm getName]]
+        }
+    }
+    set flop_pins {}
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+        if {[string match */CLK [get_full_name $start]]} {
+            lappend flop_pins $start
+        }
+    }
+    dict set macro_flops $pin $flop_pins
+}
+
+# Mean lead of the macros over their input flops at one corner
+proc macro_lead {corner} {
+    set leads {}
+    dict for {pin flops} $::macro_flops {
+        set flop_mean [mean [lmap flop $flops {clock_arrival $flop $corner}]]
+        lappend leads [expr {$flop_mean - [clock_arrival [get_pins [$pin getName]] $corner]}]
+    }
+    mean $leads
+}
+
+set clock_cells [list $trunk_north $trunk_centre $macro_root]
+set delay_count 0
+while {[macro_lead ff] > $macro_lead + 5.0} {
+    set delay [insert_buffer -load_pins [get_pins [$macro_root getName]/A] -buffer_cell $delay_cell \
+                   -buffer_name macro_clock_delay -net_name macro_clock_delay]
+    place_on_row $delay [expr {$centre_x + 3.0 + 0.5 * $delay_count}] [expr {$centre_y + 0.3}]
+    set_dont_touch [$delay getName]
+    lappend clock_cells $delay
+    incr delay_count
+    estimate_parasitics -placement
+    if {$delay_count > 20} {
+        error "the macros still lead their input flops by [macro_lead ff] ps"
+    }
+}
+set_dont_touch [$macro_root getName]
+puts "macro clock delay cells: $delay_count"
+
+set report [open $out/macro_clocks.rpt w]
+puts $report "# macro input_flops flop_mean_ff flop_mean_ss macro_ff macro_ss lead_ff lead_ss"
+dict for {pin flops} $macro_flops {
+    set flop_ff [mean [lmap flop $flops {clock_arrival $flop ff}]]
+    set flop_ss [mean [lmap flop $flops {clock_arrival $flop ss}]]
+    set macro_ff [clock_arrival [get_pins [$pin getName]] ff]
+    set macro_ss [clock_arrival [get_pins [$pin getName]] ss]
+    puts $report [format "%s %d %.1f %.1f %.1f %.1f %.1f %.1f" [[$pin getInst] getName] [llength $flops] $flop_ff $flop_ss \
+        $macro_ff $macro_ss [expr {$flop_ff - $macro_ff}] [expr {$flop_ss - $macro_ss}]]
+}
+close $report
+detailed_placement
+foreach inst $clock_cells {
+    $inst setPlacementStatus LOCKED
+}
+
+# Port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Setup and hold repair against the flow's constraints, whose free test pins give shift paths
+# hold repair too. Most hold repair is on scan paths between flops of different leaves. The
+# kit's delay cells, barred for data, take half as many cells there as buffers do.
+repair_timing -setup
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_SL HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+report_cells $out/cells.rpt
+report_design_area
+
+set report [open $out/clock.rpt w]
+foreach corner {ss ff} {
+    foreach clock {clk axi_clk} {
+        set arrivals [flop_arrivals $clock $corner]
+        puts $report [format "%s %s flops %d min %.1f mean %.1f max %.1f" $corner $clock [llength $arrivals] \
+            [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+}
+close $report
+report_clock_skew >> $out/clock.rpt
+
+group_path -name test_pins -from [get_ports {scan_mode scan_en mbist_en}]
+report_worst_slack -max -digits 1 > $out/timing.rpt
+report_tns -max -digits 1 >> $out/timing.rpt
+report_worst_slack -min -digits 1 >> $out/timing.rpt
+report_tns -min -digits 1 >> $out/timing.rpt
+report_checks -path_delay max -corner ss -group_path_count 30 -format end >> $out/timing.rpt
+report_checks -path_delay min -corner ff -group_path_count 30 -format end >> $out/timing.rpt
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} \
+    -digits 1 >> $out/timing.rpt
+
+write_db $out/$top.odb
+write_def $out/$top.def
+estimate_parasitics -placement -spef_file $out/$top.spef
+puts "clock: [expr {[clock seconds] - $stage_start}] s"
