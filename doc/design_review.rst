@@ -9,8 +9,9 @@ plan and the Europa-TAG interface now carry the fixes. The tables keep the
 case, its severity, the fix and the bench run or model that covers it.
 
 Bench runs are named by their plusargs (``test=misses``), and ``make model``
-runs the message model and the pipeline model. None of them has run yet, so
-every covering test below is planned.
+runs the message model and the pipeline model. All twelve bench runs pass on
+commit ``950126e``, and both models pass (``doc/models.rst`` gives their
+sizes and results).
 
 First review
 ------------
@@ -33,7 +34,7 @@ First review
      - An eight-entry response FIFO. Every pass that will respond reserves a
        place when it issues. The FIFO is bypassed when empty, so an
        uncontended hit still responds at edge 7.
-     - planned, ``test=backpressure``, with every ID answered exactly once
+     - ``test=backpressure``, with every ID answered exactly once
    * - R2
      - Two streams walk the sectors of one macro-line in each bank. Each
        lookup waits for the write-back of the one before it in its set, so a
@@ -43,7 +44,7 @@ First review
      - A lookup takes the newer set of an older pass in flight from the
        lookup-result register, the write-back flops or a short history of
        write-backs.
-     - planned, ``test=workload`` with same-set streams, and the pipeline
+     - ``test=workload`` with same-set streams, and the pipeline
        model
    * - R3
      - An invalidate hits dirty sector X and starts its write-back, leaving X
@@ -53,7 +54,7 @@ First review
      - The invalidate sets X invalid at once and hands it to a victim slot as
        a one-sector victim. Later fills and memory reads of X then wait for
        its write-back.
-     - planned, ``test=misses`` (invalidate a dirty sector, then write and
+     - ``test=misses`` (invalidate a dirty sector, then write and
        read it), and the message model
    * - R4
      - All four victim slots are draining and a fifth miss evicts a dirty
@@ -62,7 +63,7 @@ First review
      - serious
      - The miss leaves the set unchanged, waits in its entry until a slot is
        free, and repeats its lookup.
-     - planned, ``test=misses`` with every slot busy, and the message model
+     - ``test=misses`` with every slot busy, and the message model
    * - R5
      - Read R1 misses X, write W2 waits on R1's entry, and read R3 arrives
        later. When R1's update writes X clean, R3 can issue before W2 wakes
@@ -71,7 +72,7 @@ First review
      - Any live entry of the sector, waiting ones included, holds a new
        request. The new entry links to the youngest entry of its sector and
        only that entry wakes it.
-     - planned, ``test=misses`` (three requests to one sector),
+     - ``test=misses`` (three requests to one sector),
        ``test=random``, and the message model
    * - R6
      - Line V in way 0 is still draining when the new line X in that way,
@@ -79,7 +80,7 @@ First review
        sector 3, and the drain then writes Y's data to V's address.
      - serious
      - Victim choice skips every way that a victim slot still drains.
-     - planned, ``test=misses`` directed case, and the message model
+     - ``test=misses`` directed case, and the message model
    * - R7
      - All entries of bank 0 are busy. A hit to another set is accepted but
        waits at issue for an entry that frees only after a fill, so it misses
@@ -88,7 +89,7 @@ First review
      - Lookups issue without reserving an entry. A miss that finds the queue
        full is cancelled with every younger pass of its bank, and they issue
        again in order.
-     - planned, ``test=latency`` with a full queue and an uncontended hit
+     - ``test=latency`` with a full queue and an uncontended hit
        measured at 7 cycles
    * - R8
      - The depth is chosen so that synthesis comes nearest 50,000 cells, but
@@ -98,7 +99,7 @@ First review
      - The 50,000 cells count the implemented block, and the depth is set
        after the first placed run. The macros are clocked about 30 ps ahead
        of their input flops to meet most of that hold by skew.
-     - planned, the first synthesis and placed-run counts in the run records
+     - the first synthesis and placed-run counts, run records 01 to 03
        and the depth table of the Europa-TAG plan
    * - R9
      - A memory read with tag 3 is sent, a core reset follows, and a new miss
@@ -110,7 +111,7 @@ First review
        reset only at power-on, a tag is not reused until its completion has
        returned, and a completion that no action waits for is dropped and
        counted. A core reset frees every mesh ID.
-     - planned, ``test=resets`` with a core reset in mid-traffic and
+     - ``test=resets`` with a core reset in mid-traffic and
        completions delivered after it
    * - R10
      - A miss is outstanding when ``mbist_en`` rises, and its tag update
@@ -121,7 +122,7 @@ First review
      - ``mbist_en`` is synchronized. While it is high the core is held in
        reset except the register file and the engine, and the arrays are
        cleared when it falls.
-     - planned, ``test=mbist``, entering BIST in mid-traffic and cutting a
+     - ``test=mbist``, entering BIST in mid-traffic and cutting a
        run short, then traffic
    * - R11
      - The flow repairs hold against the functional SDC only, where
@@ -141,7 +142,7 @@ First review
      - Injection flips one or two chosen bits in one write. A lookup with an
        uncorrectable error writes nothing back, allocates nothing and returns
        an error status.
-     - planned, ``test=ecc`` with single-bit errors in every field and
+     - ``test=ecc`` with single-bit errors in every field and
        double-bit errors
    * - R13
      - With a plain ``addr[13:10]`` slice select, ``addr[10]`` is constant
@@ -151,27 +152,27 @@ First review
      - The mesh stop must select slices so that every value of
        ``addr[20:10]`` reaches every slice (Europa-TAG interface, "Slice
        selection").
-     - planned, ``test=workload`` with addresses that follow the rule
+     - ``test=workload`` with addresses that follow the rule
    * - m1
      - A victim slot without its bank and set cannot form the write address
        or match later fills and reads against its sectors.
      - minor
      - Slots hold bank, set, way, tag and both masks.
-     - planned, ``test=misses`` and the message model
+     - ``test=misses`` and the message model
    * - m2
      - A tag update reads and writes five cycles apart, so it cannot use the
        one free port cycle that hits at two in three cycles leave.
      - minor
      - No fix. Tag updates and woken lookups take priority at issue, and the
        throughput target is stated for hits.
-     - planned, ``test=workload``, which measures hits
+     - ``test=workload``, which measures hits
    * - m3
      - A fallback of comparing raw tags would make a hit with a corrected
        error take eight cycles.
      - minor
      - The fallback is dropped, since the read stage needs about 550 of its
        1,111 ps.
-     - planned, ``test=latency`` and ``test=ecc`` with corrected hits at 7
+     - ``test=latency`` and ``test=ecc`` with corrected hits at 7
        cycles
    * - m4
      - The kit's macro model ORs each write into the array and reads unknown
@@ -179,19 +180,20 @@ First review
      - minor
      - The project's simulations use a plain-write model, and no read data is
        used in a cycle after which the macro was not read.
-     - planned, every bench run on the plain-write models
+     - every bench run on the plain-write models
    * - m5
      - The stock tap insertion skips rows under 14 um beside a macro, which
        every 12 um channel is.
      - minor
      - The floorplan script places the channel taps.
-     - planned, the tap rule of the early sign-off check in CI
+     - the tap rule of the early sign-off check in CI
 
 Second review
 -------------
 
 A second review of the plan found four more cases. Their fixes are in the
-Europa-TAG interface and the Europa-TAG plan.
+Europa-TAG interface and the Europa-TAG plan, and the RTL was written with
+them.
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +213,8 @@ Europa-TAG interface and the Europa-TAG plan.
      - Cancelled new requests return to the head of the bank queue, but
        cancelled tag updates and woken lookups return to their own entries
        and issue again from there, ahead of the head.
-     - planned, ``test=misses`` with a full queue and a tag update behind
-       the blocked head, and the pipeline model
+     - ``test=misses`` and ``test=queues`` with a full queue and a tag
+       update behind the blocked head, and the pipeline model
    * - S2
      - A dirty line is evicted and its sector X waits undrained in a victim
        slot. A probe or invalidate of X misses in the tags and answers miss
@@ -221,7 +223,7 @@ Europa-TAG interface and the Europa-TAG plan.
      - serious
      - The probe or invalidate waits in a miss-queue entry until the memory
        write of X has completed, and then responds miss.
-     - planned, ``test=misses`` and the message model
+     - ``test=misses`` and the message model
    * - S3
      - A read hits, responds with its way, and the requester then accesses
        the DRAM cache. Nothing orders that access against a later drain or
@@ -232,7 +234,7 @@ Europa-TAG interface and the Europa-TAG plan.
        (kind 2 or 3, with the requester ID) on ``dc``. Fills and drain reads
        go out only when no earlier demand command is still waiting, and the
        DRAM-cache controller serves each location in order of acceptance.
-     - planned, ``test=misses`` and ``test=random`` checking the order of
+     - ``test=misses`` and ``test=random`` checking the order of
        ``dc`` commands per location, and the message model
    * - S4
      - A fill is sent and a core reset follows. After the reset a new miss
@@ -242,7 +244,59 @@ Europa-TAG interface and the Europa-TAG plan.
      - After a core reset or the end of BIST mode, ``mesh_req_ready`` stays
        low until the array clear is done and no command sent before the
        reset still awaits its completion.
-     - planned, ``test=resets`` with fills outstanding at the reset
+     - ``test=resets`` with fills outstanding at the reset
+
+Model findings
+--------------
+
+Writing the protocol models turned up four more holes in the rules as first
+written. Each is fixed in the Europa-TAG interface and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Line A has sector 1 dirty in way 0. A read of B sector 0 evicts A,
+       then a read of B sector 1 misses on its sector in the same way. Its
+       fill overwrites A's sector 1 before the victim engine has read it.
+     - serious
+     - Rule 2 matches the DRAM-cache location against every victim slot,
+       whichever miss made the victim.
+     - ``test=queues`` (followers behind a dirty eviction), message model
+       hole ``rule2``
+   * - M2
+     - A fill is sent together with its memory read, and a core reset
+       withdraws the read. The fill waits for data that never comes, so its
+       completion never returns and ``mesh_req_ready`` never rises.
+     - serious
+     - A fill is sent only after its memory read's completion, which the
+       memory controller returns once the data is at the DRAM-cache
+       controller.
+     - every bench run checks the order; message model hole ``fill``
+   * - M3
+     - A lookup follows an injected write-back so closely that it takes the
+       new set by forwarding. The stored error is not seen, so the error
+       counters depend on timing.
+     - minor
+     - None. Forwarded lookups count no event and the stored error is
+       corrected by the next lookup that reads the array. The interface
+       states it, so tests know the rule.
+     - ``test=ecc`` (lookups right behind a corrected one), pipeline model
+   * - M4
+     - A miss waiting for an eligible way wakes on a fill completion. A miss
+       that looks up between that completion and the tag update finds no way
+       and waits for a wake that has already passed, so the bank stops.
+     - serious
+     - A waiting entry wakes on any tag update of its bank or any freed
+       victim slot.
+     - ``test=queues`` (a fifth line while every way is fill pending),
+       message model hole ``rule4-wake``
 
 Budgets checked
 ---------------
