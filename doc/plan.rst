@@ -95,24 +95,30 @@ cells, so one step of depth is about 2,250 cells. The depth cannot exceed 12,
 because command tags 12 to 15 belong to the victim slots. The slice holds
 twice ``MQ_DEPTH`` outstanding misses.
 
-The table below is filled from those two runs and holds no figures until
-then.
+The first runs measured far fewer cells per entry than planned. Run records 02
+and 03 (in ``runs/``) placed the design at depths 8 and 12, and run 05 took
+depth 12 through routing. The depth 8 counts come from commit ``d0bcaef`` and
+the depth 12 counts from commit ``950126e``, whose miss queue gained the fill
+ordering of the interface in between, so the step size is an estimate.
 
 .. table:: Depth derivation (measured counts)
 
-   ==================================  ========================================  =============
-   Figure                              Depth 8                                   Chosen depth
-   ==================================  ========================================  =============
-   cells after synthesis               to be filled from the first synthesis
-   flops                               to be filled from the first synthesis
-   cells per step of depth             to be filled from the first synthesis
-   scan, tree, hold and repair cells   to be filled from the first placed run
-   placed cells                        to be filled from the first placed run
-   standard-cell area (um2)            to be filled from the first placed run
-   ==================================  ========================================  =============
+   ==================================  ===========  ===========
+   Figure                              Depth 8      Depth 12
+   ==================================  ===========  ===========
+   cells after synthesis               36,920       41,659
+   flops                               8,456        9,158
+   placed cells, before the tree       40,582       45,684
+   cells after the tree and hold       not run      49,278
+   routed cells                        not run      49,313
+   ==================================  ===========  ===========
 
-The chosen depth is 8 plus (50,000 minus the placed count) divided by the
-cells per step, rounded to the nearest integer and held within 6 to 12.
+One step of depth adds about 990 placed cells for both queues together, not the
+2,250 that we planned. The tree, hold and repair cells came to about 3,600 at
+depth 12, of which 2,779 are hold buffers. At depth 8 the block would therefore
+end near 44,200 cells, and the depth that brings it to 50,000 would be
+8 + (50,000 - 44,200) / 990, about 13.9. The depth is held to 12, its upper
+limit, and the routed block has 49,313 cells.
 
 Floorplan
 ---------
@@ -178,7 +184,9 @@ Regions
 ~~~~~~~
 
 Each row is one column of two macros, the 256x64 above the 256x128, 16.72 x
-126 um. Two columns face each other across a 12 um channel, the western one in
+126 um, with two cell rows (0.54 um) between them. Abutted, the 256x64's
+lowest read pin sits 48 nm above its edge, and the router could not reach it
+without violations. Two columns face each other across a 12 um channel, the western one in
 MY and the eastern one in R0, so both pin edges face the channel. A bank field
 is two such pairs placed back to back, 4 x 16.72 + 2 x 12 = 90.88 um wide.
 Bank 0's field starts 12 um from the west edge of the die and bank 1's ends at
@@ -386,6 +394,8 @@ to the next of the same net. Signals stay on M1 to M7.
 Layer  Width (um)  Pitch (um)  Use
 =====  ==========  ==========  =================================================
 M1     0.018       0.54        cell rails along every row boundary
+M2     0.018       0.54        rails on the M1 rails, so that the V1 cuts of the
+                               rail vias have M2 ends, as the kit's own grid has
 M5     0.12        5.4         vertical straps over the cells, and every 2.7 um
                                over the macros, where they cross the macros' M4
                                supply pins
