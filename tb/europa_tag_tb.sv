@@ -2730,7 +2730,10 @@ module automatic europa_tag_tb;
   // variant 2: the evicted line's sector 1 right behind (its memory read waits for the write), then its sector 2
   // variant 3: B sector 3 right behind, with B sector 0's memory read held, so that the drain read
   // of sector 3, which that fill needs, must go ahead of sector 1 and of the demand fill
-  task automatic victim_follow(int bank, int victim_way, int variant);
+  // With occupied above 0, that many one-sector victims of other sets of the bank keep slots busy,
+  // so that the victim takes a later slot.
+  task automatic victim_follow(int bank, int victim_way, int variant, int occupied = 0);
+    bit [47:0] holders[$];
     int key;
     bit [26:0] tags[4];
     bit [26:0] new_tag;
@@ -2740,7 +2743,17 @@ module automatic europa_tag_tb;
     bit [47:0] second;
     bit [47:0] third;
     bit [47:0] free_fill;
+    for (int index = 0; index < occupied; index++) begin
+      holders.push_back(line(bank, fresh_key(bank) >> 1, random_tag(), $urandom_range(7, 0)));
+      send(holders[index], OP_WRITE);
+    end
     dirty_victim_set(bank, victim_way, 8'b0000_1010, key, tags);
+    foreach (holders[index]) begin
+      hold(FOR_MEMORY_WRITE, holders[index]);
+      send(holders[index], OP_INVALIDATE);
+    end
+    wait_sent();
+    if (occupied > 0) wait_flights(FOR_MEMORY_WRITE, bank, occupied, "memory writes of one-sector victims");
 
     new_tag = random_tag();
     evicted_dirty = line(bank, key >> 1, tags[victim_way], 1);
@@ -2786,6 +2799,103 @@ module automatic europa_tag_tb;
     wait_fill_sent(first, 400, "the evicting miss");
     wait_fill_sent(free_fill, 400, "a fill with no dirty victim copy at its location");
     wait_cycles(40);
+    release_all_holds();
+    wait_quiet();
+  endtask
+
+  // Line A, dirty in sector 2 only, is evicted by a write of line B sector 0, and the drain read
+  // of A's sector 2 is held. B sector 1 is read so that the way stays in use after the
+  // invalidate. Once B sector 0 is dirty, an invalidate of it makes a one-sector
+  // victim, and a read of B sector 2 right behind it must still wait for A's copy of that location.
+  task automatic invalidate_then_location(int bank, int victim_way);
+    int key;
+    bit [26:0] tags[4];
+    bit [26:0] new_tag;
+    bit [47:0] held_copy;
+    bit [47:0] written;
+    bit [47:0] follower;
+    dirty_victim_set(bank, victim_way, 8'b0000_0100, key, tags);
+    new_tag = random_tag();
+    held_copy = line(bank, key >> 1, tags[victim_way], 2);
+    written = line(bank, key >> 1, new_tag, 0);
+    follower = line(bank, key >> 1, new_tag, 2);
+    hold(FOR_DRAIN_READ, held_copy);
+    send(written, OP_WRITE);
+    send(line(bank, key >> 1, new_tag, 1), OP_READ);
+    wait_sent();
+    wait_answer(written, OP_WRITE, 600, "a write that evicts a dirty line");
+    wait_answer(line(bank, key >> 1, new_tag, 1), OP_READ, 600, "a read of the new line");
+    wait_flights(FOR_DRAIN_READ, bank, 1, "drain read of the evicted sector");
+
+    hold(FOR_MEMORY_WRITE, written);
+    send(written, OP_INVALIDATE);
+    send(follower, OP_READ);
+    wait_sent();
+    wait_read_sent(follower, 400, "a read behind an invalidate");
+    wait_cycles(60);
+    check(entry_for(follower) != null && !entry_for(follower).fill_sent,
+          "a fill went ahead of the drain read of an older victim at its location");
+    check(outstanding(written, OP_INVALIDATE), "an invalidate of a dirty sector answered before its memory write");
+    release_hold(FOR_DRAIN_READ, held_copy);
+    wait_fill_sent(follower, 400, "a fill after the drain read of its location");
+    release_all_holds();
+    wait_quiet();
+  endtask
+
+  // Eight dirty sectors of one line are invalidated four at a time with their memory writes held.
+  // Each invalidate answers only once its own sector's write has completed.
+  task automatic invalidate_each_sector(int bank);
+    bit [47:0] base;
+    int order[8];
+    base = line(bank, fresh_key(bank) >> 1, random_tag(), 0);
+    for (int sector = 0; sector < 8; sector++) begin
+      order[sector] = sector;
+      send(base | (48'(sector) << 7), OP_WRITE);
+    end
+    wait_quiet();
+    order.shuffle();
+    for (int group = 0; group < 2; group++) begin
+      for (int index = 4 * group; index < 4 * group + 4; index++) begin
+        hold(FOR_MEMORY_WRITE, base | (48'(order[index]) << 7));
+        send(base | (48'(order[index]) << 7), OP_INVALIDATE);
+      end
+      wait_sent();
+      wait_cycles(80);
+      for (int index = 4 * group; index < 4 * group + 4; index++) begin
+        for (int other = index; other < 4 * group + 4; other++) begin
+          check(outstanding(base | (48'(order[other]) << 7), OP_INVALIDATE),
+                $sformatf("an invalidate of dirty sector %0d answered before its memory write", order[other]));
+        end
+        release_hold(FOR_MEMORY_WRITE, base | (48'(order[index]) << 7));
+        wait_answer(base | (48'(order[index]) << 7), OP_INVALIDATE, 400,
+                    $sformatf("an invalidate of sector %0d after its memory write", order[index]));
+      end
+      wait_quiet();
+    end
+  endtask
+
+  // A miss to sector 3 of another set is held before its memory read completes, and a later
+  // miss of the same bank evicts a line dirty in sectors 1 and 3. No fill waits on the victim,
+  // so nothing is drained ahead of the demand fill.
+  task automatic drain_unneeded(int bank, int victim_way);
+    int key;
+    bit [26:0] tags[4];
+    bit [47:0] elsewhere;
+    bit [47:0] evicting;
+    dirty_victim_set(bank, victim_way, 8'b0000_1010, key, tags);
+    elsewhere = line(bank, fresh_key(bank) >> 1, random_tag(), 3);
+    evicting = line(bank, key >> 1, random_tag(), 0);
+    hold(FOR_MEMORY_READ, elsewhere);
+    hold(FOR_MEMORY_READ, evicting);
+    hold(FOR_DRAIN_READ, line(bank, key >> 1, tags[victim_way], 3));
+    send(elsewhere, OP_READ);
+    wait_sent();
+    wait_read_sent(elsewhere, 400, "a miss held at its memory read");
+    send(evicting, OP_READ);
+    wait_sent();
+    wait_read_sent(evicting, 400, "a miss that evicts a dirty line");
+    wait_cycles(60);
+    check(flights_of(FOR_DRAIN_READ, bank) == 0, "a victim sector was drained ahead of the demand fill with no fill waiting on it");
     release_all_holds();
     wait_quiet();
   endtask
@@ -2928,10 +3038,16 @@ module automatic europa_tag_tb;
       victim_follow(bank, 2 * bank, 2);
       victim_follow(bank, 2 * bank + 1, 2);
       victim_follow(bank, 3 - bank, 3);
+      for (int way = 0; way < 4; way++) invalidate_then_location(bank, way);
+      invalidate_each_sector(bank);
       drain_all_sectors(bank, $urandom_range(3, 0), 0);
       drain_all_sectors(bank, $urandom_range(3, 0), 1);
       drain_all_sectors(bank, $urandom_range(3, 0), 2);
     end
+    victim_follow(0, $urandom_range(3, 0), 3, 2);
+    victim_follow(0, $urandom_range(3, 0), 3, 3);
+    drain_unneeded(0, $urandom_range(3, 0));
+    drain_unneeded(1, $urandom_range(3, 0));
     queue_limits(1);
     queue_limits(0);
     finish_run();
