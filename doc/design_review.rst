@@ -132,7 +132,7 @@ First review
      - serious
      - The flow repairs against one SDC with ``scan_mode``, ``scan_en`` and
        ``mbist_en`` free, and the sign-off modes hold them by case analysis.
-     - planned, shift-mode hold in the first full sign-off run
+     - shift-mode hold at FF in the first whole sign-off run (run 05), +2.9 ps
    * - R12
      - An error is injected in bit 10, then in bit 11. The second write is
        the write-back of the corrected set, so the array again holds a

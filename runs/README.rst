@@ -3,7 +3,7 @@ Runs
 
 Each row is a run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV and 35 ps of setup uncertainty, scan flops and clock gates in, and ideal clocks before the
-tree. Cells exclude taps and macros. Hold, overflow and DRC wait for the clock tree and routing.
+tree up to run 03 and propagated after it. Cells exclude taps, fill and macros.
 
 .. list-table::
    :header-rows: 1
@@ -56,3 +56,27 @@ tree. Cells exclude taps and macros. Hold, overflow and DRC wait for the clock t
      - 44,542
      - 6,893
      - ``02_queue_depth.rst``
+   * - 04
+     - ``0b5e557``
+     - routed, sign-off timing and decks
+     - 12
+     - +74.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 49,178
+     - 7,327
+     - ``04_first_route.rst``
+   * - 05
+     - ``2eb378a``
+     - GDS, whole sign-off
+     - 12
+     - +95.8
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 49,313
+     - 7,421
+     - ``05_first_signoff.rst``
