@@ -22,7 +22,7 @@ EQCHECK_SYNTH := $(EQCHECK_DIR)/synth/$(TOP).v
 EQCHECK_REF := $(EQCHECK_DIR)/reference/$(TOP)_ref.v
 EQCHECK_NETLIST := $(EQCHECK_DIR)/netlist/$(TOP)_no_scan_out.v
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # Every step runs anew, since BUILD and EQCHECK_STAGE can name other flow outputs from run to run
 
@@ -45,7 +45,7 @@ $(EQCHECK_NETLIST): $(EQCHECK_DB) FORCE
 
 # eqcheck refuses paths through the build link and inputs in its own folder, so it runs in the real
 # folder with its inputs in in/
-eqcheck: $(EQCHECK_SYNTH) $(EQCHECK_REF) $(EQCHECK_NETLIST)
+equivalence: $(EQCHECK_SYNTH) $(EQCHECK_REF) $(EQCHECK_NETLIST)
 	rm -rf $(EQCHECK_DIR)/run
 	mkdir -p $(EQCHECK_DIR)/run/in
 	cp $(EQCHECK_REF) $(EQCHECK_REF).boxes $(EQCHECK_NETLIST) $(EQCHECK_DIR)/run/in/
