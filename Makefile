@@ -78,7 +78,7 @@ $(BUILD)/stamps/gds: $(FINAL) FORCE
 	$(call stamp,$(FINAL:.odb=.def) flow/gds.py,)
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/xcheck.mk
 include tests/checks.mk
 include model/model.mk
@@ -112,7 +112,7 @@ ci:
 	$(MAKE) coverage
 	$(MAKE) ci-flow
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) floorplan-check vt-check floorplan-selftest-placed
 	$(MAKE) checks-selftest
