@@ -20,6 +20,7 @@ MACRO_ORIENTATIONS = ("N", "FN")
 CHANNEL_UM = 12.0
 SCAN_CHAINS = 24
 SCAN_BALANCE = 10
+SCAN_ENABLE_FANOUT = 64
 TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYERS = ("M8", "M9")
 PIN_EDGES = {
@@ -339,6 +340,57 @@ def check_scan(design, macros, report):
             report.fail("scan chains", "the SCANCHAINS section disagrees with the chains traced through the nets")
 
 
+def check_scan_enable(design, macros, report):
+    """scan_en reaches every scan flop's SE pin through a tree of buffers and inverters, in true polarity."""
+    components = design["components"]
+    net_of = {}
+    for net, data in design["nets"].items():
+        for instance, pin in data["connections"]:
+            net_of[(instance, pin)] = net
+    root = net_of.get(("PIN", "scan_en"))
+    if root is None:
+        report.fail("scan enable", "no net leaves the scan_en port")
+        return
+
+    reached = {}
+    tree_cells = 0
+    crowded = []
+    pending = [(root, 0, 0)]
+    seen = {root}
+    while pending:
+        net, depth, inversions = pending.pop()
+        loads = [(instance, pin) for instance, pin in design["nets"][net]["connections"]
+                 if instance != "PIN" and pin not in pin_directions(macros, components[instance]["master"])[1]]
+        if len(loads) > SCAN_ENABLE_FANOUT:
+            crowded.append(f"{net} ({len(loads)})")
+        for instance, pin in loads:
+            master = components[instance]["master"]
+            if pin == "SE" and "SI" in macros[master]["pins"]:
+                reached[instance] = inversions
+                continue
+            inputs, outputs = pin_directions(macros, master)
+            if FLOP_CELL.match(master) or len(inputs) != 1 or len(outputs) != 1:
+                report.fail("scan enable", f"scan_en reaches {instance}/{pin} ({master}), which is no scan enable or buffer")
+                continue
+            following = net_of.get((instance, outputs[0]))
+            if following is None or following in seen:
+                continue
+            seen.add(following)
+            tree_cells += 1
+            pending.append((following, depth + 1, inversions + ("INV" in master)))
+
+    scan_flops = [name for name, component in components.items() if "SI" in macros[component["master"]]["pins"]]
+    missed = [name for name in scan_flops if name not in reached]
+    inverted = [name for name, inversions in reached.items() if inversions % 2]
+    if crowded:
+        report.fail("scan enable", f"{len(crowded)} nets of the scan_en tree drive more than {SCAN_ENABLE_FANOUT} pins, e.g. {crowded[0]}")
+    if missed:
+        report.fail("scan enable", f"{len(missed)} scan flops get no scan_en, e.g. {missed[0]}")
+    if inverted:
+        report.fail("scan enable", f"{len(inverted)} scan flops get scan_en inverted, e.g. {inverted[0]}")
+    report.note("scan enable", f"{len(reached)} scan flops behind {tree_cells} buffers and inverters")
+
+
 def check_layers(design, settings, flow_text, report):
     signal_range = re.search(r"set_routing_layers[^\n]*-signal\s+\{?\s*(M\d+)\s*-\s*(M\d+)", flow_text)
     if signal_range:
@@ -393,6 +445,7 @@ def main():
         check_keepouts(design, macros, boxes, flow_halo(settings, flow_text), report)
         check_pins(design, report)
         check_scan(design, macros, report)
+        check_scan_enable(design, macros, report)
         check_layers(design, settings, flow_text, report)
     except (ReadError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"VIOLATION input: cannot check: {error}")

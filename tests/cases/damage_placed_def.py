@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a placed DEF with three faults: a macro turned S, mesh_req_valid on the south edge, one scan link cut."""
+"""Copy a placed DEF with four faults: a macro turned S, mesh_req_valid on the south edge, one scan link cut, one scan enable cut."""
 
 import re
 import sys
@@ -15,7 +15,8 @@ def main():
     macro = re.compile(r"^(\s*- \S+ fakeram_\w+ \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \)) F?N ;", re.M)
     pin = re.compile(r"^(\s*- mesh_req_valid \+ NET .*?\+ (?:FIXED|PLACED) \( -?\d+ )-?\d+( \) \w+ ;)", re.M | re.S)
     scan_link = re.compile(r" \( \S+ SI \)")
-    faults = [(macro, r"\1 S ;"), (pin, r"\g<1>0\2"), (scan_link, "")]
+    scan_enable = re.compile(r" \( \S+ SE \)")
+    faults = [(macro, r"\1 S ;"), (pin, r"\g<1>0\2"), (scan_link, ""), (scan_enable, "")]
     for pattern, replacement in faults:
         text, count = pattern.subn(replacement, text, count=1)
         if count != 1:
