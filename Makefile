@@ -78,6 +78,7 @@ $(BUILD)/stamps/gds: $(FINAL) FORCE
 	$(call stamp,$(FINAL:.odb=.def) flow/gds.py,)
 
 include tools/tools.mk
+include tools/views.mk
 include tools/equivalence.mk
 include tools/xcheck.mk
 include tests/checks.mk
