@@ -82,6 +82,7 @@ include tools/views.mk
 include tools/equivalence.mk
 include tools/xcheck.mk
 include tests/checks.mk
+include tools/gatesim.mk
 include model/model.mk
 
 # Sign-off command: the function checks on the RTL, and the early checks on the placed design
@@ -89,7 +90,8 @@ SIGNOFF_CONFIG := signoff/europa_tag.toml
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
-.PHONY: bench mutants coverage early model-test ci
+.PHONY: bench mutants coverage early model-test ci signoff signoff-checks \
+	signoff-clock signoff-floorplan signoff-scan signoff-bist
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bench
@@ -118,4 +120,29 @@ ci:
 	$(MAKE) floorplan-check vt-check floorplan-selftest-placed
 	$(MAKE) checks-selftest
 	$(MAKE) xcheck xcheck-selftest
+	$(MAKE) scan-sim bist-sim scan-sim-selftest bist-sim-selftest NETLIST_SIM=$(PLACE:.odb=.v)
 	$(MAKE) model-test
+
+# Sign-off, outside CI: every stage from this checkout to GDS, the hand-off views, the whole
+# sign-off command, then the project's own checks on the routed block. Every part runs even
+# when an earlier one fails, and the target fails if any did.
+signoff:
+	$(MAKE) gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: signoff-clock signoff-floorplan signoff-scan signoff-bist xcheck
+
+signoff-clock:
+	$(MAKE) clock-check CLOCK_DEF=$(FINAL:.odb=.def) CLOCK_SPEF=$(FINAL:.odb=.spef)
+
+signoff-floorplan:
+	$(MAKE) floorplan-check vt-check PLACED_DEF=$(FINAL:.odb=.def)
+
+signoff-scan:
+	$(MAKE) scan-sim NETLIST_SIM=$(FINAL:.odb=.v)
+
+signoff-bist:
+	$(MAKE) bist-sim NETLIST_SIM=$(FINAL:.odb=.v)
