@@ -222,7 +222,9 @@ estimate_parasitics -placement
 # kit's delay cells, barred for data, take half as many cells there as buffers do.
 repair_timing -setup
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_SL HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5
+# Hold is repaired 10 ps beyond the uncertainty, because the chip's flat timing reads hold
+# across a block's edge a few ps worse than the block alone.
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 

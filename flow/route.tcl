@@ -41,7 +41,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     repair_design
     repair_timing -setup
     unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_SL HB*xp67_ASAP7_75t_L}]
-    repair_timing -hold -hold_margin 5 {*}$::hold_repair_options
+    repair_timing -hold -hold_margin 10 {*}$::hold_repair_options
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
     check_placement -verbose
@@ -60,9 +60,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
     detailed_route -output_drc $out/drc.rpt {*}$route_options -verbose 1
 
     # Hold on extracted wires reads a few ps worse than on the global routes, so the ends that
-    # come short of a 5 ps margin are repaired once more and routed again.
+    # come short of the 10 ps margin are repaired once more and routed again.
     unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_SL HB*xp67_ASAP7_75t_L}]
-    repair_routed_hold 5 $platform/rcx_patterns.rules $route_options
+    repair_routed_hold 10 $platform/rcx_patterns.rules $route_options
     puts "router violations: [router_violations $out/drc.rpt]"
     puts "antenna violations: [check_antennas -report_file $out/antenna.rpt]"
     puts "wiring faults: [wiring_faults]"
