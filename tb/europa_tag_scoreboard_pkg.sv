@@ -6,9 +6,11 @@ package europa_tag_scoreboard_pkg;
   // eligibility and the count of busy slots are taken as unsettled.
   localparam int SETTLE_CYCLES = 16;
 
-  // Cycles from a miss's acceptance until its fill's need of a victim sector
-  // must steer the drain reads: its lookup, a wake-up and a busy bank.
-  localparam int NEED_CYCLES = 40;
+  // Cycles from a fill's memory read completion, after which only rule 2 holds
+  // the fill, until its victim slot must read that sector out first. The miss
+  // looked up before its memory read went out, so this covers only a drain read
+  // chosen just before.
+  localparam int NEED_CYCLES = 8;
 
   // Cycles after which a lookup has surely passed its bank, stalls included.
   localparam int LOOKUP_CYCLES = 200;
@@ -214,14 +216,15 @@ package europa_tag_scoreboard_pkg;
       return 1'b0;
     endfunction
 
-    // since when a waiting fill has needed the sector, or -1
+    // since when a fill whose memory read has completed has waited on the sector, or -1
     function longint fill_needs_since(tag_slot slot, int sector);
       longint since;
       since = -1;
       foreach (entries[index]) begin
-        if (entries[index].kind == ENTRY_FILL && !entries[index].fill_sent && entries[index].way == slot.way
-            && set_key_of(entries[index].request.address) == slot.set_key && sector_of(entries[index].request.address) == sector
-            && (since < 0 || entries[index].fill_since < since)) since = entries[index].fill_since;
+        if (entries[index].kind == ENTRY_FILL && !entries[index].fill_sent && entries[index].read_done
+            && entries[index].way == slot.way && set_key_of(entries[index].request.address) == slot.set_key
+            && sector_of(entries[index].request.address) == sector
+            && (since < 0 || entries[index].read_done_at < since)) since = entries[index].read_done_at;
       end
       return since;
     endfunction
@@ -538,7 +541,6 @@ package europa_tag_scoreboard_pkg;
           entry.fill_sent = 1'b0;
           entry.fill_done = 1'b0;
           entry.allocated_sequence = pass_number;
-          entry.fill_since = now;
           request.read_blocked = slot_holding(request.address) != null;
           request.looked_at = now;
           entry.request.response = make_response(request.id, 1'b0, way, request.op == OP_WRITE ? STATE_DIRTY : STATE_CLEAN,
@@ -835,7 +837,7 @@ package europa_tag_scoreboard_pkg;
             for (int other = 0; other < 8; other++) begin
               if (slot.dirty[other] && !slot.read_sent[other] && fill_needs_since(slot, other) >= 0
                   && fill_needs_since(slot, other) + NEED_CYCLES <= presented_at) begin
-                error($sformatf("drain read of bank %0d set %0d way %0d sector %0d ahead of sector %0d, which a fill has waited on since cycle %0d",
+                error($sformatf("drain read of bank %0d set %0d way %0d sector %0d ahead of sector %0d, which a fill has waited on since its memory read completed at cycle %0d",
                                 key & 1, key >> 1, way, sector, other, fill_needs_since(slot, other)));
               end
             end

@@ -3024,6 +3024,185 @@ module automatic europa_tag_tb;
     check_counters($sformatf("after a probe waited for a memory write in bank %0d", bank));
   endtask
 
+  // read misses of fresh sets of the bank, each held before its memory read completes
+  task automatic held_misses(int bank, int count, ref bit [47:0] misses[$]);
+    for (int index = 0; index < count; index++) begin
+      misses.push_back(line(bank, fresh_key(bank) >> 1, random_tag(), index % 8));
+      hold(FOR_MEMORY_READ, misses[$]);
+      send(misses[$], OP_READ);
+    end
+    wait_sent();
+    wait_flights(FOR_MEMORY_READ, bank, count, "misses held at their memory reads");
+  endtask
+
+  // Six held misses of other sets take the first six entries of an empty bank queue, so
+  // that invalidates of four dirty sectors of one line, sector 5 first, take the next
+  // ones. Each invalidate answers only once its own sector's memory write has completed.
+  task automatic invalidates_behind_misses(int bank);
+    bit [47:0] base;
+    bit [47:0] misses[$];
+    bit [47:0] target;
+    int order[4];
+    base = line(bank, fresh_key(bank) >> 1, random_tag(), 0);
+    order = '{5, 2, 7, 0};
+    foreach (order[index]) send(base | (48'(order[index]) << 7), OP_WRITE);
+    wait_quiet();
+    entry_cap = MQ_DEPTH;
+    held_misses(bank, 6, misses);
+    foreach (order[index]) begin
+      hold(FOR_MEMORY_WRITE, base | (48'(order[index]) << 7));
+      send(base | (48'(order[index]) << 7), OP_INVALIDATE);
+    end
+    wait_sent();
+    wait_flights(FOR_MEMORY_WRITE, bank, 4, "memory writes of four invalidated sectors");
+    wait_cycles(60);
+    foreach (order[index]) begin
+      for (int other = index; other < 4; other++) begin
+        target = base | (48'(order[other]) << 7);
+        check(outstanding(target, OP_INVALIDATE),
+              $sformatf("an invalidate of dirty sector %0d behind six misses answered before its memory write", order[other]));
+      end
+      target = base | (48'(order[index]) << 7);
+      release_hold(FOR_MEMORY_WRITE, target);
+      wait_answer(target, OP_INVALIDATE, 400, $sformatf("an invalidate of sector %0d behind six misses", order[index]));
+    end
+    release_all_holds();
+    wait_quiet();
+    entry_cap = 6;
+  endtask
+
+  // The first miss of an empty bank queue evicts a line dirty in sector 2 and waits for
+  // that copy to be read out; its fill completion is then held. Once that victim slot
+  // has freed, another line dirty in sector 2 takes it, evicted by a miss whose memory
+  // read is held. No fill waits on the new victim, so nothing of it may be drained ahead
+  // of its demand fill. A first victim, its memory write held, keeps one slot busy
+  // throughout, so that the other two take the same slot in turn.
+  task automatic slot_reused(int bank);
+    int keys[3];
+    bit [26:0] tags[4];
+    bit [47:0] kept;
+    bit [47:0] keeper;
+    bit [47:0] waiting;
+    bit [47:0] evicting;
+    int waited;
+    dirty_victim_set(bank, 0, 8'b0000_1000, keys[0], tags);
+    kept = line(bank, keys[0] >> 1, tags[0], 3);
+    dirty_victim_set(bank, 1, 8'b0000_0100, keys[1], tags);
+    dirty_victim_set(bank, 2, 8'b0000_0100, keys[2], tags);
+    keeper = line(bank, keys[0] >> 1, random_tag(), 0);
+    hold(FOR_MEMORY_WRITE, kept);
+    send(keeper, OP_READ);
+    wait_sent();
+    wait_answer(keeper, OP_READ, 600, "a miss that evicts a line dirty in sector 3");
+    wait_flights(FOR_MEMORY_WRITE, bank, 1, "memory write of the first victim");
+
+    waiting = line(bank, keys[1] >> 1, random_tag(), 2);
+    hold(FOR_FILL, waiting);
+    send(waiting, OP_READ);
+    wait_sent();
+    wait_fill_sent(waiting, 600, "a fill after its own victim sector was read out");
+    waited = 0;
+    while (sb.busy_slots() > 1) begin
+      @(posedge clk);
+      if (++waited > 600) begin
+        sb.error("the victim of a waiting fill was not written to memory");
+        break;
+      end
+    end
+    wait_cycles(20);
+
+    evicting = line(bank, keys[2] >> 1, random_tag(), 0);
+    hold(FOR_MEMORY_READ, evicting);
+    send(evicting, OP_READ);
+    wait_sent();
+    wait_read_sent(evicting, 400, "a miss that evicts into a reused victim slot");
+    wait_cycles(60);
+    check(flights_of(FOR_DRAIN_READ, bank) == 0, "a reused victim slot drained ahead of its demand fill with no fill waiting on it");
+    release_all_holds();
+    wait_quiet();
+  endtask
+
+  // A line dirty in sectors 0 and 3 is evicted by a read of line B sector 1, whose memory
+  // read is held, so that the demand fill waits. A read of B sector 0 right behind must
+  // have the victim's sector 0 read out ahead of the demand fill. One-sector victims of
+  // other sets keep the first slots busy and held misses of other sets the first entries,
+  // so that the victim and the waiting fill take later ones.
+  task automatic needed_behind(int bank, int victim_way, int occupied, int fillers);
+    bit [47:0] holders[$];
+    bit [47:0] misses[$];
+    int key;
+    bit [26:0] tags[4];
+    bit [26:0] new_tag;
+    bit [47:0] evicting;
+    bit [47:0] needing;
+    for (int index = 0; index < occupied; index++) begin
+      holders.push_back(line(bank, fresh_key(bank) >> 1, random_tag(), $urandom_range(7, 0)));
+      send(holders[index], OP_WRITE);
+    end
+    dirty_victim_set(bank, victim_way, 8'b0000_1001, key, tags);
+    entry_cap = MQ_DEPTH;
+    foreach (holders[index]) begin
+      hold(FOR_MEMORY_WRITE, holders[index]);
+      send(holders[index], OP_INVALIDATE);
+    end
+    wait_sent();
+    if (occupied > 0) wait_flights(FOR_MEMORY_WRITE, bank, occupied, "memory writes of one-sector victims");
+    held_misses(bank, fillers, misses);
+
+    new_tag = random_tag();
+    evicting = line(bank, key >> 1, new_tag, 1);
+    needing = line(bank, key >> 1, new_tag, 0);
+    hold(FOR_MEMORY_READ, evicting);
+    send(evicting, OP_READ);
+    send(needing, OP_READ);
+    wait_sent();
+    wait_fill_sent(needing, 400, "a fill whose victim sector must be read out ahead of the demand fill");
+    release_all_holds();
+    wait_quiet();
+    entry_cap = 6;
+  endtask
+
+  // A line dirty in sectors 1, 3 and 5 is evicted, and after the demand fill its slot
+  // drains sector 1, whose drain read is held. A read of the new line's sector 5 then
+  // waits on the victim's copy there. Its memory read completes, so sector 5 must be
+  // read out next, ahead of sector 3.
+  task automatic needed_after_fill(int bank, int victim_way);
+    int key;
+    bit [26:0] tags[4];
+    bit [26:0] new_tag;
+    bit [47:0] lowest;
+    bit [47:0] evicting;
+    bit [47:0] needing;
+    int waited;
+    dirty_victim_set(bank, victim_way, 8'b0010_1010, key, tags);
+    new_tag = random_tag();
+    lowest = line(bank, key >> 1, tags[victim_way], 1);
+    evicting = line(bank, key >> 1, new_tag, 0);
+    needing = line(bank, key >> 1, new_tag, 5);
+    hold(FOR_DRAIN_READ, lowest);
+    send(evicting, OP_READ);
+    wait_sent();
+    wait_answer(evicting, OP_READ, 600, "a miss that evicts a line dirty in three sectors");
+    wait_flights(FOR_DRAIN_READ, bank, 1, "drain read of the lowest dirty sector after the demand fill");
+
+    send(needing, OP_READ);
+    wait_sent();
+    waited = 0;
+    while (entry_for(needing) != null && !entry_for(needing).read_done) begin
+      @(posedge clk);
+      if (++waited > 600) begin
+        sb.error($sformatf("the memory read of %h did not complete", needing));
+        break;
+      end
+    end
+    wait_cycles(40);
+    check(entry_for(needing) != null && !entry_for(needing).fill_sent, "a fill went ahead of the drain read of its victim sector");
+    release_hold(FOR_DRAIN_READ, lowest);
+    wait_fill_sent(needing, 400, "a fill whose victim sector waited behind a held drain read");
+    release_all_holds();
+    wait_quiet();
+  endtask
+
   task automatic run_queues();
     power_on();
     wait_ready();
@@ -3048,6 +3227,13 @@ module automatic europa_tag_tb;
     victim_follow(0, $urandom_range(3, 0), 3, 3);
     drain_unneeded(0, $urandom_range(3, 0));
     drain_unneeded(1, $urandom_range(3, 0));
+    for (int bank = 0; bank < 2; bank++) begin
+      invalidates_behind_misses(bank);
+      slot_reused(bank);
+      needed_behind(bank, $urandom_range(3, 0), 2, 2);
+      needed_behind(bank, $urandom_range(3, 0), 3, 1);
+      needed_after_fill(bank, $urandom_range(3, 0));
+    end
     queue_limits(1);
     queue_limits(0);
     finish_run();

@@ -286,8 +286,6 @@ package europa_tag_tb_pkg;
     bit fill_done = 0;
     longint age = 0;
     longint allocated_sequence = 0;
-    longint fill_seen_at = 0;
-    longint fill_since = 0;
   endclass
 
   // one victim slot
