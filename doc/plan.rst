@@ -174,9 +174,26 @@ rounds the core to whole rows and sites, and gives:
    utilization with the added cells    55.1%
    ==================================  ==============================
 
-The exact outline is fixed at RTL freeze from the synthesized area. Only the
-center region and the bands absorb a change, since the bank fields have a
-fixed size. At 30% less cell area the die is 234.0 x 167.1 um and the center
+The exact outline is fixed at RTL freeze from the synthesized area. The RTL was
+frozen at commit ``950126e`` (miss-queue depth 12). Its synthesis gives 6,018.7
+um2 of cells, so the core needs (16,853.8 + 6,018.7) / 0.53 = 43,156 um2, and
+the floorplan script gives:
+
+.. table:: Outline at RTL freeze
+
+   ==================================  ==============================
+   Figure                              Value
+   ==================================  ==============================
+   die                                 248.400 x 177.390 um
+   die area                            44,063.7 um2
+   core                                246.240 x 175.230 um
+   rows and sites                      649 rows of 4,560 sites
+   aspect ratio of the die             1.400
+   starting utilization                53.0%
+   ==================================  ==============================
+
+Only the center region and the bands absorb a change, since the bank fields
+have a fixed size. At 30% less cell area the die is 234.0 x 167.1 um and the center
 39 um wide, and at 30% more it is 250.2 x 178.7 um with a center of 55 um.
 Both still hold the pin groups over the center.
 
