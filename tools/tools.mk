@@ -47,5 +47,11 @@ $(PICTURE): $(BUILD)/stamps/picture
 		flow/picture.tcl 2>&1 | tee $(@D)/picture.log
 	convert $(@:.png=_large.png) -resize 900x -colors 32 $@
 
+# The routed picture, from the final DEF, as runs/routed.png shows it
+$(ROUTED_PICTURE): $(FINAL)
+	DEF_IN=$(FINAL:.odb=.def) PICTURE=$(@:.png=_large.png) QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+		flow/picture.tcl 2>&1 | tee $(@D)/picture.log
+	convert $(@:.png=_large.png) -resize 900x -colors 32 $@
+
 ci-flow: $(GPLACE)
 	DB_IN=$(GPLACE) $(PNR) flow/checks.tcl 2>&1 | tee $(BUILD)/gplace/checks.log
