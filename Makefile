@@ -16,6 +16,7 @@ FLOORPLAN := $(BUILD)/floorplan/$(TOP).odb
 GPLACE := $(BUILD)/gplace/$(TOP).odb
 PLACE := $(BUILD)/place/$(TOP).odb
 PICTURE := $(BUILD)/place/$(TOP).png
+ROUTED_PICTURE := $(BUILD)/final/$(TOP).png
 CTS := $(BUILD)/cts/$(TOP).odb
 GROUTE := $(BUILD)/grt/$(TOP).odb
 ROUTE := $(BUILD)/route/$(TOP).odb
@@ -25,12 +26,13 @@ GDS := $(BUILD)/final/$(TOP).gds
 export THREADS MQ_DEPTH
 export SDC_FILE := $(SDC)
 
-.PHONY: synth floorplan gplace place picture cts groute route final gds ci-flow FORCE
+.PHONY: synth floorplan gplace place picture routed-picture cts groute route final gds ci-flow FORCE
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 gplace: $(GPLACE)
 place: $(PLACE)
 picture: $(PICTURE)
+routed-picture: $(ROUTED_PICTURE)
 cts: $(CTS)
 groute: $(GROUTE)
 route: $(ROUTE)

@@ -1,4 +1,4 @@
-# Layout picture of a placed design, from its DEF
+# Layout picture of a placed or routed design, from its DEF
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
