@@ -4,7 +4,7 @@
 VIEWS ?= $(BUILD)/views
 VIEW_RUN := $(VIEWS)/run
 VIEW_MODES := func mbist shift
-VIEW_CORNERS := ss ff
+VIEW_CORNERS := ss ff tt
 FINAL_SPEF := $(FINAL:.odb=.spef)
 FINAL_NETLIST := $(FINAL:.odb=.v)
 TIMING_VIEW_SDC := $(VIEW_RUN)/func_without_drivers.sdc
