@@ -185,8 +185,8 @@ and the 256x64 macro is the upper one of its column.
 Scan
 ----
 
-The block has 24 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each of
-about 230 flops and balanced within 10 flops. Chain 23 starts on the
+The block has 24 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 381 or 382
+flops each. Chain 23 starts on the
 ``axi_clk`` flops, so ``scan_in[23]`` is timed on ``axi_clk`` and the others on
 ``clk``. ``scan_mode`` is held at 1 for
 the whole test and ``scan_en`` selects shift. Shift runs at 100 MHz with
@@ -198,28 +198,44 @@ registers.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the routed design. The targets
-are not named yet, and the files below are planned under ``build/handoff``.
+``make views`` writes the hand-off views from the routed design into
+``build/flow/views``, with a ``MANIFEST`` of their sizes and checksums.
 
-=====================  ===================================  =================================
-View                   File                                 Contents
-=====================  ===================================  =================================
-layout                 ``europa_tag.gds``                   routed block with the macros
-abstract               ``europa_tag.lef``                   outline, pins, blockages and
-                                                            supply pins
-timing, slow           ``europa_tag_ss_0p63v_100c.lib``     setup view, SS at 0.63 V, 100 C
-timing, fast           ``europa_tag_ff_0p77v_0c.lib``       hold view, FF at 0.77 V, 0 C
-timing, typical        ``europa_tag_tt_0p70v_25c.lib``      power view, TT at 0.70 V, 25 C
-netlist                ``europa_tag.v``                     routed netlist with the scan
-                                                            chains stitched
-parasitics             ``europa_tag.spef``                  extracted from the routed
-                                                            design (the kit has one RC set)
-constraints, func      ``europa_tag_func.sdc``              functional mode
-constraints, mbist     ``europa_tag_mbist.sdc``             memory BIST mode
-constraints, shift     ``europa_tag_shift.sdc``             scan shift mode
-=====================  ===================================  =================================
+=====================  ===========================  ========================================
+View                   File                         Contents
+=====================  ===========================  ========================================
+layout                 ``europa_tag.gds``           routed block with the macros
+abstract               ``europa_tag.lef``           outline, pins, supply pins on M9, and
+                                                    blockages over the whole die on M1 to M8
+timing, slow           ``europa_tag_ss.lib``        setup view, SS at 0.63 V, 100 C
+timing, fast           ``europa_tag_ff.lib``        hold view, FF at 0.77 V, 0 C
+timing, typical        ``europa_tag_tt.lib``        power view, TT at 0.70 V, 25 C
+netlist                ``europa_tag.v``             routed netlist with the scan chains
+                                                    stitched, without fill cells
+parasitics             ``europa_tag.spef``          extracted from the routed design (the
+                                                    kit has one RC set)
+constraints, func      ``europa_tag_func.sdc``      functional mode
+constraints, mbist     ``europa_tag_mbist.sdc``     memory BIST mode
+constraints, shift     ``europa_tag_shift.sdc``     scan shift mode
+=====================  ===========================  ========================================
 
-Each Liberty view is written from its own corner alone, from constraints
-without a driving cell on the clock port, so its clock-to-output figures are
-those of that corner. The pin order above and the register map in the
-Europa-TAG interface, "Registers", complete the hand-off.
+Each Liberty view is written from its own corner alone, from the functional
+constraints without a driving cell on the clock port, so its clock-to-output
+figures are those of that corner and include no driver. Its clock-to-output
+arcs leave out the 5% on-chip variation, which the chip applies itself, while
+its setup and hold values already include it but not the clock uncertainty.
+The mode pins, which the functional mode holds by case analysis, the unread
+address, completion and write-data bits and the reserved response bits have
+no arcs. The macros have typical-only views, so every arc through them is an
+estimate.
+
+The SDC files are written from the routed block with propagated clocks, so
+the port delays already count from this layout's mean clock arrival. The
+reasons for each exception stay in the block's own constraints.
+
+Inside the block hold is repaired to 10 ps beyond the 8 ps uncertainty, and
+sign-off reads +9.1 ps at FF (run 06), because the chip's flat timing reads hold
+across a block's edge a few ps worse than the block alone.
+
+The pin order above and the register map in the Europa-TAG interface,
+"Registers", complete the hand-off.

@@ -80,3 +80,23 @@ tree up to run 03 and propagated after it. Cells exclude taps, fill and macros.
      - 49,313
      - 7,421
      - ``05_first_signoff.rst``
+   * - 06
+     - ``5b3fcf6``
+     - GDS, views, whole sign-off and own checks (``make signoff``)
+     - 12
+     - +105.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 50,306
+     - 7,484
+     - ``06_release_signoff.rst``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``950126e`` (miss-queue depth 12), from which runs 04 to 06 were
+built. Its synthesis gives 6,018.7 um2 of cells, and at 53% starting utilization the outline is
+248.400 x 177.390 um (44,063.7 um2), 1.400 times as wide as tall. From here on an RTL change
+needs a reason from a report, a review or a failing test, and its commit names it.
