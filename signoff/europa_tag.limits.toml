@@ -84,3 +84,9 @@ max = 7
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 12000
+
+# outline at RTL freeze: 248.400 x 177.390 um, 1.4:1, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 44063.0
+max = 44064.5
