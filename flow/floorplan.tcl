@@ -26,22 +26,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline. The die is 1.4 times as wide as tall, and the core is 53% full of synthesized cells
-# and macros. The core keeps a margin to the die edge for the pins and snaps to rows and sites.
-set utilization 0.53
-set aspect_ratio 1.4
+# Outline, frozen with the RTL. The plan derives it from the first synthesis at depth 12: a die
+# 1.4 times as wide as tall whose core, 1.08 um inside it, is 53% full of synthesized cells and
+# macros, snapped to rows and sites. Later changes to synthesis or the layout must not move it.
 set core_margin 1.08
-set site_width 0.054
-set row_height 0.27
-set core_needed [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect_ratio
-set b [expr {-2.0 * $core_margin * ($aspect_ratio + 1.0)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_needed}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width [expr {round(($aspect_ratio * $die_height - 2.0 * $core_margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2.0 * $core_margin) / $row_height) * $row_height}]
+set core_width 246.240
+set core_height 175.230
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
+set site_width 0.054
+set row_height 0.27
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -13,6 +13,7 @@ from layout_files import (ReadError, is_block, layer_number, netlist_cells, plac
 # targets of the specification
 ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.02
+FROZEN_DIE_UM = (248.400, 177.390)
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 MACRO_COUNT = 16
@@ -53,6 +54,11 @@ def check_outline(design, report):
     height = top - bottom
     ratio = width / height
     report.note("outline", f"die {width:.3f} x {height:.3f} um, width over height {ratio:.3f}")
+    frozen_width, frozen_height = FROZEN_DIE_UM
+    if (abs(left) > GRID_UM or abs(bottom) > GRID_UM or abs(width - frozen_width) > GRID_UM
+            or abs(height - frozen_height) > GRID_UM):
+        report.fail("outline", f"die ({left:.3f}, {bottom:.3f}) to ({right:.3f}, {top:.3f}) is not the frozen "
+                    f"{frozen_width:.3f} x {frozen_height:.3f} um from the origin")
     if width <= height:
         report.fail("outline", f"long edges are east and west ({width:.3f} wide, {height:.3f} tall), not north and south")
     if abs(ratio / ASPECT_RATIO - 1.0) > ASPECT_TOLERANCE:
