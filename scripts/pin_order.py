@@ -1,0 +1,376 @@
+#!/usr/bin/env python3
+"""Write, or check, the pin order and BIST macro tables of the hand-off documents from the layout."""
+
+import argparse
+import difflib
+import re
+import sys
+from pathlib import Path
+
+from layout_files import ReadError, read_def
+
+PIN_ORDER_FILE = "pin_order.rst"
+MACRO_FILE = "bist_macros.rst"
+COMMAND = ("python3 scripts/pin_order.py --pins build/flow/floorplan/pins.rpt "
+           "--floorplan build/flow/floorplan/floorplan.rpt --def build/flow/place/europa_tag.def "
+           "--rtl rtl --out-dir doc/generated")
+
+# Listing order along each edge
+EDGES = {
+    "north": ("x", False, "west to east"),
+    "south": ("x", False, "west to east"),
+    "west": ("y", True, "north to south"),
+    "east": ("y", True, "north to south"),
+}
+ORIENTATIONS = {"R0": "N", "MY": "FN"}
+MACRO_NAME = re.compile(r"^g_bank\[([01])\]\.g_row\[([0-3])\]\.u_row\.u_ram(128|64)$")
+MACRO_MASTERS = {"128": "fakeram_256x128", "64": "fakeram_256x64"}
+MACRO_SIZES = {"128": "256x128", "64": "256x64"}
+GRID_UM = 0.0005
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def header(what):
+    return [
+        f".. Generated file: {what}.",
+        f".. Written by make pin-order, which runs {COMMAND}",
+        ".. Do not edit it by hand. make pin-order-check fails when it differs from the layout.",
+        "",
+    ]
+
+
+def table(title, columns, rows):
+    """A simple reStructuredText table; the first column must never be empty."""
+    widths = [max(len(str(cell)) for cell in [name] + [row[index] for row in rows])
+              for index, name in enumerate(columns)]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        return "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+
+    lines = [f".. table:: {title}", ""]
+    for text in [rule, line(columns), rule] + [line(row) for row in rows] + [rule]:
+        lines.append("   " + text)
+    lines.append("")
+    return lines
+
+
+# inputs
+
+def read_pin_report(path):
+    pins = []
+    for number, text in enumerate(Path(path).read_text().splitlines(), 1):
+        words = text.split()
+        if not words:
+            continue
+        if len(words) != 4 or words[0] not in EDGES:
+            raise ReadError(f"{path}:{number}: not 'edge name x y': {text}")
+        try:
+            x, y = float(words[2]), float(words[3])
+        except ValueError:
+            raise ReadError(f"{path}:{number}: coordinates are not numbers: {text}")
+        pins.append({"edge": words[0], "name": words[1], "x": x, "y": y})
+    if not pins:
+        raise ReadError(f"{path}: no pins")
+    names = [pin["name"] for pin in pins]
+    if len(set(names)) != len(names):
+        raise ReadError(f"{path}: a pin is listed twice")
+    return pins
+
+
+def read_floorplan_report(path):
+    die = None
+    macros = []
+    for number, text in enumerate(Path(path).read_text().splitlines(), 1):
+        words = text.split()
+        if not words:
+            continue
+        if words[0] == "die_um" and len(words) == 3:
+            die = (float(words[1]), float(words[2]))
+        elif words[0] == "macro":
+            if len(words) != 7 or words[2] not in ORIENTATIONS:
+                raise ReadError(f"{path}:{number}: not 'macro name R0|MY x0 y0 x1 y1': {text}")
+            macros.append({"name": unescape(words[1]), "orient": words[2],
+                           "box": tuple(float(value) for value in words[3:7])})
+        elif len(words) < 2 or not re.fullmatch(r"[a-z0-9_]+", words[0]):
+            raise ReadError(f"{path}:{number}: not 'key value': {text}")
+    if die is None:
+        raise ReadError(f"{path}: no die_um line")
+    return die, macros
+
+
+def fail_bit_rule(rtl_dir):
+    """Bit of MBIST_FAIL for (bank, row, size), read from the top level and the row wrapper."""
+    top = (Path(rtl_dir) / "europa_tag.sv").read_text()
+    row = (Path(rtl_dir) / "tag_sram_row.sv").read_text()
+
+    loops = [re.search(r"for \(genvar bank = 0; bank < 2; bank\+\+\) begin : g_bank\b", top),
+             re.search(r"for \(genvar row = 0; row < ROWS; row\+\+\) begin : g_row\b", top),
+             re.search(r"tag_sram_row u_row\b", top)]
+    if not all(loops):
+        raise ReadError(f"{rtl_dir}/europa_tag.sv: no g_bank and g_row loops around u_row")
+    slices = re.findall(r"\.bist_fail\s*\(\s*bist_fail\s*\[([^\]]+?)\s*\+:\s*2\s*\]\s*\)", top)
+    if len(slices) != 1 or not re.fullmatch(r"[\d\s*+()]*(?:(?:bank|row)[\d\s*+()]*)*", slices[0]):
+        raise ReadError(f"{rtl_dir}/europa_tag.sv: no single 'bist_fail[EXPRESSION +: 2]' of bank and row")
+    expression = slices[0]
+
+    offsets = {}
+    for bit, size in re.findall(r"assign mismatch\[([01])\] = \|\(ram(128|64)_rdata", row):
+        offsets[size] = int(bit)
+    feeds = re.search(r"bist_fail <= bist_fail \| mismatch;", row)
+    if sorted(offsets.values()) != [0, 1] or len(offsets) != 2 or not feeds:
+        raise ReadError(f"{rtl_dir}/tag_sram_row.sv: no mismatch[0] and mismatch[1] of the two macros into bist_fail")
+
+    def rule(bank, row_index, size):
+        return eval(expression, {"__builtins__": {}}, {"bank": bank, "row": row_index}) + offsets[size]
+
+    return rule
+
+
+def pin_centre(pin):
+    if pin["orient"] != "N" or not pin["rects"]:
+        raise ReadError(f"DEF pin {pin['net']} is placed {pin['orient']} or has no shape")
+    left = min(rect[0] for rect in pin["rects"])
+    bottom = min(rect[1] for rect in pin["rects"])
+    right = max(rect[2] for rect in pin["rects"])
+    top = max(rect[3] for rect in pin["rects"])
+    return pin["x"] + (left + right) / 2, pin["y"] + (bottom + top) / 2, right - left, top - bottom
+
+
+def join_layout(pins, die, macros, design, rule):
+    """Check that the reports and the DEF agree, and add each pin's layer and shape."""
+    left, bottom, right, top = design["die"]
+    if abs(right - left - die[0]) > GRID_UM or abs(top - bottom - die[1]) > GRID_UM:
+        raise ReadError(f"the DEF's die is {right - left:.3f} x {top - bottom:.3f} um, the floorplan report's "
+                        f"{die[0]:.3f} x {die[1]:.3f} um")
+
+    signal_pins = {unescape(name): pin for name, pin in design["pins"].items()
+                   if pin["use"] not in ("POWER", "GROUND")}
+    reported = {pin["name"] for pin in pins}
+    missing = sorted(set(signal_pins) - reported)
+    extra = sorted(reported - set(signal_pins))
+    if missing or extra:
+        raise ReadError(f"the pin report and the DEF differ: only in the DEF {missing[:5]}, only in the report {extra[:5]}")
+    for pin in pins:
+        shape = signal_pins[pin["name"]]
+        if len(set(shape["layers"])) != 1:
+            raise ReadError(f"DEF pin {pin['name']} has shapes on {sorted(set(shape['layers']))}")
+        x, y, width, height = pin_centre(shape)
+        if abs(x - pin["x"]) > GRID_UM or abs(y - pin["y"]) > GRID_UM:
+            raise ReadError(f"pin {pin['name']} is at ({pin['x']:.3f}, {pin['y']:.3f}) in the pin report "
+                            f"and at ({x:.3f}, {y:.3f}) in the DEF")
+        pin["layer"] = shape["layers"][0]
+        pin["shape"] = (width, height)
+
+    components = {unescape(name): component for name, component in design["components"].items()}
+    table_rows = []
+    for macro in macros:
+        match = MACRO_NAME.match(macro["name"])
+        if not match:
+            raise ReadError(f"macro {macro['name']} is not a row macro g_bank[b].g_row[r].u_row.u_ram128|64")
+        bank, row, size = int(match.group(1)), int(match.group(2)), match.group(3)
+        component = components.get(macro["name"])
+        if component is None:
+            raise ReadError(f"macro {macro['name']} is not in the DEF")
+        if (component["master"] != MACRO_MASTERS[size] or component["orient"] != ORIENTATIONS[macro["orient"]]
+                or abs(component["x"] - macro["box"][0]) > GRID_UM or abs(component["y"] - macro["box"][1]) > GRID_UM):
+            raise ReadError(f"macro {macro['name']} is {component['master']} {component['orient']} at "
+                            f"({component['x']:.3f}, {component['y']:.3f}) in the DEF, but {macro['orient']} at "
+                            f"({macro['box'][0]:.3f}, {macro['box'][1]:.3f}) in the floorplan report")
+        table_rows.append({"bit": rule(bank, row, size), "bank": bank, "row": row, "size": size, **macro})
+    bits = sorted(entry["bit"] for entry in table_rows)
+    if bits != list(range(16)):
+        raise ReadError(f"the 16 macros do not take MBIST_FAIL bits 0 to 15 once each: {bits}")
+
+    supplies = []
+    for name, pin in sorted(design["pins"].items()):
+        if pin["use"] not in ("POWER", "GROUND"):
+            continue
+        layers = sorted(set(pin["layers"]))
+        if pin["orient"] != "N" or len(layers) != 1:
+            raise ReadError(f"supply pin {name} is placed {pin['orient']} on {layers}")
+        centres = sorted(round(pin["x"] + (rect[0] + rect[2]) / 2, 3) for rect in pin["rects"])
+        widths = {round(rect[2] - rect[0], 3) for rect in pin["rects"]}
+        spans = {(round(pin["y"] + rect[1], 3), round(pin["y"] + rect[3], 3)) for rect in pin["rects"]}
+        pitches = {round(second - first, 3) for first, second in zip(centres, centres[1:])}
+        if len(widths) != 1 or len(spans) != 1 or len(pitches) > 1:
+            raise ReadError(f"supply pin {name} is not a set of equal vertical straps at one pitch")
+        supplies.append({"net": name, "layer": layers[0], "width": widths.pop(), "centres": centres,
+                         "pitch": pitches.pop() if pitches else None, "span": spans.pop()})
+    if not supplies:
+        raise ReadError("the DEF has no supply pins")
+    return sorted(table_rows, key=lambda entry: entry["bit"]), supplies
+
+
+# tables
+
+def bus_bit(name):
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def edge_runs(pins, edge):
+    """Consecutive bits of one bus at one pitch and layer become one run."""
+    axis, descending, _ = EDGES[edge]
+    ordered = sorted((pin for pin in pins if pin["edge"] == edge), key=lambda pin: pin[axis], reverse=descending)
+    runs = []
+    for pin in ordered:
+        base, bit = bus_bit(pin["name"])
+        position = pin[axis]
+        if runs:
+            run = runs[-1]
+            if bit is not None and run["base"] == base and run["bits"][-1] is not None and run["layer"] == pin["layer"]:
+                step = bit - run["bits"][-1]
+                pitch = round(abs(position - run["positions"][-1]), 3)
+                if abs(step) == 1 and (len(run["bits"]) == 1 or (step == run["step"] and pitch == run["pitch"])):
+                    run["bits"].append(bit)
+                    run["positions"].append(position)
+                    run["step"] = step
+                    run["pitch"] = pitch
+                    continue
+        runs.append({"base": base, "bits": [bit], "positions": [position], "step": None, "pitch": None,
+                     "layer": pin["layer"]})
+    return ordered, runs
+
+
+def run_label(run):
+    if run["bits"][0] is None:
+        return f"``{run['base']}``"
+    if len(run["bits"]) == 1:
+        return f"``{run['base']}[{run['bits'][0]}]``"
+    return f"``{run['base']}[{run['bits'][0]}:{run['bits'][-1]}]``"
+
+
+def pin_order_text(pins, supplies):
+    lines = header("the pin order along each edge, from the floorplan's pin report and the placed DEF")
+
+    groups = {}
+    for pin in pins:
+        base, bit = bus_bit(pin["name"])
+        groups.setdefault((pin["edge"], base), []).append(pin)
+    group_rows = []
+    for edge in EDGES:
+        axis, descending, _ = EDGES[edge]
+        extents = {}
+        for key, members in groups.items():
+            if key[0] == edge:
+                positions = [pin[axis] for pin in members]
+                extents[key] = (max(positions), min(positions)) if descending else (min(positions), max(positions))
+        for key in sorted(extents, key=lambda key: -extents[key][0] if descending else extents[key][0]):
+            members = groups[key]
+            bits = [bus_bit(pin["name"])[1] for pin in members]
+            label = f"``{key[1]}``" if bits[0] is None else f"``{key[1]}[{max(bits)}:{min(bits)}]``"
+            first, last = extents[key]
+            layers = ", ".join(sorted({pin["layer"] for pin in members}))
+            group_rows.append([label, edge, layers, str(len(members)), f"{first:.3f}", f"{last:.3f}"])
+
+    for edge in EDGES:
+        ordered, runs = edge_runs(pins, edge)
+        if not ordered:
+            continue
+        axis, descending, direction = EDGES[edge]
+        across = "y" if axis == "x" else "x"
+        layers = " and ".join(sorted({pin["layer"] for pin in ordered}))
+        widths = sorted({pin["shape"] for pin in ordered})
+        shapes = " or ".join(f"{width:.3f} x {height:.3f} um" for width, height in widths)
+        lines.append(f"The {edge} edge has {len(ordered)} pins on {layers}, {shapes} each, with centres at "
+                     f"{across} = {ordered[0][across]:.3f} um, from {axis} = {ordered[0][axis]:.3f} to "
+                     f"{ordered[-1][axis]:.3f} um.")
+        lines.append("")
+
+    lines += table("Extent of each port along its edge", ["Port", "Edge", "Layer", "Pins", "From (um)", "To (um)"],
+                   group_rows)
+
+    for edge in EDGES:
+        ordered, runs = edge_runs(pins, edge)
+        if not ordered:
+            continue
+        axis, descending, direction = EDGES[edge]
+        rows = []
+        for run in runs:
+            pitch = f"{run['pitch']:.3f}" if run["pitch"] is not None else ""
+            rows.append([f"{run['positions'][0]:.3f}", f"{run['positions'][-1]:.3f}", pitch, run["layer"],
+                         run_label(run)])
+        lines += table(f"{edge.capitalize()} edge, {direction}", [f"From {axis} (um)", f"To {axis} (um)",
+                                                                    "Pitch (um)", "Layer", "Pins"], rows)
+
+    rows = []
+    for supply in supplies:
+        pitch = f"{supply['pitch']:.3f}" if supply["pitch"] is not None else ""
+        rows.append([f"``{supply['net']}``", supply["layer"], f"{supply['width']:.3f}", str(len(supply["centres"])),
+                     f"{supply['centres'][0]:.3f}", f"{supply['centres'][-1]:.3f}", pitch,
+                     f"{supply['span'][0]:.3f} to {supply['span'][1]:.3f}"])
+    lines += table("Supply pins, vertical straps", ["Net", "Layer", "Width (um)", "Straps", "First x (um)",
+                                                    "Last x (um)", "Pitch (um)", "y (um)"], rows)
+    return "\n".join(lines).rstrip() + "\n"
+
+
+def macro_text(macros):
+    lines = header("the MBIST_FAIL bit of each macro, from the RTL and the floorplan's macro report")
+    rows = []
+    for macro in macros:
+        left, bottom, right, top = macro["box"]
+        rows.append([str(macro["bit"]), f"``{macro['name']}``", str(macro["bank"]), str(macro["row"]),
+                     MACRO_SIZES[macro["size"]], macro["orient"], f"{left:.3f}, {bottom:.3f}",
+                     f"{right:.3f}, {top:.3f}"])
+    lines += table("MBIST_FAIL bits and their macros", ["Bit", "Instance", "Bank", "Row", "Size", "Orientation",
+                                                        "Lower left (um)", "Upper right (um)"], rows)
+    return "\n".join(lines).rstrip() + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--pins", required=True, help="pin report of the floorplan (edge name x y)")
+    parser.add_argument("--floorplan", required=True, help="floorplan report with the die and macro lines")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF, for layers and supply pins")
+    parser.add_argument("--rtl", required=True, help="RTL folder, for the MBIST_FAIL bit of each macro")
+    parser.add_argument("--out-dir", required=True, help="folder of the generated documents")
+    parser.add_argument("--check", action="store_true", help="compare with the files in --out-dir, write nothing")
+    arguments = parser.parse_args()
+
+    try:
+        pins = read_pin_report(arguments.pins)
+        die, macros = read_floorplan_report(arguments.floorplan)
+        rule = fail_bit_rule(arguments.rtl)
+        design = read_def(arguments.def_file)
+        macros, supplies = join_layout(pins, die, macros, design, rule)
+    except (ReadError, OSError, ValueError, KeyError, SyntaxError, NameError, TypeError) as error:
+        print(f"error: {error}")
+        print("PIN ORDER CHECK FAIL" if arguments.check else "PIN ORDER FAIL")
+        return 1
+
+    texts = {PIN_ORDER_FILE: pin_order_text(pins, supplies), MACRO_FILE: macro_text(macros)}
+    out_dir = Path(arguments.out_dir)
+    if not arguments.check:
+        out_dir.mkdir(parents=True, exist_ok=True)
+        for name, text in texts.items():
+            (out_dir / name).write_text(text)
+            print(f"wrote {out_dir / name}")
+        return 0
+
+    differences = 0
+    for name, text in texts.items():
+        path = out_dir / name
+        committed = path.read_text() if path.exists() else ""
+        if committed == text:
+            print(f"{path}: as the layout gives it")
+            continue
+        differences += 1
+        print(f"{path} differs from the layout (- committed, + layout):")
+        diff = list(difflib.unified_diff(committed.splitlines(), text.splitlines(), lineterm="", n=0))
+        for line in diff[2:42]:
+            print(f"  {line}")
+        if len(diff) > 42:
+            print(f"  ... {len(diff) - 42} more lines")
+    if differences:
+        print("PIN ORDER CHECK FAIL")
+        return 1
+    print(f"PIN ORDER CHECK PASS: {len(pins)} pins and {len(macros)} macros as committed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
