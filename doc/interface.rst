@@ -572,114 +572,288 @@ Modes
 
 ``mbist_en`` is a static pin, synchronized into ``clk``. A BIST run starts on a
 rising edge of ``mbist_start`` or by a write of 1 to ``MBIST_CTRL.start``, while
-BIST mode is on. It runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1
-w0; r0) with all-zero and all-one words on all 16 macros at once, all 64 or 128
-bits of each. ``mbist_done`` rises at the end of the run and stays high until
-the next start or the end of BIST mode. ``mbist_fail`` is high while ``mbist_done``
-is high and any macro failed. When ``mbist_en`` falls, a run in progress stops,
-the arrays are cleared to zeros as after a core reset, and only then is
-``mesh_req_ready`` high again, so no March data is left behind.
+BIST mode is on and no run is in progress. A start during a run is ignored. The
+run is March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with
+all-zero and all-one words on all 16 macros at once, all 64 or 128 bits of
+each, and takes 2,564 core cycles. ``mbist_done`` rises at the end of the run
+and stays high until the next start or the end of BIST mode. ``mbist_fail`` is
+high while ``mbist_done`` is high and any macro failed. When ``mbist_en``
+falls, a run in progress stops, the arrays are cleared to zeros as after a core
+reset, and only then is ``mesh_req_ready`` high again, so no March data is left
+behind.
 
-Macro numbering: macro ``8b + 2r`` is the 256x128 macro of row ``r`` of bank
-``b``, and ``8b + 2r + 1`` its 256x64 macro.
+Macro ``8b + 2r`` is the 256x128 macro of row ``r`` of bank ``b``, and
+``8b + 2r + 1`` its 256x64 macro. Bit ``8b + 2r`` of ``MBIST_FAIL`` belongs to
+the first and bit ``8b + 2r + 1`` to the second (see "BIST fail bits" below).
 
 Registers
 ---------
 
 The AXI4-Lite slave follows the AXI4-Lite protocol and handles one transfer at
-a time. Write address and write data may arrive in either order. ``s_axi_bresp``
-and ``s_axi_rresp`` are 0 (OKAY) or 2 (SLVERR).
+a time. Write address and write data may arrive in either order. When a write
+and a read are offered in the same cycle, the write is taken first.
+``s_axi_bresp`` and ``s_axi_rresp`` are 0 (OKAY) or 2 (SLVERR).
 
-The registers are 32 bits wide at byte addresses that are multiples of four.
-Writes honour ``s_axi_wstrb``. An access to an address not listed responds
-SLVERR, and a read of it returns zero. Writes to read-only registers are
-ignored and respond OKAY. The register file is in the ``clk`` domain and is
-reset by a core reset.
+The registers are 32 bits wide at byte addresses that are multiples of four,
+and all 12 address bits are decoded. An access to any other address, an
+unaligned one included, responds SLVERR, and a read of it returns zero. Writes
+honour ``s_axi_wstrb``, so a field changes only when the strobe of its byte is
+set. Writes to read-only fields are ignored and respond OKAY. Bits that belong
+to no field read as zero and ignore writes. The register file is in the ``clk``
+domain. A core reset returns every field to its reset value, and an AXI4-Lite
+reset alone leaves the register file unchanged.
 
-.. list-table::
+Access RO is read-only and RW is read and write. WC fields are read-only, but a
+write to the register with any byte strobe set clears them, whatever the data.
+WO fields act on a write and read as zero. The reset values are those at the
+end of a power-on reset with ``mbist_en`` low.
+
+.. list-table:: Register map
    :header-rows: 1
 
-   * - Address
-     - Name
+   * - Offset
+     - Register
+     - Bits
+     - Field
      - Access
      - Reset
-     - Fields
+     - Meaning
    * - 0x000
      - ``ID``
+     - ``[31:0]``
+     - id
      - RO
      - 0x4554_0100
      - block identifier and version
    * - 0x004
      - ``CONFIG``
+     - ``[0]``
+     - accept
      - RW
-     - 0x1
-     - ``[0]`` accept: when 0, ``mesh_req_ready`` is held low
+     - 1
+     - when 0, ``mesh_req_ready`` is held low
    * - 0x008
      - ``STATUS``
+     - ``[0]``
+     - clearing
      - RO
+     - 1
+     - array clear running. It reads 0 while a core reset or BIST mode holds
+       the core, and 1 for the 1,024 cycles of the clear that follows.
+   * -
      -
-     - ``[0]`` array clear running (0 while BIST mode holds the core),
-       ``[1]`` BIST mode, ``[2]`` waiting for
-       completions of commands sent before a reset, ``[3]`` any entry or slot live
+     - ``[1]``
+     - bist_mode
+     - RO
+     - 0
+     - BIST mode, which is ``mbist_en`` after its synchronizer
+   * -
+     -
+     - ``[2]``
+     - old_commands
+     - RO
+     - 0
+     - waiting for completions of commands sent before the last core reset or
+       BIST entry
+   * -
+     -
+     - ``[3]``
+     - live
+     - RO
+     - 0
+     - a miss-queue entry or a victim slot is live
    * - 0x010
      - ``ECC_CORRECTED``
-     - RW
+     - ``[15:0]``
+     - count
+     - WC
      - 0
-     - ``[15:0]`` lookups that corrected an error, saturating; any write clears
+     - lookups that corrected an error, saturating at 0xFFFF
    * - 0x014
      - ``ECC_UNCORRECTABLE``
-     - RW
+     - ``[15:0]``
+     - count
+     - WC
      - 0
-     - ``[15:0]`` lookups with an uncorrectable error, saturating; any write clears
+     - lookups with an uncorrectable error, saturating at 0xFFFF
    * - 0x018
      - ``ECC_LAST``
-     - RW
+     - ``[9:0]``
+     - set
+     - RO
      - 0
-     - last error: ``[9:0]`` set, ``[10]`` bank, ``[19:11]`` syndrome,
-       ``[20]`` uncorrectable, ``[31]`` valid; any write clears valid
+     - set within the bank (``addr[20:11]``) of the last error
+   * -
+     -
+     - ``[10]``
+     - bank
+     - RO
+     - 0
+     - bank of the last error
+   * -
+     -
+     - ``[19:11]``
+     - syndrome
+     - RO
+     - 0
+     - syndrome of the last error
+   * -
+     -
+     - ``[20]``
+     - uncorrectable
+     - RO
+     - 0
+     - 1 when the last error was uncorrectable
+   * -
+     -
+     - ``[31]``
+     - valid
+     - WC
+     - 0
+     - the other fields hold an error. A write clears valid only and keeps
+       the other fields.
    * - 0x01C
      - ``ECC_INJECT``
+     - ``[7:0]``
+     - first_bit
      - RW
      - 0
-     - ``[7:0]`` first bit, ``[15:8]`` second bit, ``[16]`` first enable,
-       ``[17]`` second enable, ``[31]`` armed. While armed, the next set
-       written back by either bank (bank 0 first) is stored with the enabled
-       bits flipped, and armed clears. Array clears are not affected. Bit
-       numbers index the 184-bit codeword; numbers above 183 flip nothing.
+     - codeword bit flipped by the first flip
+   * -
+     -
+     - ``[15:8]``
+     - second_bit
+     - RW
+     - 0
+     - codeword bit flipped by the second flip
+   * -
+     -
+     - ``[16]``
+     - first_enable
+     - RW
+     - 0
+     - enables the first flip
+   * -
+     -
+     - ``[17]``
+     - second_enable
+     - RW
+     - 0
+     - enables the second flip
+   * -
+     -
+     - ``[31]``
+     - armed
+     - RW
+     - 0
+     - the next write-back is stored with the enabled flips. It clears when
+       they are applied.
    * - 0x020
      - ``MQ_OCCUPANCY``
+     - ``[3:0]``
+     - bank0_entries
      - RO
+     - 0
+     - live miss-queue entries of bank 0
+   * -
      -
-     - ``[3:0]`` live entries of bank 0, ``[11:8]`` of bank 1, ``[18:16]`` busy victim slots
+     - ``[11:8]``
+     - bank1_entries
+     - RO
+     - 0
+     - live miss-queue entries of bank 1
+   * -
+     -
+     - ``[18:16]``
+     - busy_slots
+     - RO
+     - 0
+     - busy victim slots
    * - 0x024
      - ``STALE_CPL``
-     - RW
+     - ``[15:0]``
+     - count
+     - WC
      - 0
-     - ``[15:0]`` completions dropped because no action waited for them,
-       saturating; any write clears
+     - completions dropped because no action waited for them, saturating at
+       0xFFFF
    * - 0x030
      - ``MBIST_CTRL``
-     - RW
+     - ``[0]``
+     - start
+     - WO
      - 0
-     - ``[0]`` start: writing 1 starts a run in BIST mode; reads 0
+     - writing 1 starts a BIST run
    * - 0x034
      - ``MBIST_STATUS``
+     - ``[0]``
+     - running
      - RO
      - 0
-     - ``[0]`` running, ``[1]`` done, ``[2]`` fail
+     - a run is in progress
+   * -
+     -
+     - ``[1]``
+     - done
+     - RO
+     - 0
+     - the last run has ended, as on ``mbist_done``
+   * -
+     -
+     - ``[2]``
+     - fail
+     - RO
+     - 0
+     - the last run found a fault, as on ``mbist_fail``
    * - 0x038
      - ``MBIST_FAIL``
+     - ``[15:0]``
+     - mask
      - RO
      - 0
-     - ``[15:0]`` one bit for each macro that failed the last run
+     - bit ``i`` is set when macro ``i`` failed the last run
    * - 0x03C
      - ``MBIST_CYCLES``
+     - ``[15:0]``
+     - cycles
      - RO
      - 0
-     - ``[15:0]`` core cycles of the last run, from start to done
+     - core cycles of the last run, from the start to ``mbist_done``
+
+After a core reset alone, ``STATUS.old_commands`` stays 1 until every command
+sent before the reset has completed.
+
+A write to a WC register clears its count in the cycle of the write, and
+events of that same cycle still count, so the count reads 0, 1 or 2 after it.
+An error in the cycle of a write to ``ECC_LAST`` sets valid again, with its own
+fields. When both banks report an error in one cycle, ``ECC_LAST`` takes the
+error of bank 1, and both are counted.
 
 A lookup counts as corrected or uncorrectable when it reads a set with such an
 error from the array, whatever its operation. A lookup that follows an older
 pass to the same set closely takes that pass's new set instead of the array
 word, and then counts no event and reports corrected 0. A pass that is
 cancelled counts when it repeats. Every such lookup also updates ``ECC_LAST``.
+
+``ECC_INJECT`` bit numbers index the 184-bit codeword, and numbers above 183
+flip nothing. Enabling both flips with one bit number flips that bit once.
+While armed, the next set written back by either bank (bank 0 first, when both
+write in one cycle) is stored with the enabled bits flipped, and armed then
+clears, even when neither flip is enabled. Array clears are not affected. A
+write that sets armed in the cycle of a flip leaves it set.
+
+``MBIST_STATUS.done`` and ``fail`` clear when a run starts or BIST mode ends.
+``MBIST_FAIL`` and ``MBIST_CYCLES`` clear when a run starts and keep the last
+run's values after BIST mode ends, until the next start or a core reset.
+
+BIST fail bits
+~~~~~~~~~~~~~~
+
+The 16 macros stand in four columns of each bank field, each column a 256x64
+macro above a 256x128 macro. Bank 0 lies west of the center and bank 1 east of
+it, and row ``r`` of a bank is the ``r``-th column counted from the center
+outward. The table below is generated from the RTL's fail-bit wiring and the
+floorplan's macro report, and ``make pin-order-check`` fails when it differs
+from the layout. Coordinates are in um from the die's lower left corner.
+
+.. include:: generated/bist_macros.rst
