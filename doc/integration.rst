@@ -2,101 +2,144 @@ Europa-TAG integration notes
 ============================
 
 ``europa_tag`` is one of the sixteen tag slices of the in-package DRAM cache,
-a flat ASAP7 block of about 242 x 173 um with its 16 SRAM macros inside. It
-talks to the mesh stop on its north edge, to the DRAM-cache controller and the
-memory controller on its south edge, and to configuration, BIST and scan on
-its west edge. These notes give what the chip team needs to place it, wire it
-and bring it up. The ports, formats and registers themselves are specified in
-the Europa-TAG interface, and the floorplan and clocking in the Europa-TAG
-plan.
+a flat ASAP7 block of 248.400 x 177.390 um (44,063.7 um2) with its 16 SRAM
+macros inside. It talks to the mesh stop on its north edge, to the DRAM-cache
+controller and the memory controller on its south edge, and to configuration,
+BIST and scan on its west edge. These notes give what the chip team needs to
+place it, wire it and bring it up. The ports, formats and registers themselves
+are specified in the Europa-TAG interface, and the floorplan and clocking in
+the Europa-TAG plan. The figures below are those of the layout of commit
+``5b3fcf6`` and of its sign-off, run 06.
 
 Pin order
 ---------
 
-Pins on the north and south edges are on M5, and pins on the west edge on M4.
-Positions are pin centers measured from the die's lower left corner, and the
-pin script snaps them to the nearest track. Buses run from their highest bit
-to bit 0, west to east on the north and south edges and north to south on the
-west edge.
+North and south pins are on M5 and west pins on M4, and the east edge has
+none. The floorplan script fixes each group's stretch of its edge, and the pin
+placer then orders the pins within it by their connections. The bits of a bus
+are therefore not in sequence, and most buses are interleaved with other
+ports. The tables below give the order as laid out, with positions as pin
+centers in um from the die's lower left corner. A row is one pin, or a run of
+consecutive bits of one bus at one pitch, written ``name[a:b]`` from bit ``a``
+at the first position to bit ``b`` at the last.
 
-North edge, 90 pins at a 0.384 um pitch, west to east. ``clk`` and ``rst_n``
-sit 0.5 um either side of the middle of the center region (x = 126.58 um).
+The tables are generated from the floorplan's pin report and the placed DEF by
+``make pin-order``. ``make pin-order-check`` runs in CI after placement and
+fails when the layout no longer gives exactly these tables.
 
-======  ======  ==========================================
-From x  To x    Pins
-======  ======  ==========================================
-107.65  125.70  ``mesh_req_addr[47:0]``
-126.08  126.08  ``clk``
-127.08  127.08  ``rst_n``
-127.47  132.46  ``mesh_req_valid``, ``mesh_req_ready``,
-                ``mesh_req_op[3:0]``, ``mesh_req_id[7:0]``
-132.84  142.44  ``mesh_rsp_valid``, ``mesh_rsp_ready``,
-                ``mesh_rsp_data[23:0]``
-======  ======  ==========================================
+.. include:: generated/pin_order.rst
 
-South edge, 168 pins at a 0.192 um pitch, west to east, centered on the middle
-of the center region.
+Supplies
+--------
 
-======  ======  =========================================================
-From x  To x    Pins
-======  ======  =========================================================
-110.55  123.03  ``dc_cmd_valid``, ``dc_cmd_ready``, ``dc_cmd_data[63:0]``
-123.22  126.49  ``dc_cpl_valid``, ``dc_cpl_ready``, ``dc_cpl_data[15:0]``
-126.68  139.16  ``mc_cmd_valid``, ``mc_cmd_ready``, ``mc_cmd_data[63:0]``
-139.35  142.61  ``mc_cpl_valid``, ``mc_cpl_ready``, ``mc_cpl_data[15:0]``
-======  ======  =========================================================
+``VDD`` and ``VSS`` enter the block only through its M9 straps, the last table
+above. Each net has eleven straps, 1.600 um wide and 21.600 um apart, from
+y = 1.071 to 176.319 um. The ``VSS`` straps lie at x = 11.880 um and every
+21.600 um after it, and the ``VDD`` straps 10.800 um east of each. The drop
+figures below assume that every strap is fed, so the chip's grid must connect
+to each of them. The abstract view blocks M1 to M8 over the whole die, so chip
+wires can cross the block only on M9, between the straps.
 
-West edge, 162 pins at a 0.768 um pitch, north to south, centered on the
-middle of the height. ``axi_clk`` and ``axi_rst_n`` sit in the middle of the
-AXI4-Lite group.
+Inside the block the grid is built by the floorplan script. Positions are
+strap centers, and each net's straps repeat at the pitch given.
 
-======  ======  =============================================================
-From y  To y    Pins
-======  ======  =============================================================
-148.36  138.37  ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
-137.61  109.19  ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``,
-                ``s_axi_wstrb[3:0]``
-108.42  108.42  ``axi_clk``
-107.65  107.65  ``axi_rst_n``
-106.89  104.58  ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
-103.81  93.83   ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
-93.06   66.18   ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``,
-                ``s_axi_rresp[1:0]``
-65.41   63.11   ``mbist_en``, ``mbist_start``, ``mbist_done``, ``mbist_fail``
-62.34   61.57   ``scan_mode``, ``scan_en``
-60.81   43.14   ``scan_in[23:0]``
-42.37   24.71   ``scan_out[23:0]``
-======  ======  =============================================================
+======  ===========  ==========  ==========  ===================  ===================  ===============
+Layer   Direction    Width (um)  Pitch (um)  First ``VSS`` (um)   First ``VDD`` (um)   Straps per net
+======  ===========  ==========  ==========  ===================  ===================  ===============
+M1, M2  east-west    0.018       0.540       y = 1.080            y = 1.350            325, one rail
+                                                                                       per row boundary
+M5      north-south  0.120       5.400       x = 3.780            x = 6.480            over the cells,
+                                                                                       broken over the
+                                                                                       macros and
+                                                                                       their 1 um halo
+M5      north-south  0.120       2.700       1.350 east of the    2.700 east of the    six over each
+                                             macro's west edge    macro's west edge    macro
+M6      east-west    0.288       5.400       y = 3.780            y = 6.480            32
+M7      north-south  0.544       21.600      x = 11.880           x = 22.680           11, under the
+                                                                                       M9 straps
+M8      east-west    1.600       21.600      y = 11.880           y = 22.680           8
+M9      north-south  1.600       21.600      x = 11.880           x = 22.680           11, the pins
+======  ===========  ==========  ==========  ===================  ===================  ===============
 
-The supplies are the M9 straps ``VDD`` and ``VSS``, 1.6 um wide and 21.6 um
-apart for each net, across the whole height. The block's static drop is within
-3% measured from these pins, and the drop from the chip's bumps to them comes
-on top.
+The macros' own supply pins are horizontal M4 stripes, which the M5 straps over
+each macro cross. Signals use M1 to M7 only.
 
-Clocks and port timing
-----------------------
+Static drop at the typical corner (0.70 V), counted from the M9 pins with 3 mW
+for each macro, is 15.1 mV (2.15%) on ``VSS`` and 8.8 mV (1.25%) on ``VDD``,
+both over 256x64 macros of bank 1, in rows 3 and 2 (run 06). These are
+estimates, because the macros have typical-only views. The block's limit is 3% per rail, and the
+drop from the chip's bumps to the M9 pins comes on top of it.
+
+Clocks
+------
 
 ``clk`` runs at 900 MHz. ``axi_clk`` runs at 450 MHz from the same root,
-edge-aligned with every second ``clk`` edge, and the AXI4-Lite master must run
-on that same ``axi_clk``. Inside the block every flop and macro clock pin sees
-at most 350 ps of insertion with at most 80 ps of skew, and the mesh stop and
-the two controllers balance their own port registers to that figure.
+edge-aligned with every second ``clk`` edge at the block's pins, and the
+AXI4-Lite master must run on that same ``axi_clk``. In scan shift both run at
+100 MHz in phase.
+
+The mesh stop and the two controllers are balanced to 350 ps of insertion at
+their port registers, and the block's own insertion to every flop and macro
+clock pin is at most 350 ps. The block's trees were measured on the routed
+design with its extracted wires, one timing session a corner (run 06).
+
+===========  ======  =====  ==========  ======================  ==============  =========
+Clock        Corner  Flops  Macro pins  Insertion, latest (ps)  Earliest (ps)   Skew (ps)
+===========  ======  =====  ==========  ======================  ==============  =========
+``clk``      SS      9,073  16          255.1                   187.5           67.6
+``clk``      FF      9,073  16          174.8                   125.3           49.5
+``axi_clk``  SS      85     0           251.9                   246.9           5.1
+``axi_clk``  FF      85     0           154.2                   150.2           4.0
+===========  ======  =====  ==========  ======================  ==============  =========
+
+The earliest ``clk`` sinks are macro clock pins, which are clocked about 30 ps
+ahead of their input flops on purpose. The insertion and skew limits of the
+specification are 350 ps and 80 ps.
+
+Sign-off takes the mean clock arrival at the port registers as the reference
+of the port delays. It measured 227.8 ps for ``clk`` and 233.1 ps for
+``axi_clk`` at SS, and 152.9 ps and 143.1 ps at FF, with every one of the 630
+``clk`` and 84 ``axi_clk`` port registers within 9.8 ps of its clock's mean
+(run 06). These means are sign-off's own measure and read lower than the late
+arrivals of the table.
+
+The port budgets below count from that mean, so the block's registers must line
+up with those of its neighbours there. At SS the mean is 122 ps short of the
+350 ps to which the neighbours are balanced, so the chip's tree must reach the
+block's ``clk`` pin about 122 ps later than the neighbours' tree roots, or the
+difference comes out of the port budgets. The same delay goes ahead of
+``axi_clk``, so that the two clocks stay edge-aligned at the pins. The block
+matches its ``axi_clk`` tree to ``clk`` inside, with eleven delay buffers at
+the ``axi_clk`` pin.
+
+Port timing
+-----------
 
 Port delays count from the mean clock arrival at the block's registers. The
 block is built for these budgets outside it:
 
-==============================  =========  ===============  ================  ===========
-Ports                           Clock      Input, max (ps)  Output, max (ps)  Load (fF)
-==============================  =========  ===============  ================  ===========
-``mesh_``                       clk        445              445               5
-``dc_``, ``mc_``                clk        555              555               10
-``s_axi_``                      axi_clk    1,110            1,110             10
-``mbist_``, ``scan_``           own clock  half the period  half the period   10
-==============================  =========  ===============  ================  ===========
+==================================================  =========  ===============  ================  =========
+Ports                                               Clock      Input, max (ps)  Output, max (ps)  Load (fF)
+==================================================  =========  ===============  ================  =========
+``mesh_``                                           clk        445              445               5
+``dc_``, ``mc_``                                    clk        555              555               10
+``s_axi_``                                          axi_clk    1,110            1,110             10
+``mbist_start``, ``mbist_done``, ``mbist_fail``     clk        half the period  half the period   10
+``scan_in``, ``scan_out``                           clk        half the period  half the period   10
+==================================================  =========  ===============  ================  =========
 
 Inputs are taken as driven by a BUFx4 cell, and their minimum input delay is
-0, so every input must hold its value until the mean clock arrival. In scan
-shift every port has half the 10 ns period.
+0, so every input must hold its value until the mean clock arrival. Outputs
+have a minimum output delay of 0. ``scan_in[23]`` is timed on ``axi_clk`` and
+the other scan ports on ``clk``. In scan shift every port has half the 10 ns
+period, and the ``mesh_`` outputs are loaded with 10 fF. ``mbist_en``,
+``scan_mode`` and ``scan_en`` are static and have no budget. Each reset input
+is bounded to one core period to the first flop of its synchronizer.
+
+Sign-off met these budgets with a worst setup slack of +105.4 ps at SS on an
+input (``dc_cmd_ready``) and +203.1 ps on an output, and a worst hold slack of
++9.1 ps at FF on an input (``mesh_req_addr[42]``) and +38.6 ps on an output
+(run 06).
 
 Slice selection
 ---------------
@@ -160,40 +203,56 @@ is in the Europa-TAG interface, "Resets".
 BIST
 ----
 
-A BIST run tests all 16 macros at the full clock in about 2,600 cycles (at
-most 12,000). The mesh stop should be idle before BIST mode is entered,
-because entering it drops traffic as a core reset does.
+A BIST run tests all 16 macros at the full clock in 2,564 core cycles on the
+routed netlist (run 06, against the limit of 12,000). The mesh stop should be
+idle before BIST mode is entered, because entering it drops traffic as a core
+reset does.
 
 1. Stop sending requests and wait for every response.
-2. Raise ``mbist_en`` and hold it. The core stays in reset, the mesh port and
-   both completion channels are not ready, and the AXI4-Lite port keeps
-   working.
+2. Raise ``mbist_en`` and hold it. Two ``clk`` edges later the core is held in
+   reset, the mesh port and both completion channels are not ready, and the
+   AXI4-Lite port keeps working.
 3. Start a run with a rising edge of ``mbist_start`` or by writing 1 to
    ``MBIST_CTRL.start``.
-4. Wait for ``mbist_done``. ``mbist_fail`` is then high if any macro failed.
-   ``MBIST_FAIL`` has one bit for each macro and ``MBIST_CYCLES`` the length
-   of the run.
-5. Lower ``mbist_en``. The arrays are cleared, and ``mesh_req_ready`` rises
-   once the clear is done and no command sent before BIST still awaits its
-   completion.
+4. Wait for ``mbist_done``, or for ``MBIST_STATUS.done``. ``mbist_fail`` is
+   then high if any macro failed. ``MBIST_FAIL`` has one bit for each macro and
+   ``MBIST_CYCLES`` the length of the run.
+5. Lower ``mbist_en``. The arrays are cleared in 1,024 cycles, and
+   ``mesh_req_ready`` rises once the clear is done and no command sent before
+   BIST still awaits its completion.
 
-Macro ``8b + 2r`` is the 256x128 macro of row ``r`` of bank ``b``, and
-``8b + 2r + 1`` its 256x64 macro. Bank 0 lies west of the center and bank 1
-east of it, row ``r`` is the ``r``-th column counted from the center outward,
-and the 256x64 macro is the upper one of its column.
+Bit ``8b + 2r`` of ``MBIST_FAIL`` is the 256x128 macro of row ``r`` of bank
+``b``, and bit ``8b + 2r + 1`` its 256x64 macro. The Europa-TAG interface,
+"BIST fail bits", gives each bit's instance name and place on the die.
 
 Scan
 ----
 
-The block has 24 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 381 or 382
-flops each. Chain 23 starts on the
-``axi_clk`` flops, so ``scan_in[23]`` is timed on ``axi_clk`` and the others on
-``clk``. ``scan_mode`` is held at 1 for
-the whole test and ``scan_en`` selects shift. Shift runs at 100 MHz with
-``clk`` and ``axi_clk`` in phase. ``mbist_en`` is held at 0. A chain may
-invert, because the kit's scan flop has only an inverted output. The macros
-are black boxes to scan and are bounded by scan flops on their inputs and read
-registers.
+The block has 24 scan chains, chain ``i`` from ``scan_in[i]`` to
+``scan_out[i]``, with 9,158 scan flops in all. ``scan_mode`` is held at 1 for
+the whole test and ``scan_en`` at 1 selects shift. ``mbist_en`` is held at 0.
+Shift runs at 100 MHz, with ``clk`` and ``axi_clk`` in phase.
+
+======  ========  ==================================================================
+Flops   Inverts   Chains
+======  ========  ==================================================================
+382     no        0, 2, 3, 5, 6, 9, 11, 12, 14, 15, 17, 18, 21, 23
+381     yes       1, 4, 7, 8, 10, 13, 16, 19, 20, 22
+======  ========  ==================================================================
+
+The kit's scan flop passes the chain on its inverted output, so a chain of an
+odd number of flops delivers the complement of what was shifted in. Chain 23
+starts on the 85 ``axi_clk`` flops and passes to its ``clk`` flops through a
+lockup latch (``scan_lockup_23``) clocked by ``axi_clk``, so ``scan_in[23]``
+is timed on ``axi_clk``. The macros are black boxes to scan and are bounded by
+scan flops on their inputs and read registers. A shift simulation of the
+routed netlist through all 24 chains passes (run 06).
+
+These lengths are those of the chains as stitched after global placement in
+run 06. The plan orders the chains again after the clock tree, which keeps them
+within 10 flops of each other but can change each chain's length, and so
+whether it inverts, and moves the lockup latch to wherever a chain passes
+between the clocks. A new layout's scan record replaces this table.
 
 Hand-off views
 --------------
