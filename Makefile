@@ -84,6 +84,8 @@ include tools/views.mk
 include tools/equivalence.mk
 include tools/xcheck.mk
 include tests/checks.mk
+include tests/paths.mk
+include tests/docs.mk
 include tools/gatesim.mk
 include model/model.mk
 
@@ -120,6 +122,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) floorplan-check vt-check floorplan-selftest-placed
+	$(MAKE) pin-order-check pin-order-selftest
 	$(MAKE) checks-selftest
 	$(MAKE) xcheck xcheck-selftest
 	$(MAKE) scan-sim bist-sim scan-sim-selftest bist-sim-selftest NETLIST_SIM=$(PLACE:.odb=.v)
@@ -135,13 +138,14 @@ signoff:
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
-signoff-checks: signoff-clock signoff-floorplan signoff-scan signoff-bist xcheck
+signoff-checks: signoff-clock signoff-floorplan signoff-scan signoff-bist xcheck worst-paths
 
 signoff-clock:
 	$(MAKE) clock-check CLOCK_DEF=$(FINAL:.odb=.def) CLOCK_SPEF=$(FINAL:.odb=.spef)
 
 signoff-floorplan:
 	$(MAKE) floorplan-check vt-check PLACED_DEF=$(FINAL:.odb=.def)
+	$(MAKE) pin-order-check PIN_DEF=$(FINAL:.odb=.def)
 
 signoff-scan:
 	$(MAKE) scan-sim NETLIST_SIM=$(FINAL:.odb=.v)
