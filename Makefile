@@ -65,7 +65,7 @@ $(BUILD)/stamps/picture: $(PLACE) FORCE
 	$(call stamp,$(PLACE:.odb=.def) flow/picture.tcl,)
 
 $(BUILD)/stamps/cts: $(PLACE) FORCE
-	$(call stamp,$(PLACE:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/clock.tcl,THREADS=$(THREADS))
+	$(call stamp,$(PLACE:.odb=.def) $(SDC) flow/setup.tcl flow/scan.tcl tools/pnr_hooks.tcl flow/clock.tcl,THREADS=$(THREADS))
 
 $(BUILD)/stamps/groute: $(CTS) FORCE
 	$(call stamp,$(CTS:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/route.tcl,THREADS=$(THREADS))
@@ -86,6 +86,7 @@ include tools/xcheck.mk
 include tests/checks.mk
 include tests/paths.mk
 include tests/docs.mk
+include tests/views.mk
 include tools/gatesim.mk
 include model/model.mk
 
@@ -95,7 +96,7 @@ SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
 .PHONY: bench mutants coverage early model-test ci signoff signoff-checks \
-	signoff-clock signoff-floorplan signoff-scan signoff-bist
+	signoff-clock signoff-floorplan signoff-scan signoff-bist signoff-equivalence
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bench
@@ -128,17 +129,18 @@ ci:
 	$(MAKE) scan-sim bist-sim scan-sim-selftest bist-sim-selftest NETLIST_SIM=$(PLACE:.odb=.v)
 	$(MAKE) model-test
 
-# Sign-off, outside CI: every stage from this checkout to GDS, the hand-off views, the whole
-# sign-off command, then the project's own checks on the routed block. Every part runs even
-# when an earlier one fails, and the target fails if any did.
+# Sign-off, outside CI: every stage from this checkout to GDS, the whole sign-off command, the
+# hand-off views read back against its results, then the project's own checks on the routed
+# block. Every part runs even when an earlier one fails, and the target fails if any did.
 signoff:
-	$(MAKE) gds views
+	$(MAKE) gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) -k signoff-checks || status=1; \
+	$(MAKE) -k views signoff-checks || status=1; \
 	exit $$status
 
-signoff-checks: signoff-clock signoff-floorplan signoff-scan signoff-bist xcheck worst-paths
+signoff-checks: signoff-clock signoff-floorplan signoff-scan signoff-bist signoff-equivalence hold-cells xcheck \
+	worst-paths
 
 signoff-clock:
 	$(MAKE) clock-check CLOCK_DEF=$(FINAL:.odb=.def) CLOCK_SPEF=$(FINAL:.odb=.spef)
@@ -148,7 +150,11 @@ signoff-floorplan:
 	$(MAKE) pin-order-check PIN_DEF=$(FINAL:.odb=.def)
 
 signoff-scan:
-	$(MAKE) scan-sim NETLIST_SIM=$(FINAL:.odb=.v)
+	$(MAKE) scan-sim NETLIST_SIM=$(FINAL:.odb=.v) SCAN_RECORD=$(BUILD)/cts/scan_chains.rpt
 
 signoff-bist:
 	$(MAKE) bist-sim NETLIST_SIM=$(FINAL:.odb=.v)
+
+# The chains are ordered again after the clock tree, so the routed netlist is proved again
+signoff-equivalence:
+	$(MAKE) equivalence EQCHECK_STAGE=final

@@ -1,6 +1,7 @@
 # Clock trees: a placed trunk for clk, the macros ahead of their input flops, axi_clk matched
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 source $::env(PNR_HOOKS)
 read_sdc $::env(SDC_FILE)
 
@@ -217,9 +218,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# Scan chains ordered again by clock leaf, ahead of hold repair
+proc fast_arrival {iterm} {
+    clock_arrival [get_pins [$iterm getName]] ff
+}
+restitch_scan_chains $out/scan_chains.rpt fast_arrival
+detailed_placement
+estimate_parasitics -placement
+
 # Setup and hold repair against the flow's constraints, whose free test pins give shift paths
-# hold repair too. Most hold repair is on scan paths between flops of different leaves. The
-# kit's delay cells, barred for data, take half as many cells there as buffers do.
+# hold repair too. The kit's delay cells, barred for data, take half as many cells as buffers do.
 repair_timing -setup
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_SL HB*xp67_ASAP7_75t_L}]
 # Hold is repaired 10 ps beyond the uncertainty, because the chip's flat timing reads hold

@@ -13,8 +13,8 @@ CLOCK_SPEF ?=
 CLOCK_SDC ?= constraints/func.sdc
 EXPECT_FAILURE = python3 scripts/expect_failure.py
 
-.PHONY: floorplan-check vt-check clock-check checks checks-selftest \
-	floorplan-selftest floorplan-selftest-placed vt-selftest clock-selftest
+.PHONY: floorplan-check vt-check clock-check hold-cells checks checks-selftest \
+	floorplan-selftest floorplan-selftest-placed vt-selftest clock-selftest hold-cells-selftest
 
 # real outputs
 floorplan-check: $(PLACE)
@@ -35,6 +35,16 @@ clock-check:
 			> $(CHECKS)/clock_$$corner.log 2>&1 || exit 1; \
 	done
 	python3 scripts/check_clock.py $(CHECKS)/clock_ss.rpt $(CHECKS)/clock_ff.rpt 2>&1 | tee $(CHECKS)/clock.log
+
+# Hold delay cells of the routed block by the class of the worst hold path through each, at FF
+HOLD_DEF ?= $(FINAL:.odb=.def)
+HOLD_SPEF ?= $(FINAL:.odb=.spef)
+hold-cells:
+	@mkdir -p $(CHECKS)
+	DEF_FILE=$(HOLD_DEF) SDC_FILE=$(SDC) SPEF_FILE=$(HOLD_SPEF) REPORT=$(CHECKS)/hold_cells.rpt \
+		openroad -no_init -exit scripts/hold_cells.tcl > $(CHECKS)/hold_cells.log 2>&1 \
+		|| { tail -n 5 $(CHECKS)/hold_cells.log; exit 1; }
+	grep '^hold cells' $(CHECKS)/hold_cells.log
 
 checks: floorplan-check floorplan-selftest-placed vt-check xcheck
 
@@ -59,4 +69,10 @@ clock-selftest:
 	$(EXPECT_FAILURE) --expect tests/cases/clock_bad.expected --log $(CHECKS)/selftest/clock.log -- \
 		python3 scripts/check_clock.py tests/cases/clock_bad.rpt
 
-checks-selftest: floorplan-selftest vt-selftest clock-selftest xcheck-selftest
+# the floorplan has no hold cells yet
+hold-cells-selftest: $(FLOORPLAN)
+	$(EXPECT_FAILURE) --expect tests/cases/hold_cells_none.expected --log $(CHECKS)/selftest/hold_cells.log -- \
+		env DEF_FILE=$(FLOORPLAN:.odb=.def) SDC_FILE=$(SDC) SPEF_FILE= REPORT=$(CHECKS)/selftest/hold_cells.rpt \
+		openroad -no_init -exit scripts/hold_cells.tcl
+
+checks-selftest: floorplan-selftest vt-selftest clock-selftest xcheck-selftest hold-cells-selftest
