@@ -258,25 +258,29 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views from the routed design into
-``build/flow/views``, with a ``MANIFEST`` of their sizes and checksums.
+``build/flow/views``, with a ``MANIFEST`` of their sizes and checksums, and
+then reads each one back as its user would. It runs after the sign-off
+command, because the timing read-back compares with sign-off's results.
 
-=====================  ===========================  ========================================
-View                   File                         Contents
-=====================  ===========================  ========================================
-layout                 ``europa_tag.gds``           routed block with the macros
-abstract               ``europa_tag.lef``           outline, pins, supply pins on M9, and
-                                                    blockages over the whole die on M1 to M8
-timing, slow           ``europa_tag_ss.lib``        setup view, SS at 0.63 V, 100 C
-timing, fast           ``europa_tag_ff.lib``        hold view, FF at 0.77 V, 0 C
-timing, typical        ``europa_tag_tt.lib``        power view, TT at 0.70 V, 25 C
-netlist                ``europa_tag.v``             routed netlist with the scan chains
-                                                    stitched, without fill cells
-parasitics             ``europa_tag.spef``          extracted from the routed design (the
-                                                    kit has one RC set)
-constraints, func      ``europa_tag_func.sdc``      functional mode
-constraints, mbist     ``europa_tag_mbist.sdc``     memory BIST mode
-constraints, shift     ``europa_tag_shift.sdc``     scan shift mode
-=====================  ===========================  ========================================
+=====================  ==============================  ========================================
+View                   File                            Contents
+=====================  ==============================  ========================================
+layout                 ``europa_tag.gds``              routed block; the macros are empty cells
+                                                       by name, to be filled from the macros'
+                                                       own layout at the chip's GDS merge
+abstract               ``europa_tag.lef``              outline, pins, supply pins on M9, and
+                                                       blockages over the whole die on M1 to M8
+timing, slow           ``europa_tag_ss.lib``           setup view, SS at 0.63 V, 100 C
+timing, fast           ``europa_tag_ff.lib``           hold view, FF at 0.77 V, 0 C
+timing, typical        ``europa_tag_tt.lib``           power view, TT at 0.70 V, 25 C
+netlist                ``europa_tag.v``                routed netlist with the scan chains
+                                                       stitched, without fill cells
+parasitics             ``europa_tag.spef``             extracted from the routed design as
+                                                       sign-off extracts it (the kit has one
+                                                       RC set, so it serves every corner)
+constraints            ``europa_tag_<mode>_<c>.sdc``   each mode (``func``, ``mbist``,
+                                                       ``shift``) at SS and at FF
+=====================  ==============================  ========================================
 
 Each Liberty view is written from its own corner alone, from the functional
 constraints without a driving cell on the clock port, so its clock-to-output
@@ -285,16 +289,38 @@ arcs leave out the 5% on-chip variation, which the chip applies itself, while
 its setup and hold values already include it but not the clock uncertainty.
 The mode pins, which the functional mode holds by case analysis, the unread
 address, completion and write-data bits and the reserved response bits have
-no arcs. The macros have typical-only views, so every arc through them is an
-estimate.
+no arcs. The Liberty views time the functional mode only. The macros have
+typical-only views, so every arc through them is an estimate.
 
-The SDC files are written from the routed block with propagated clocks, so
-the port delays already count from this layout's mean clock arrival. The
-reasons for each exception stay in the block's own constraints.
+The SDC files are written from the routed block with propagated clocks, one
+corner a session, so the port delays already count from this layout's mean
+clock arrival at that corner. Each file states its units (ps and fF), because
+the macros' Liberty is in ns and pF. The reasons for each exception stay in
+the block's own constraints. An OpenSTA session that times the shift mode
+needs the kit's clock-gate cells without the enable condition on their gated
+clock, as sign-off reads them, or the gated registers go untimed.
 
-Inside the block hold is repaired to 10 ps beyond the 8 ps uncertainty, and
-sign-off reads +9.1 ps at FF (run 06), because the chip's flat timing reads hold
-across a block's edge a few ps worse than the block alone.
+The read-backs, each of which fails ``make views`` on a fault:
+
+- The LEF's size is the die, and each of its 422 pins lies on the layer and
+  rectangle that the routed DEF gives.
+- The LEF with the SS and then the FF Liberty, linked under a top that ties
+  every block port to a top port, timed with the block's port budgets. Every
+  port bit has its arcs or is a listed unused bit, and no endpoint is
+  unconstrained apart from the reserved response bits.
+- Each mode's SDC at SS and FF on the netlist and SPEF, with no warning and no
+  unconstrained endpoint, and with the worst setup slack at SS and hold slack
+  at FF equal to sign-off's within 1 ps.
+- The GDS in KLayout holds one top cell ``europa_tag`` with the die as its
+  extent, and every macro at the DEF's place and orientation.
+
+``make views-selftest`` shows each read-back failing on a damaged copy of its
+view (a moved LEF pin, a port without arcs, a misspelt port in an SDC and a
+missing macro in the GDS).
+
+Inside the block hold is repaired to 10 ps beyond the 8 ps uncertainty,
+because the chip's flat timing reads hold across a block's edge a few ps
+worse than the block alone.
 
 The pin order above and the register map in the Europa-TAG interface,
 "Registers", complete the hand-off.
