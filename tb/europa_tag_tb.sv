@@ -2730,10 +2730,9 @@ module automatic europa_tag_tb;
   // variant 2: the evicted line's sector 1 right behind (its memory read waits for the write), then its sector 2
   // variant 3: B sector 3 right behind, with B sector 0's memory read held, so that the drain read
   // of sector 3, which that fill needs, must go ahead of sector 1 and of the demand fill
-  // With occupied above 0, that many one-sector victims of other sets of the bank keep slots busy,
-  // so that the victim takes a later slot.
-  task automatic victim_follow(int bank, int victim_way, int variant, int occupied = 0);
-    bit [47:0] holders[$];
+  // With a slot given, held victims of the other bank keep the other slots busy, so that the
+  // victim takes that one.
+  task automatic victim_follow(int bank, int victim_way, int variant, int slot = -1);
     int key;
     bit [26:0] tags[4];
     bit [26:0] new_tag;
@@ -2743,17 +2742,10 @@ module automatic europa_tag_tb;
     bit [47:0] second;
     bit [47:0] third;
     bit [47:0] free_fill;
-    for (int index = 0; index < occupied; index++) begin
-      holders.push_back(line(bank, fresh_key(bank) >> 1, random_tag(), $urandom_range(7, 0)));
-      send(holders[index], OP_WRITE);
-    end
+    tag_slot victim;
+    int reached;
     dirty_victim_set(bank, victim_way, 8'b0000_1010, key, tags);
-    foreach (holders[index]) begin
-      hold(FOR_MEMORY_WRITE, holders[index]);
-      send(holders[index], OP_INVALIDATE);
-    end
-    wait_sent();
-    if (occupied > 0) wait_flights(FOR_MEMORY_WRITE, bank, occupied, "memory writes of one-sector victims");
+    if (slot >= 0) leave_slot_free(bank, slot);
 
     new_tag = random_tag();
     evicted_dirty = line(bank, key >> 1, tags[victim_way], 1);
@@ -2792,6 +2784,7 @@ module automatic europa_tag_tb;
     send(second, variant == 1 ? OP_WRITE : OP_READ);
     send(third, OP_READ);
     wait_sent();
+    victim = slot_of(key);
     if (variant == 3) begin
       wait_fill_sent(second, 400, "a fill whose victim sector is not the lowest");
       release_all_holds();
@@ -2801,6 +2794,10 @@ module automatic europa_tag_tb;
     wait_cycles(40);
     release_all_holds();
     wait_quiet();
+    if (slot >= 0) begin
+      reached = check_slot(victim, slot, "a victim followed by a fill that needs its sector 3");
+      $display("queues: bank %0d, a victim followed by a fill that needs its sector 3 in slot %0d", bank, reached);
+    end
   endtask
 
   // Line A, dirty in sector 2 only, is evicted by a write of line B sector 0, and the drain read
@@ -3035,10 +3032,97 @@ module automatic europa_tag_tb;
     wait_flights(FOR_MEMORY_READ, bank, count, "misses held at their memory reads");
   endtask
 
-  // Six held misses of other sets take the first six entries of an empty bank queue, so
-  // that invalidates of four dirty sectors of one line, sector 5 first, take the next
-  // ones. Each invalidate answers only once its own sector's memory write has completed.
-  task automatic invalidates_behind_misses(int bank);
+  // Targets of the directed queue cases. The interface leaves free which entry and which
+  // victim slot a request takes, so a case that needs a given one first occupies all the
+  // others. Entries show in the command tags of their memory reads, slots in those of their
+  // drain reads.
+
+  // where the held miss that occupies the entry stands in the list, or -1
+  function int miss_in_entry(int bank, int entry, bit [47:0] misses[$]);
+    foreach (misses[index]) begin
+      if (entry_for(misses[index]) != null && entry_for(misses[index]).hardware_tag == ((bank << 4) | entry)) return index;
+    end
+    return -1;
+  endfunction
+
+  // With every entry of the bank held, let the miss in the given entry finish, so that the
+  // next request of the bank that needs an entry can only take that one
+  task automatic free_entry(int bank, int entry, ref bit [47:0] misses[$]);
+    int index;
+    bit [47:0] address;
+    index = miss_in_entry(bank, entry, misses);
+    if (index < 0) stop_run($sformatf("bench: no held miss occupies entry %0d of bank %0d", entry, bank));
+    address = misses[index];
+    misses.delete(index);
+    release_hold(FOR_MEMORY_READ, address);
+    wait_answer(address, OP_READ, 600, $sformatf("a held miss that frees entry %0d of bank %0d", entry, bank));
+  endtask
+
+  task automatic release_misses(ref bit [47:0] misses[$]);
+    foreach (misses[index]) release_hold(FOR_MEMORY_READ, misses[index]);
+    foreach (misses[index]) wait_answer(misses[index], OP_READ, 600, "a held miss let go");
+    misses.delete();
+  endtask
+
+  // the victim slot that holds dirty sectors of the set, as the model follows it
+  function tag_slot slot_of(int key);
+    foreach (sb.slots[index]) begin
+      if (!sb.slots[index].freed && sb.slots[index].set_key == key) return sb.slots[index];
+    end
+    return null;
+  endfunction
+
+  // One-sector victims of the other bank, their memory writes held, take every victim slot,
+  // and the one in the given slot is let go. The next victim can then only take that slot,
+  // and the other three stay busy until the holds are released.
+  task automatic leave_slot_free(int bank, int slot);
+    bit [47:0] holders[$];
+    tag_slot held_slot;
+    int index;
+    for (int count = 0; count < SLOT_COUNT; count++) begin
+      holders.push_back(line(1 - bank, fresh_key(1 - bank) >> 1, random_tag(), $urandom_range(7, 0)));
+      send(holders[count], OP_WRITE);
+    end
+    wait_quiet();
+    foreach (holders[position]) begin
+      hold(FOR_MEMORY_WRITE, holders[position]);
+      send(holders[position], OP_INVALIDATE);
+    end
+    wait_sent();
+    wait_flights(FOR_MEMORY_WRITE, 1 - bank, SLOT_COUNT, "memory writes of one-sector victims in every slot");
+    index = -1;
+    foreach (holders[position]) begin
+      held_slot = slot_of(set_key_of(holders[position]));
+      if (held_slot != null && held_slot.hardware_index == slot) index = position;
+    end
+    if (index < 0) stop_run($sformatf("bench: no held victim occupies slot %0d", slot));
+    release_hold(FOR_MEMORY_WRITE, holders[index]);
+    wait_answer(holders[index], OP_INVALIDATE, 600, $sformatf("a one-sector victim that frees slot %0d", slot));
+  endtask
+
+  // the entry or slot that a case reached, checked against its target, or -1 if no command showed it
+  function int check_entry(bit [47:0] address, int entry, string what);
+    tag_entry found;
+    int taken;
+    found = entry_for(address);
+    taken = found != null && found.hardware_tag >= 0 ? found.hardware_tag & 15 : -1;
+    check(taken == entry, $sformatf("bench: %s took entry %0d of bank %0d, not entry %0d", what, taken, bank_of(address), entry));
+    return taken;
+  endfunction
+
+  function int check_slot(tag_slot found, int slot, string what);
+    int taken;
+    taken = found != null ? found.hardware_index : -1;
+    check(taken == slot, $sformatf("bench: %s took victim slot %0d, not slot %0d", what, taken, slot));
+    return taken;
+  endfunction
+
+  // Held misses of other sets take every entry of the bank, and invalidates of four dirty
+  // sectors of one line, sector 5 first, take the given entries in turn as each is freed.
+  // No command shows an invalidate's entry, but every other entry holds a miss whose memory
+  // read showed its own. Each invalidate answers only once its own sector's memory write
+  // has completed.
+  task automatic invalidates_behind_misses(int bank, int targets[4]);
     bit [47:0] base;
     bit [47:0] misses[$];
     bit [47:0] target;
@@ -3048,61 +3132,69 @@ module automatic europa_tag_tb;
     foreach (order[index]) send(base | (48'(order[index]) << 7), OP_WRITE);
     wait_quiet();
     entry_cap = MQ_DEPTH;
-    held_misses(bank, 6, misses);
+    held_misses(bank, MQ_DEPTH, misses);
     foreach (order[index]) begin
-      hold(FOR_MEMORY_WRITE, base | (48'(order[index]) << 7));
-      send(base | (48'(order[index]) << 7), OP_INVALIDATE);
+      target = base | (48'(order[index]) << 7);
+      free_entry(bank, targets[index], misses);
+      hold(FOR_MEMORY_WRITE, target);
+      send(target, OP_INVALIDATE);
+      wait_sent();
+      wait_flights(FOR_MEMORY_WRITE, bank, index + 1, "memory writes of invalidated sectors");
     end
-    wait_sent();
-    wait_flights(FOR_MEMORY_WRITE, bank, 4, "memory writes of four invalidated sectors");
+    check_occupancy($sformatf("with invalidates in the freed entries of bank %0d", bank));
+    $display("queues: bank %0d, invalidates of sectors 5, 2, 7 and 0 in entries %0d, %0d, %0d and %0d, every other entry held",
+             bank, targets[0], targets[1], targets[2], targets[3]);
     wait_cycles(60);
     foreach (order[index]) begin
       for (int other = index; other < 4; other++) begin
         target = base | (48'(order[other]) << 7);
         check(outstanding(target, OP_INVALIDATE),
-              $sformatf("an invalidate of dirty sector %0d behind six misses answered before its memory write", order[other]));
+              $sformatf("an invalidate of dirty sector %0d behind held misses answered before its memory write", order[other]));
       end
       target = base | (48'(order[index]) << 7);
       release_hold(FOR_MEMORY_WRITE, target);
-      wait_answer(target, OP_INVALIDATE, 400, $sformatf("an invalidate of sector %0d behind six misses", order[index]));
+      wait_answer(target, OP_INVALIDATE, 400, $sformatf("an invalidate of sector %0d behind held misses", order[index]));
     end
     release_all_holds();
     wait_quiet();
     entry_cap = 6;
   endtask
 
-  // The first miss of an empty bank queue evicts a line dirty in sector 2 and waits for
-  // that copy to be read out; its fill completion is then held. Once that victim slot
-  // has freed, another line dirty in sector 2 takes it, evicted by a miss whose memory
-  // read is held. No fill waits on the new victim, so nothing of it may be drained ahead
-  // of its demand fill. A first victim, its memory write held, keeps one slot busy
-  // throughout, so that the other two take the same slot in turn.
-  task automatic slot_reused(int bank);
-    int keys[3];
+  // A miss in the given entry evicts a line dirty in sector 2 into the given victim slot
+  // and waits for that copy to be read out; its fill completion is then held. Once the
+  // slot has freed, another line dirty in sector 2 takes the same slot, evicted by a miss
+  // whose memory read is held. No fill waits on the new victim, so nothing of it may be
+  // drained ahead of its demand fill. Held victims of the other bank keep the other slots
+  // busy throughout.
+  task automatic slot_reused(int bank, int entry, int slot);
+    int keys[2];
     bit [26:0] tags[4];
-    bit [47:0] kept;
-    bit [47:0] keeper;
+    bit [47:0] misses[$];
     bit [47:0] waiting;
     bit [47:0] evicting;
+    tag_slot first_victim;
+    tag_slot second_victim;
+    int reached[3];
     int waited;
-    dirty_victim_set(bank, 0, 8'b0000_1000, keys[0], tags);
-    kept = line(bank, keys[0] >> 1, tags[0], 3);
-    dirty_victim_set(bank, 1, 8'b0000_0100, keys[1], tags);
-    dirty_victim_set(bank, 2, 8'b0000_0100, keys[2], tags);
-    keeper = line(bank, keys[0] >> 1, random_tag(), 0);
-    hold(FOR_MEMORY_WRITE, kept);
-    send(keeper, OP_READ);
-    wait_sent();
-    wait_answer(keeper, OP_READ, 600, "a miss that evicts a line dirty in sector 3");
-    wait_flights(FOR_MEMORY_WRITE, bank, 1, "memory write of the first victim");
+    dirty_victim_set(bank, 1, 8'b0000_0100, keys[0], tags);
+    dirty_victim_set(bank, 2, 8'b0000_0100, keys[1], tags);
+    leave_slot_free(bank, slot);
+    entry_cap = MQ_DEPTH;
+    held_misses(bank, MQ_DEPTH, misses);
+    free_entry(bank, entry, misses);
 
-    waiting = line(bank, keys[1] >> 1, random_tag(), 2);
+    waiting = line(bank, keys[0] >> 1, random_tag(), 2);
     hold(FOR_FILL, waiting);
     send(waiting, OP_READ);
     wait_sent();
+    first_victim = slot_of(keys[0]);
+    wait_read_sent(waiting, 400, "a miss that evicts a line dirty in sector 2");
+    reached[0] = check_entry(waiting, entry, "a miss that evicts a line dirty in sector 2");
+    release_misses(misses);
     wait_fill_sent(waiting, 600, "a fill after its own victim sector was read out");
+    reached[1] = check_slot(first_victim, slot, "the victim of a waiting fill");
     waited = 0;
-    while (sb.busy_slots() > 1) begin
+    while (sb.busy_slots() > SLOT_COUNT - 1) begin
       @(posedge clk);
       if (++waited > 600) begin
         sb.error("the victim of a waiting fill was not written to memory");
@@ -3111,52 +3203,58 @@ module automatic europa_tag_tb;
     end
     wait_cycles(20);
 
-    evicting = line(bank, keys[2] >> 1, random_tag(), 0);
+    evicting = line(bank, keys[1] >> 1, random_tag(), 0);
     hold(FOR_MEMORY_READ, evicting);
     send(evicting, OP_READ);
     wait_sent();
+    second_victim = slot_of(keys[1]);
     wait_read_sent(evicting, 400, "a miss that evicts into a reused victim slot");
     wait_cycles(60);
     check(flights_of(FOR_DRAIN_READ, bank) == 0, "a reused victim slot drained ahead of its demand fill with no fill waiting on it");
     release_all_holds();
     wait_quiet();
+    reached[2] = check_slot(second_victim, slot, "a victim evicted after the slot freed");
+    $display("queues: bank %0d, a waiting fill in entry %0d, its victim in slot %0d and the next victim in slot %0d",
+             bank, reached[0], reached[1], reached[2]);
+    entry_cap = 6;
   endtask
 
-  // A line dirty in sectors 0 and 3 is evicted by a read of line B sector 1, whose memory
-  // read is held, so that the demand fill waits. A read of B sector 0 right behind must
-  // have the victim's sector 0 read out ahead of the demand fill. One-sector victims of
-  // other sets keep the first slots busy and held misses of other sets the first entries,
-  // so that the victim and the waiting fill take later ones.
-  task automatic needed_behind(int bank, int victim_way, int occupied, int fillers);
-    bit [47:0] holders[$];
+  // A line dirty in sectors 0 and 3 is evicted into the given victim slot by a read of line B
+  // sector 1, whose memory read is held, so that the demand fill waits. A read of B sector 0
+  // in the given entry must then have the victim's sector 0 read out ahead of the demand fill.
+  // Held victims of the other bank keep the other slots busy and held misses of other sets the
+  // other entries. The evicting miss takes the entry below the given one.
+  task automatic needed_behind(int bank, int victim_way, int entry, int slot);
     bit [47:0] misses[$];
     int key;
     bit [26:0] tags[4];
     bit [26:0] new_tag;
     bit [47:0] evicting;
     bit [47:0] needing;
-    for (int index = 0; index < occupied; index++) begin
-      holders.push_back(line(bank, fresh_key(bank) >> 1, random_tag(), $urandom_range(7, 0)));
-      send(holders[index], OP_WRITE);
-    end
+    tag_slot victim;
+    int reached[2];
     dirty_victim_set(bank, victim_way, 8'b0000_1001, key, tags);
+    leave_slot_free(bank, slot);
     entry_cap = MQ_DEPTH;
-    foreach (holders[index]) begin
-      hold(FOR_MEMORY_WRITE, holders[index]);
-      send(holders[index], OP_INVALIDATE);
-    end
-    wait_sent();
-    if (occupied > 0) wait_flights(FOR_MEMORY_WRITE, bank, occupied, "memory writes of one-sector victims");
-    held_misses(bank, fillers, misses);
+    held_misses(bank, MQ_DEPTH, misses);
+    free_entry(bank, (entry + MQ_DEPTH - 1) % MQ_DEPTH, misses);
 
     new_tag = random_tag();
     evicting = line(bank, key >> 1, new_tag, 1);
     needing = line(bank, key >> 1, new_tag, 0);
     hold(FOR_MEMORY_READ, evicting);
     send(evicting, OP_READ);
+    wait_sent();
+    victim = slot_of(key);
+    wait_read_sent(evicting, 400, "a miss that evicts a line dirty in sectors 0 and 3");
+    free_entry(bank, entry, misses);
     send(needing, OP_READ);
     wait_sent();
+    wait_read_sent(needing, 400, "a read whose fill needs a victim sector");
+    reached[0] = check_entry(needing, entry, "a read whose fill needs a victim sector");
     wait_fill_sent(needing, 400, "a fill whose victim sector must be read out ahead of the demand fill");
+    reached[1] = check_slot(victim, slot, "a victim whose sector a fill needs");
+    $display("queues: bank %0d, a fill in entry %0d needs a sector of the victim in slot %0d", bank, reached[0], reached[1]);
     release_all_holds();
     wait_quiet();
     entry_cap = 6;
@@ -3204,6 +3302,12 @@ module automatic europa_tag_tb;
   endtask
 
   task automatic run_queues();
+    // victim slots of the directed cases: each bank's two needed-sector cases take two, and
+    // the banks all four between them
+    int reused_slot[2];
+    int needed_slot[2][2];
+    reused_slot = '{1, 2};
+    needed_slot = '{'{2, 3}, '{1, 0}};
     power_on();
     wait_ready();
     sector_chain(1);
@@ -3228,10 +3332,10 @@ module automatic europa_tag_tb;
     drain_unneeded(0, $urandom_range(3, 0));
     drain_unneeded(1, $urandom_range(3, 0));
     for (int bank = 0; bank < 2; bank++) begin
-      invalidates_behind_misses(bank);
-      slot_reused(bank);
-      needed_behind(bank, $urandom_range(3, 0), 2, 2);
-      needed_behind(bank, $urandom_range(3, 0), 3, 1);
+      invalidates_behind_misses(bank, '{6, 7, 8, 9});
+      slot_reused(bank, 0, reused_slot[bank]);
+      needed_behind(bank, $urandom_range(3, 0), 5, needed_slot[bank][0]);
+      needed_behind(bank, $urandom_range(3, 0), 5, needed_slot[bank][1]);
       needed_after_fill(bank, $urandom_range(3, 0));
     end
     queue_limits(1);
