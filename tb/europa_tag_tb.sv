@@ -3165,7 +3165,8 @@ module automatic europa_tag_tb;
   // slot has freed, another line dirty in sector 2 takes the same slot, evicted by a miss
   // whose memory read is held. No fill waits on the new victim, so nothing of it may be
   // drained ahead of its demand fill. Held victims of the other bank keep the other slots
-  // busy throughout.
+  // busy throughout, and held misses of other sets the other entries until the first miss
+  // has its entry.
   task automatic slot_reused(int bank, int entry, int slot);
     int keys[2];
     bit [26:0] tags[4];
