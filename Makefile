@@ -136,7 +136,7 @@ signoff:
 	$(MAKE) gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) -k views signoff-checks || status=1; \
+	$(MAKE) -k views views-selftest signoff-checks || status=1; \
 	exit $$status
 
 signoff-checks: signoff-clock signoff-floorplan signoff-scan signoff-bist signoff-equivalence hold-cells xcheck \

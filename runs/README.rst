@@ -92,11 +92,24 @@ tree up to run 03 and propagated after it. Cells exclude taps, fill and macros.
      - 50,306
      - 7,484
      - ``06_release_signoff.rst``
+   * - 07
+     - ``339c62a``
+     - GDS, whole sign-off, views read back and own checks (``make signoff``)
+     - 12
+     - +123.7
+     - 0
+     - +9.0
+     - 1 track (none short)
+     - 0
+     - 48,001
+     - 7,326
+     - ``07_scan_reorder.rst``
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``950126e`` (miss-queue depth 12), from which runs 04 to 06 were
+The RTL is frozen at commit ``950126e`` (miss-queue depth 12), from which runs 04 to 07 were
 built. Its synthesis gives 6,018.7 um2 of cells, and at 53% starting utilization the outline is
 248.400 x 177.390 um (44,063.7 um2), 1.400 times as wide as tall. From here on an RTL change
-needs a reason from a report, a review or a failing test, and its commit names it.
+needs a reason from a report, a review or a failing test, and its commit names it. Since run 07
+the floorplan sets this outline as numbers, so no later synthesis or ECO can move it.

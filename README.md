@@ -8,50 +8,57 @@ engine. It is one flat block, `europa_tag`, in ASAP7 at 900 MHz.
 
 ![routed europa_tag](runs/routed.png)
 
-It is signed off: `make signoff` on commit `5b3fcf6` rebuilt it from a clean checkout to GDS
-and the hand-off views, the sign-off command gave SIGNOFF PASS, and the project's own clock,
-floorplan, Vt, scan shift, BIST and four-state checks passed on the routed block (run 06). The
-RTL is frozen at commit `950126e`, and an RTL change now needs a reason from a report, a review
-or a failing test. The macros' timing, power and IR drop rest on their typical-only views, so
-those figures are estimates. The figures below name the commit and the run that produced them;
-run records are in [runs/](runs/README.rst).
+It is signed off: `make signoff` on commit `339c62a` rebuilt it from a clean checkout to GDS,
+the sign-off command gave SIGNOFF PASS, the hand-off views were read back against it, and the
+project's own clock, floorplan, Vt, pin-order, scan shift, BIST, equivalence and four-state checks
+passed on the routed block (run 07). The RTL is frozen at commit `950126e` and the outline with
+it, and an RTL change now needs a reason from a report, a review or a failing test. The macros'
+timing, power and IR drop rest on their typical-only views, so those figures are estimates. The
+figures below name the commit and the run that produced them; run records are in
+[runs/](runs/README.rst).
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty, every mode | slack >= 0 at 1.111 ns | +105.4 ps | `5b3fcf6`, run 06 (sign-off) |
-| hold at FF, 8 ps uncertainty, every mode | slack >= 0 | +9.1 ps (shift mode too) | `5b3fcf6`, run 06 (sign-off) |
-| uncontended hit latency | <= 7 cycles | 7 (also with the miss queue full) | `5b3fcf6`, run 06 (bench) |
-| sustained address-interleaved hits | >= 666 lookups per kcycle | 1000 | `5b3fcf6`, run 06 (bench) |
-| single-bit tag errors | none reaches a response | none in `test=ecc` (every bit of a set) | `5b3fcf6`, run 06 (bench) |
-| March C- on all 16 macros | <= 12,000 cycles | 2,564 on the RTL and on the routed netlist | `5b3fcf6`, run 06 (bench, `make bist-sim`) |
-| BIST simulation of the routed netlist | passes | pass, fail mask 0, a read and a hit served after BIST mode | `5b3fcf6`, run 06 (`make bist-sim`) |
-| clock insertion delay, every flop and macro clock pin | <= 350 ps | 255.1 ps SS, 174.8 ps FF | `5b3fcf6`, run 06 (`make clock-check`) |
-| clock skew, flops and macro pins | <= 80 ps | 67.6 ps SS, 49.5 ps FF (macros 30 ps early by design) | `5b3fcf6`, run 06 (`make clock-check`) |
-| SLVT share | <= 28% of cells | 2.5% | `5b3fcf6`, run 06 (`make vt-check`) |
-| outline | 1.4:1, long edges north and south, 53% start | 248.40 x 177.39 um (1.400), 44,063.7 um2, 53.0%, from the synthesis of the frozen RTL | `5b3fcf6`, run 06 (`make floorplan-check`) |
-| pin edges | mesh north; dc, mc south; AXI, BIST, scan west | as specified | `5b3fcf6`, run 06 (`make floorplan-check`) |
-| layers | signals M1 to M7, power M8 and M9 | as specified, no routing fault | `5b3fcf6`, run 06 (sign-off routing) |
-| static IR drop | <= 3% per rail, 3 mW per macro | 2.15% VSS, 1.25% VDD (estimate: typical-only macro views) | `5b3fcf6`, run 06 (sign-off ir) |
-| size | about 50,000 cells | 50,306 routed (41,659 after synthesis), miss-queue depth 12 | `5b3fcf6`, run 06 |
-| scan | 24 chains within 10 flops, ordered by placement | 24 chains of 381 to 382 flops, one lockup latch; `scan_en` through 426 buffers | `5b3fcf6`, run 06 (`make floorplan-check`) |
-| scan shift at 100 MHz, routed netlist | every chain's length and inversion | all 24 as stitched, 9,158 flops | `5b3fcf6`, run 06 (`make scan-sim`) |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | `5b3fcf6`, run 06 (sign-off coverage) |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30; control 20 of 20 | `5b3fcf6`, run 06 (sign-off mutants) |
-| DRC and LVS | no class of error beyond a stock block's | pass (macros as black boxes, no fakeram GDS in the kit) | `5b3fcf6`, run 06 (sign-off decks) |
-
+| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty, every mode | slack >= 0 at 1.111 ns | +123.7 ps | `339c62a`, run 07 (sign-off) |
+| hold at FF, 8 ps uncertainty, every mode | slack >= 0 | +9.0 ps (shift mode too) | `339c62a`, run 07 (sign-off) |
+| uncontended hit latency | <= 7 cycles | 7 (also with the miss queue full) | `339c62a`, run 07 (bench) |
+| sustained address-interleaved hits | >= 666 lookups per kcycle | 1000 | `339c62a`, run 07 (bench) |
+| single-bit tag errors | none reaches a response | none in `test=ecc` (every bit of a set) | `339c62a`, run 07 (bench) |
+| March C- on all 16 macros | <= 12,000 cycles | 2,564 on the RTL and on the routed netlist | `339c62a`, run 07 (bench, `make bist-sim`) |
+| BIST simulation of the routed netlist | passes | pass, fail mask 0, a read and a hit served after BIST mode | `339c62a`, run 07 (`make bist-sim`) |
+| clock insertion delay, every flop and macro clock pin | <= 350 ps | 254.6 ps SS, 173.7 ps FF | `339c62a`, run 07 (`make clock-check`) |
+| clock skew, flops and macro pins | <= 80 ps | 67.4 ps SS, 48.6 ps FF (macros about 30 ps early by design) | `339c62a`, run 07 (`make clock-check`) |
+| SLVT share | <= 28% of cells | 2.7% | `339c62a`, run 07 (`make vt-check`) |
+| outline | 1.4:1, long edges north and south, 53% start | 248.400 x 177.390 um (1.400), 44,063.7 um2, 53.0%, frozen with the RTL | `339c62a`, run 07 (`make floorplan-check`, sign-off goal) |
+| pin edges | mesh north; dc, mc south; AXI, BIST, scan west | as specified; the pin order in the integration notes is generated from the layout | `339c62a`, run 07 (`make floorplan-check pin-order-check`) |
+| layers | signals M1 to M7, power M8 and M9 | as specified, no routing fault | `339c62a`, run 07 (sign-off routing) |
+| static IR drop | <= 3% per rail, 3 mW per macro | 2.15% VSS, 1.25% VDD (estimate: typical-only macro views) | `339c62a`, run 07 (sign-off ir) |
+| size | about 50,000 cells | 48,001 routed (41,659 after synthesis, 1,369 of them hold cells), miss-queue depth 12 | `339c62a`, run 07 |
+| scan | 24 chains within 10 flops, ordered by placement | 24 chains of 381 to 382 flops, ordered again by clock leaf after the tree, one lockup latch; `scan_en` through 426 buffers | `339c62a`, run 07 (`make floorplan-check`) |
+| scan shift at 100 MHz, routed netlist | every chain's length and inversion | all 24 as stitched, 9,158 flops | `339c62a`, run 07 (`make scan-sim`) |
+| equivalence of the routed netlist | proved | equivalent (scan enable held at 0) | `339c62a`, run 07 (`make equivalence EQCHECK_STAGE=final`) |
+| hand-off views | read back | LEF, Liberty at SS and FF, each mode's SDC (slack equal to sign-off's within 1 ps) and GDS read back | `339c62a`, run 07 (`make views`) |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | `339c62a`, run 07 (sign-off coverage) |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30; control 20 of 20 | `339c62a`, run 07 (sign-off mutants) |
+| DRC and LVS | no class of error beyond a stock block's | pass (macros as black boxes, no fakeram GDS in the kit) | `339c62a`, run 07 (sign-off decks) |
 
 ## Known limits
 
 - The macros have typical-only timing and power views, so the slack through them, the power and
   the IR drop are estimates.
-- Four directed queue cases of the bench reach particular miss-queue entries and victim slots
-  because the design takes the lowest free entry and gives bank 0 the lowest free slot. The
-  interface leaves that order free and the bench does not assert it.
-- Most of the 3,763 hold cells sit on scan paths between flops on different clock leaves. The
-  chains are stitched after the first global placement, as specified, and not again after the
-  tree.
+- 1,369 hold cells remain (run 07): 1,000 into macro inputs, whose 50 ps hold the macros' lead
+  covers only in part because a larger lead would break the 80 ps skew limit; 185 between
+  functional flops on different leaves, most on the write-back history shift; 126 on scan paths
+  where the routed clock reverses the order that the tree-stage estimate gave; 58 from inputs
+  with a minimum delay of 0.
+- The GDS holds the macros as empty cells by name, because the kit ships no layout for them; the
+  chip's GDS merge must supply it.
+- The Liberty views time the functional mode only; the test modes are timed at the chip level
+  from the block's SDC, netlist and SPEF.
+- The pin placer orders pins freely within each edge's stretch, so bus bits are not in bit
+  order. The generated table in the integration notes gives every pin's place.
 
 ## Building and testing
 
@@ -64,21 +71,26 @@ mutants and coverage checks; the flow through placement (`make ci-flow place`), 
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply; the equivalence proof of the placed, scan-stitched netlist against the RTL; `signoff run
 --early` on the placed DEF; the floorplan, scan and Vt checks; the four-state reset simulation;
-the scan shift and BIST simulations of the placed netlist; and the reference model's tests. Each
-of the project's checks also runs on a bad input that must fail.
+the scan shift and BIST simulations of the placed netlist; the check of the generated pin order
+against the layout; and the reference model's tests. Each of the project's checks also runs on
+a bad input that must fail.
 
-`make signoff THREADS=8 SIGNOFF_JOBS=12` is the sign-off, outside CI (27 minutes in run 06).
-It builds every stage from the checkout to GDS, writes the hand-off views, runs the whole
-sign-off command with `--record`, and then the clock check (insertion delay and skew to every
-flop and macro clock pin, one session a corner), the floorplan, scan and Vt checks, the scan
-shift and BIST simulations of the routed netlist and the four-state simulation. The layout
-repeats exactly at a given thread count, and run 06 used 8.
+`make signoff THREADS=8 SIGNOFF_JOBS=12` is the sign-off, outside CI (49 minutes in run 07).
+It builds every stage from the checkout to GDS, runs the whole sign-off command with `--record`,
+writes the hand-off views and reads them back against its results (each read-back also on a
+damaged view, `make views-selftest`), and then runs the clock check
+(insertion delay and skew to every flop and macro clock pin, one session a corner), the
+floorplan, pin-order, scan and Vt checks, the scan shift and BIST simulations of the routed
+netlist, the equivalence proof of the routed netlist, the hold cells by class, the four-state
+simulation and the excerpt of the worst paths with their class. The layout repeats exactly at a
+given thread count, and runs 06 and 07 used 8.
 
 Other targets: `make synth floorplan gplace place picture cts groute route final gds
 routed-picture` (one database a stage under `build/flow/`, redone when the content of its inputs
-changes), `make views` (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each
-mode, in `build/flow/views/`), `make model` (the Murphi protocol models, outside CI) and
-`make checks-selftest`.
+changes), `make views` (GDS, abstract LEF, Liberty at SS, FF and TT, netlist, SPEF and the SDC
+of each mode at SS and FF, in `build/flow/views/`, each read back; it needs the sign-off
+command's output), `make pin-order` (rewrites the generated tables in `doc/generated/`),
+`make model` (the Murphi protocol models, outside CI) and `make checks-selftest`.
 
 Tools that the project needs: the `signoff` command (the project's sign-off), the synthesis,
 layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), Verilator,
