@@ -22,7 +22,7 @@ EQCHECK_SYNTH := $(EQCHECK_DIR)/synth/$(TOP).v
 EQCHECK_REF := $(EQCHECK_DIR)/reference/$(TOP)_ref.v
 EQCHECK_NETLIST := $(EQCHECK_DIR)/netlist/$(TOP)_no_scan_out.v
 
-.PHONY: equivalence
+.PHONY: equivalence equivalence-routed
 
 # Every step runs anew, since BUILD and EQCHECK_STAGE can name other flow outputs from run to run
 
@@ -55,3 +55,7 @@ equivalence: $(EQCHECK_SYNTH) $(EQCHECK_REF) $(EQCHECK_NETLIST)
 	awk -F'\t' 'NF >= 6 && $$2 != "kept" && $$1 != "# source"' $(EQCHECK_DIR)/synth/stages/ladder.txt \
 		> $(EQCHECK_DIR)/registers_not_kept.txt
 	cd $$(realpath $(EQCHECK_DIR)/run) && eqcheck --config job.yaml 2>&1 | tee eqcheck_stdout.log
+
+# The same proof on the routed netlist, whose chains the clock stage ordered again
+equivalence-routed:
+	$(MAKE) equivalence EQCHECK_STAGE=final
