@@ -157,4 +157,4 @@ signoff-bist:
 
 # The chains are ordered again after the clock tree, so the routed netlist is proved again
 signoff-equivalence:
-	$(MAKE) equivalence EQCHECK_STAGE=final
+	$(MAKE) equivalence-routed

@@ -40,7 +40,7 @@ fails on any other die. The floorplan was unchanged byte for byte.
     PIN ORDER CHECK PASS: 420 pins and 16 macros as committed
     SCAN SHIFT PASS: 24 chains, 9158 scan flops, every chain's length and inversion as stitched
     BIST GATE PASS: March C- on all 16 macros in 2564 core cycles (limit 12000), fail mask 0
-    eqcheck Verdict: EQUIVALENT (exit 0) (routed netlist against the RTL, scan_en=0, scan_mode=0)
+    Verdict: EQUIVALENT (exit 0) (routed netlist against the RTL, scan_en=0, scan_mode=0)
     XCHECK PASS: 13 control outputs known in all 3044 cycles from 12 cycles into reset
 
 Run 06's column comes from its record and from a rebuild of its commit at four threads (same cell

@@ -38,7 +38,7 @@ figures below name the commit and the run that produced them; run records are in
 | size | about 50,000 cells | 48,001 routed (41,659 after synthesis, 1,369 of them hold cells), miss-queue depth 12 | `339c62a`, run 07 |
 | scan | 24 chains within 10 flops, ordered by placement | 24 chains of 381 to 382 flops, ordered again by clock leaf after the tree, one lockup latch; `scan_en` through 426 buffers | `339c62a`, run 07 (`make floorplan-check`) |
 | scan shift at 100 MHz, routed netlist | every chain's length and inversion | all 24 as stitched, 9,158 flops | `339c62a`, run 07 (`make scan-sim`) |
-| equivalence of the routed netlist | proved | equivalent (scan enable held at 0) | `339c62a`, run 07 (`make equivalence EQCHECK_STAGE=final`) |
+| equivalence of the routed netlist | proved | equivalent (scan enable held at 0) | `339c62a`, run 07 (`make equivalence-routed`) |
 | hand-off views | read back | LEF, Liberty at SS and FF, each mode's SDC (slack equal to sign-off's within 1 ps) and GDS read back | `339c62a`, run 07 (`make views`) |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | `339c62a`, run 07 (sign-off coverage) |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30; control 20 of 20 | `339c62a`, run 07 (sign-off mutants) |
