@@ -40,7 +40,6 @@ fails on any other die. The floorplan was unchanged byte for byte.
     PIN ORDER CHECK PASS: 420 pins and 16 macros as committed
     SCAN SHIFT PASS: 24 chains, 9158 scan flops, every chain's length and inversion as stitched
     BIST GATE PASS: March C- on all 16 macros in 2564 core cycles (limit 12000), fail mask 0
-    Verdict: EQUIVALENT (exit 0) (routed netlist against the RTL, scan_en=0, scan_mode=0)
     XCHECK PASS: 13 control outputs known in all 3044 cycles from 12 cycles into reset
 
 Run 06's column comes from its record and from a rebuild of its commit at four threads (same cell
@@ -158,6 +157,9 @@ the command FIFO's count, and within 20 ps by the bank's correction, compare and
 stages. Hold sits at the 10 ps to which the flow repairs it, on ports and scan paths alike, and
 reads about 1 ps less at sign-off. The excerpt in full is ``build/checks/worst_paths.rst`` of the
 run.
+
+``make equivalence-routed`` proved the routed netlist equal to the RTL, with the scan enable and
+scan mode held at 0.
 
 What this run did not check: the mutants and bench ran on the bench of ``339c62a``, before the
 queue cases were made independent of the allocation order. Equivalence was proved on the routed
