@@ -231,8 +231,10 @@ estimate_parasitics -placement
 repair_timing -setup
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_SL HB*xp67_ASAP7_75t_L}]
 # Hold is repaired 10 ps beyond the uncertainty, because the chip's flat timing reads hold
-# across a block's edge a few ps worse than the block alone.
-repair_timing -hold -hold_margin 10
+# across a block's edge a few ps worse than the block alone. Only ends that miss the margin are
+# mended here: padding the narrow ones too, on wire estimates, added about 750 cells, most of
+# them on the macro inputs, that the routed block does not need.
+repair_timing -hold -hold_margin 10 {*}$::hold_repair_options
 detailed_placement
 check_placement -verbose
 
