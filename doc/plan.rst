@@ -15,10 +15,11 @@ This document is the specification of the implementation. Everything seen at
 the ports and registers, with the address and set formats, the SEC-DED code,
 the ordering rules and the reset behaviour, is in the Europa-TAG interface and
 is not repeated here. The budgets below were first estimated from the kit's
-LEF and Liberty files. Measured figures come from run 06, which rebuilt the
-frozen design of commit ``5b3fcf6`` from a clean checkout and signed it off,
-and each names the run. The macros have only a typical timing view, so figures
-that rest on them are estimates at every corner, measured ones included.
+LEF and Liberty files. Measured figures come from run 07, in which ``make
+signoff`` rebuilt commit ``339c62a`` from a clean checkout and the sign-off
+gave SIGNOFF PASS, and each names the run. The macros have only a typical
+timing view, so figures that rest on them are estimates at every corner,
+measured ones included.
 
 Organization
 ------------
@@ -98,8 +99,8 @@ because command tags 12 to 15 belong to the victim slots. The slice holds
 twice ``MQ_DEPTH`` outstanding misses.
 
 The first runs measured far fewer cells per entry than planned. Run records 02
-and 03 (in ``runs/``) placed the design at depths 8 and 12, and runs 05 and
-06 took depth 12 through routing. The depth 8 counts come from commit
+and 03 (in ``runs/``) placed the design at depths 8 and 12, and runs 05 to
+07 took depth 12 through routing. The depth 8 counts come from commit
 ``d0bcaef`` and the depth 12 counts from commit ``950126e``, whose miss queue
 gained the fill ordering of the interface in between, so the step size is an
 estimate.
@@ -112,18 +113,20 @@ estimate.
    cells after synthesis               36,920       41,659
    flops                               8,456        9,158
    placed cells, before the tree       40,582       45,684
-   cells after the tree and hold       not run      49,862
-   routed cells                        not run      50,306
+   cells after the tree and hold       not run      47,825
+   routed cells                        not run      48,001
    ==================================  ===========  ===========
 
-The depth 12 counts after the tree are those of run 06.
+The depth 12 counts are those of run 07. Its synthesis and placement are
+those of run 06, and only the cells from the tree on differ, because the scan
+chains are now ordered by clock leaf before hold is repaired (see "Hold").
 
 One step of depth adds about 990 placed cells for both queues together, not the
-2,250 that we planned. The tree, hold and repair cells came to about 4,600 at
-depth 12 in run 06, of which 3,763 are hold cells. At depth 8 the block would
-therefore end near 45,200 cells, and the depth that brings it to 50,000 would
-be 8 + (50,000 - 45,200) / 990, about 12.8. The depth is held to 12, its upper
-limit, and the routed block has 50,306 cells (run 06).
+2,250 that we planned. The tree, hold and repair cells came to about 2,300 at
+depth 12 in run 07, of which 1,369 are hold cells. At depth 8 the block would
+therefore end near 42,900 cells, and the depth that brings it to 50,000 would
+be 8 + (50,000 - 42,900) / 990, about 15. The depth is held to 12, its upper
+limit, and the routed block has 48,001 cells (run 07).
 
 Floorplan
 ---------
@@ -197,8 +200,8 @@ the floorplan script gives:
    starting utilization                53.0%
    ==================================  ==============================
 
-As routed in run 06, the standard cells cover 7,483.7 um2, and sign-off puts
-the core's utilization with the macros at 56.7%.
+As routed in run 07, the standard cells cover 7,326.2 um2, and sign-off puts
+the core's utilization with the macros at 56.3%.
 
 Only the center region and the bands absorb a change, since the bank fields
 have a fixed size. At 30% less cell area the die is 234.0 x 167.1 um and the center
@@ -261,7 +264,7 @@ needs five hold cells, so the channel stays under 30% full and every pin keeps
 a free route. The stock tap insertion skips rows this short beside a macro,
 so the floorplan script places the taps itself, at most 40 um apart and
 within 20 um of the ends of every row piece, the channel rows included. It
-placed 4,543 taps, and no cell of run 06 is more than 17.6 um from one.
+placed 4,543 taps, and no cell of run 07 is more than 17.6 um from one.
 
 Read wire and routing tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,9 +362,8 @@ early, which this stage gains as well but which we keep as margin. The
 macro's view gives the same delay for any load up to 0.5 pF, so the BIST
 comparators that tap the read nets cost nothing in this estimate.
 
-The stages were not measured one by one. In run 06 no path at SS had less
-than +105.4 ps of setup slack in the functional and BIST modes, the read stage
-included, and the worst path was the ``dc_cmd_ready`` input.
+The stages were not measured one by one. Where the measured margin sits is
+given under "Measured margins" below.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -385,9 +387,33 @@ Ports                         Outside (ps)  Period (ps)  Left inside (ps)  Estim
 
 What is left inside is the period less the outside delay, the uncertainty
 and, for inputs, the setup. The port registers sit in the band behind their
-pins, within about 25 um. In run 06 the worst input had +105.4 ps of setup
-slack at SS and the worst output +203.1 ps, and every one of the 630 ``clk``
-port registers was clocked within 9.8 ps of their mean arrival.
+pins, within about 25 um. In run 07 the worst input had +123.7 ps of setup
+slack at SS and the worst output +181.1 ps, and every one of the 631 ``clk``
+port registers was clocked within 11.4 ps of their mean arrival.
+
+Measured margins
+~~~~~~~~~~~~~~~~
+
+The figures here come from the five worst setup paths at SS and hold paths at
+FF of each mode in run 07's sign-off reports. The functional and BIST modes
+have the same worst paths.
+
+Setup has about 124 ps of margin, a ninth of the period, and two path classes
+set it. The worst path, at +123.7 ps, runs from the ``dc_cmd_ready`` input to
+the count of the command FIFO. It has 555 ps of the period outside the block
+and spends 334.7 ps in 10 stages of the count logic inside. The correction and
+compare stage of both banks follows at +136.8 to +138.2 ps, from the read
+register through 19 to 21 stages of syndrome trees to the error flags, and then
+the forwarding into the lookup result at +143.3 ps. No path of the read stage
+is among the five. The ``axi_clk`` paths keep at least +562.6 ps. In shift mode
+the worst setup path is the 1,111 ps bound on the ``rst_n`` input, at
++382.2 ps.
+
+Hold has 9.0 to 9.8 ps of margin in all five paths of every mode, just under
+the 10 ps to which the flow repairs it (see "Hold"), so the repair target sets
+it and no path class does. The worst are ``mesh_req_addr`` inputs (+9.0 and
++9.8 ps) and scan shifts out of the row 3 write-data flops of each bank (+9.1
+to +9.8 ps).
 
 Clocking
 --------
@@ -424,9 +450,9 @@ SLVT. Tree nets use M4 to M7.
 The clock script builds the trees in three steps below the trunk. The
 branches below the clock gates come first, so that the tree above them sees
 their delay. The register tree follows from the trunk's end, and then a tree
-of its own for the macro clock pins. Run 06 built these trees:
+of its own for the macro clock pins. Run 07 built these trees:
 
-.. table:: Clock trees as built (run 06)
+.. table:: Clock trees as built (run 07)
 
    =====================  ==================================  ===============================
    Part                   Cells                               Sinks
@@ -443,14 +469,14 @@ of its own for the macro clock pins. Run 06 built these trees:
                           buffers, 5 of them leaves
    =====================  ==================================  ===============================
 
-The 9,158 flops thus have 915 tree buffers (BUFx4, BUFx8, BUFx12f and BUFx16f),
-725 of them leaves, all SLVT. With the trunk, the macro root, the delay
-buffers and the clock gates that is about 1,000 cells, 2% of the block.
+The 9,158 flops thus have 915 tree buffers (BUFx4, BUFx6f, BUFx8, BUFx12f and
+BUFx16f), 725 of them leaves, all SLVT. With the trunk, the macro root, the
+delay buffers and the clock gates that is about 1,000 cells, 2% of the block.
 
-Measured on the routed design with its extracted wires (run 06), ``clk``
-reaches its sinks between 187.5 and 255.1 ps at SS and between 125.3 and
-174.8 ps at FF, so the insertion keeps 94.9 ps of margin under 350 ps and the
-skew of 67.6 ps keeps 12.4 ps under 80 ps. The skew at FF is 49.5 ps. The
+Measured on the routed design with its extracted wires (run 07), ``clk``
+reaches its sinks between 187.2 and 254.6 ps at SS and between 125.1 and
+173.7 ps at FF, so the insertion keeps 95.4 ps of margin under 350 ps and the
+skew of 67.4 ps keeps 12.6 ps under 80 ps. The skew at FF is 48.6 ps. The
 earliest sinks are macro clock pins, and the skew is mostly their planned lead.
 
 Each macro needs 50 ps of hold on every input (55 ps with the derate) plus
@@ -462,35 +488,38 @@ its BUFx12f root 3 um east of the trunk's center buffer. Delay buffers at that
 root would hold the macros back until they lead their input flops by about
 30 ps at FF. Hold then needs 33 ps and has about 12 ps to spare, which saves
 one or two delay cells on each of the 1,696 macro inputs. The offset stays
-within the 80 ps skew limit, and the read stage gains it. In run 06 the macro
+within the 80 ps skew limit, and the read stage gains it. In run 07 the macro
 tree needed no delay buffers, and each macro led the mean of its input flops by
 27.5 to 41.7 ps at FF and 44.8 to 60.4 ps at SS, as the clock stage estimated
-them before routing. The macros' read outputs change at least 196 ps after
-their clock, so the read registers need no hold repair.
+them before routing. That lead proved too small for most macros once hold was
+repaired with a margin, and "Hold" gives the cells that it cost. The macros'
+read outputs change at least 196 ps after their clock, so the read registers
+need no hold repair.
 
 ``axi_clk`` comes from the same root and is edge-aligned with every second
 ``clk`` edge, so the two domains are timed as synchronous clocks without
 synchronizers. Its small tree starts at its west pin and serves only the 85
 AXI4-Lite handshake flops in the west strip and the scan lockup latch. Delay
 buffers at its pin bring the mean arrival at its flops to that of the ``clk``
-flops at SS, so that paths between the domains see no offset. Run 06 needed 11
-of them, and measured ``axi_clk`` at 246.9 to 251.9 ps at SS and 150.2 to
-154.2 ps at FF. In shift mode both clocks run at 10 ns in phase.
+flops at SS, so that paths between the domains see no offset. Run 07 needed 11
+of them, and measured ``axi_clk`` at 247.3 to 250.4 ps at SS and 150.5 to
+153.2 ps at FF. In shift mode both clocks run at 10 ns in phase.
 
 Hold
 ~~~~
 
 Hold is met in this order through the flow:
 
-1. The macro inputs get most of their hold from the macros' early clock.
+1. The macro inputs get part of their hold from the macros' early clock, and
+   delay cells make up the rest where that lead falls short.
 2. The read registers need none, as the macros' outputs change late.
 3. The scan chains, stitched by place after the first global placement, are
-   ordered again after the clock tree, by clock leaf and placement, before any
-   hold is repaired. Consecutive flops of a chain then share a leaf or sit on
-   leaves close in the tree, so a shift path sees little skew. The new order
-   keeps the chains within 10 flops of each other, puts a lockup latch
-   wherever a chain passes between ``clk`` and ``axi_clk`` flops, and ends no
-   chain on a synchronizer's first stage (see "Scan").
+   ordered again by the clock script once the tree stands, before any hold is
+   repaired. Each chain takes its flops leaf by leaf, from the leaf with the
+   latest arrival at FF to the earliest, and each leaf's flops by place. A
+   shift then stays on one leaf or goes to a flop clocked no later than the one
+   that launches it. The chain lengths, the lockup latch of chain 23 and the
+   rule for synchronizers stay as at the first stitch (see "Scan").
 4. What remains is repaired after the tree, at global route and on the routed
    wires, to 10 ps beyond the 8 ps hold uncertainty, because the chip's flat
    timing reads hold across the block's edge a few ps worse than the block
@@ -500,11 +529,54 @@ Hold is met in this order through the flow:
 Repair works against the flow's constraints, in which the test pins are free
 (see "Modes and resets"), so that shift paths are repaired as well.
 
-Run 06 stitched the chains only once, after global placement. Its hold repair
-to the 10 ps margin added 3,763 hold cells, most of them on scan paths between
-flops on different clock leaves, as run 05 had found for its 2,779. It signed
-off with +9.1 ps of hold at FF, on a ``mesh_`` input. The order by clock leaf is
-there to remove most of those cells, and the next run will measure it.
+Run 07 is the first layout with the chains ordered by leaf. Its routed block
+has 1,369 hold cells against 3,763 in run 06, and it signed off with +9.0 ps of
+hold at FF, on the ``mesh_req_addr[21]`` input. ``make signoff`` counts the
+hold cells by the class of the worst hold path through each at FF, on the
+routed wires and the flow's constraints. The run 06 column was counted
+afterwards by the same script on run 06's routed design.
+
+.. table:: Hold cells by class
+
+   ===================  ======  ======
+   Class                Run 06  Run 07
+   ===================  ======  ======
+   scan shift           2,513   126
+   macro input          962     1,000
+   flop to flop         225     185
+   input port           63      58
+   total                3,763   1,369
+   ===================  ======  ======
+
+Scan shift. In run 06 the chains passed from one clock leaf to another 4,590
+times and came back 3,550 times to a leaf that they had left, and most of
+those shifts needed a cell. In run 07 they change leaf 677 times and never
+come back, and only 20 of the 681 leaves are cut between two chains. The 126
+cells left sit on shifts from one leaf to another, apart from 7 behind a
+``scan_in`` port or the lockup latch.
+
+Macro input. Each macro input needs 50 ps of hold in the macros' view, and
+repair adds the 8 ps uncertainty and its 10 ps margin. The macros are the
+earliest ``clk`` sinks and their tree has no delay cells, so their lead over
+their input flops is what the tree gives, 27.5 to 41.7 ps at FF. The four
+macros of bank 0's rows 2 and 3, which lead by 38.6 to 41.7 ps, took 45 cells.
+The twelve others, which lead by 27.5 to 35.7 ps, took 955, and 961 of the
+1,000 cells are on write-data inputs. A larger lead would widen the skew, which
+at SS runs from the earliest macro to the latest flop and is already 67.4 ps
+of the 80 ps allowed.
+
+Flop to flop. 131 of the 185 cells (121 of 225 in run 06) sit on the shift from
+``history1_set`` to ``history2_set`` in each bank, the two latest write-backs
+that a lookup may forward from. The two registers have clock gates of their
+own, so no bit of them shares a leaf, and ``history2_set`` takes
+``history1_set`` with no logic between. Most of the others lie between the
+ingress queues and a bank's first stage (24, and 51 in run 06).
+
+Input port. Every input has a minimum input delay of 0 from the mean clock
+arrival at the port registers, so the path from the pin must cover the
+register's hold, the uncertainty and the margin, and any lateness of the
+register's clock behind that mean. All 58 cells are on inputs, 35 of them on
+``mesh_req`` inputs, and none is on an output.
 
 Power grid
 ----------
@@ -586,7 +658,7 @@ M7, M8 and M9 pitch halves to 10.8 um, which brings the worst case to about
 
 Sign-off measured 15.1 mV (2.15%) on VSS and 8.8 mV (1.25%) on VDD, both over
 256x64 macros of bank 1, close to the 14.7 mV estimated over such a macro, so
-the pitch stays at 21.6 um (run 06). The same run put the power at the
+the pitch stays at 21.6 um (run 07). The same run put the power at the
 workload's activity at 100.6 mW, of which 89.0 mW is in the macros and 11.6 mW
 in the logic, against the 15 mW estimated for the logic. Both figures rest on
 the macros' typical-only views and are estimates.
@@ -606,13 +678,18 @@ its ``scan_in`` pin, always to the nearest flop left. The ``axi_clk`` flops
 open the last chain (chain 23), followed by the ``clk`` flops nearest them.
 Placement and routing need the chains in place before the tree is built.
 
-After the clock tree, and before hold is repaired, each chain is ordered again
-by clock leaf and placement. Its flops are taken leaf by leaf, and by place
-within a leaf, so that consecutive flops share a leaf wherever they can (see
-"Hold"). The chains stay balanced within 10 flops. A lockup latch (DLLx1, on
-the clock of the flop before it) stands wherever a chain passes between
-``clk`` and ``axi_clk`` flops, and no chain ends on the first flop of a
-synchronizer.
+After the clock tree, and before hold is repaired, the clock script takes the
+chains apart and stitches them again by clock leaf. For the split into groups
+every flop stands at the mean place of its leaf's flops, so a leaf falls into
+one group unless a cut must pass through it to keep the lengths. Each chain
+then visits its leaves from the latest arrival at FF to the earliest, as the
+clock stage estimates them, and each leaf's flops from the nearest onward (see
+"Hold"). Chain 23 again opens with the ``axi_clk`` flops, followed by the
+``clk`` leaves nearest the last of them. The chain lengths are those of the
+first stitch, so the chains stay balanced within 10 flops. A lockup latch
+(DLLx1, on the clock of the flop before it) stands wherever a chain passes
+between ``clk`` and ``axi_clk`` flops, and no chain ends on the first flop of
+a synchronizer.
 
 The kit's scan flop has only an inverted output, so a chain of an odd number
 of flops inverts, and the flush test allows for it. ``scan_en`` reaches the
@@ -620,13 +697,17 @@ flops through a buffer tree of at most 64 pins a net. ``scan_mode`` holds every
 macro's chip enable low, bypasses the reset synchronizers and turns every
 clock gate on. Shift runs at 100 MHz.
 
-Run 06 stitched the chains after global placement only. Its 9,158 scan flops
-formed 24 chains of 381 and 382 flops, with one lockup latch in chain 23, and
-``scan_en`` reached them through 426 buffers and inverters. The scan inputs lie
-at the south end of the west edge and the scan outputs at its north end. The
-shift simulation of the routed netlist passed through all 24 chains at
-100 MHz, and shift mode signed off with +357.9 ps of setup at SS and +9.1 ps
-of hold at FF.
+Run 07 stitched the chains after global placement and again after the tree.
+Its 9,158 scan flops formed 24 chains of 381 and 382 flops, with one lockup
+latch in chain 23, and ``scan_en`` reached them through 426 buffers and
+inverters. The scan inputs lie at the south end of the west edge and the scan
+outputs at its north end. The order by leaf costs wire. The distances between
+consecutive flops of the routed chains add up to about 27,100 um, against
+12,000 um in run 06, with a mean of 3.0 um against 1.3 um and a longest hop of
+98.3 um against 58.9 um, and sign-off's wire length rose from 482,686 to
+495,565 um. The shift simulation of the routed netlist passed through all 24
+chains at 100 MHz, and shift mode signed off with +382.2 ps of setup at SS and
++9.0 ps of hold at FF.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -642,7 +723,7 @@ elements of a read and a write, then a read). The engine issues one operation
 a cycle with no gap between elements, so the 256 addresses take 2,560 cycles.
 The last read then passes the engine's and the collar's flops and the compare
 before the fail flags are captured, which brings a run to 2,564 cycles on the
-RTL and on the routed netlist (run 06), against the limit of 12,000. All bits
+RTL and on the routed netlist (run 07), against the limit of 12,000. All bits
 of every macro are tested, including the unused upper eight bits of each
 256x64 word.
 Starting a run, the result pins and the registers are described in the
@@ -680,7 +761,7 @@ Vt mix and corners
 
 LVT is the base library. SLVT is allowed on at most 28% of the cells and goes
 first to the clock tree and then to whatever the read and lookup stages need.
-Run 06 used 1,265 SLVT cells of 50,306 (2.5%), about 1,000 of them in the
+Run 07 used 1,278 SLVT cells of 48,001 (2.7%), about 1,000 of them in the
 clock trees and clock gates.
 
 ======  ==============  ====================================================
