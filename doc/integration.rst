@@ -9,7 +9,7 @@ BIST and scan on its west edge. These notes give what the chip team needs to
 place it, wire it and bring it up. The ports, formats and registers themselves
 are specified in the Europa-TAG interface, and the floorplan and clocking in
 the Europa-TAG plan. The figures below are those of the layout of commit
-``5b3fcf6`` and of its sign-off, run 06.
+``339c62a`` and of its sign-off, run 07.
 
 Pin order
 ---------
@@ -66,7 +66,7 @@ each macro cross. Signals use M1 to M7 only.
 
 Static drop at the typical corner (0.70 V), counted from the M9 pins with 3 mW
 for each macro, is 15.1 mV (2.15%) on ``VSS`` and 8.8 mV (1.25%) on ``VDD``,
-both over 256x64 macros of bank 1, in rows 3 and 2 (run 06). These are
+both over 256x64 macros of bank 1, in rows 3 and 2 (run 07). These are
 estimates, because the macros have typical-only views. The block's limit is 3% per rail, and the
 drop from the chip's bumps to the M9 pins comes on top of it.
 
@@ -81,32 +81,32 @@ AXI4-Lite master must run on that same ``axi_clk``. In scan shift both run at
 The mesh stop and the two controllers are balanced to 350 ps of insertion at
 their port registers, and the block's own insertion to every flop and macro
 clock pin is at most 350 ps. The block's trees were measured on the routed
-design with its extracted wires, one timing session a corner (run 06).
+design with its extracted wires, one timing session a corner (run 07).
 
 ===========  ======  =====  ==========  ======================  ==============  =========
 Clock        Corner  Flops  Macro pins  Insertion, latest (ps)  Earliest (ps)   Skew (ps)
 ===========  ======  =====  ==========  ======================  ==============  =========
-``clk``      SS      9,073  16          255.1                   187.5           67.6
-``clk``      FF      9,073  16          174.8                   125.3           49.5
-``axi_clk``  SS      85     0           251.9                   246.9           5.1
-``axi_clk``  FF      85     0           154.2                   150.2           4.0
+``clk``      SS      9,073  16          254.6                   187.2           67.4
+``clk``      FF      9,073  16          173.7                   125.1           48.6
+``axi_clk``  SS      85     0           250.4                   247.3           3.1
+``axi_clk``  FF      85     0           153.2                   150.5           2.6
 ===========  ======  =====  ==========  ======================  ==============  =========
 
-The earliest ``clk`` sinks are macro clock pins, which are clocked about 30 ps
-ahead of their input flops on purpose. The insertion and skew limits of the
-specification are 350 ps and 80 ps.
+The earliest ``clk`` sinks are macro clock pins, which are clocked ahead of
+their input flops on purpose, by 27.5 to 41.7 ps at FF (run 07). The insertion
+and skew limits of the specification are 350 ps and 80 ps.
 
 Sign-off takes the mean clock arrival at the port registers as the reference
-of the port delays. It measured 227.8 ps for ``clk`` and 233.1 ps for
-``axi_clk`` at SS, and 152.9 ps and 143.1 ps at FF, with every one of the 630
-``clk`` and 84 ``axi_clk`` port registers within 9.8 ps of its clock's mean
-(run 06). These means are sign-off's own measure and read lower than the late
+of the port delays. It measured 227.4 ps for ``clk`` and 232.1 ps for
+``axi_clk`` at SS, and 152.5 ps and 142.4 ps at FF, with every one of the 631
+``clk`` and 84 ``axi_clk`` port registers within 11.4 ps of its clock's mean
+(run 07). These means are sign-off's own measure and read lower than the late
 arrivals of the table.
 
 The port budgets below count from that mean, so the block's registers must line
-up with those of its neighbours there. At SS the mean is 122 ps short of the
+up with those of its neighbours there. At SS the mean is 123 ps short of the
 350 ps to which the neighbours are balanced, so the chip's tree must reach the
-block's ``clk`` pin about 122 ps later than the neighbours' tree roots, or the
+block's ``clk`` pin about 123 ps later than the neighbours' tree roots, or the
 difference comes out of the port budgets. The same delay goes ahead of
 ``axi_clk``, so that the two clocks stay edge-aligned at the pins. The block
 matches its ``axi_clk`` tree to ``clk`` inside, with eleven delay buffers at
@@ -136,10 +136,10 @@ period, and the ``mesh_`` outputs are loaded with 10 fF. ``mbist_en``,
 ``scan_mode`` and ``scan_en`` are static and have no budget. Each reset input
 is bounded to one core period to the first flop of its synchronizer.
 
-Sign-off met these budgets with a worst setup slack of +105.4 ps at SS on an
-input (``dc_cmd_ready``) and +203.1 ps on an output, and a worst hold slack of
-+9.1 ps at FF on an input (``mesh_req_addr[42]``) and +38.6 ps on an output
-(run 06).
+In run 07 sign-off met these budgets with a worst setup slack of +123.7 ps at
+SS on an input (``dc_cmd_ready``) and +181.1 ps on an output
+(``mc_cpl_ready``), and a worst hold slack of +9.0 ps at FF on an input
+(``mesh_req_addr[21]``) and +38.0 ps on an output (``mesh_rsp_data[8]``).
 
 Slice selection
 ---------------
@@ -204,7 +204,7 @@ BIST
 ----
 
 A BIST run tests all 16 macros at the full clock in 2,564 core cycles on the
-routed netlist (run 06, against the limit of 12,000). The mesh stop should be
+routed netlist (run 07, against the limit of 12,000). The mesh stop should be
 idle before BIST mode is entered, because entering it drops traffic as a core
 reset does.
 
@@ -233,12 +233,38 @@ The block has 24 scan chains, chain ``i`` from ``scan_in[i]`` to
 the whole test and ``scan_en`` at 1 selects shift. ``mbist_en`` is held at 0.
 Shift runs at 100 MHz, with ``clk`` and ``axi_clk`` in phase.
 
-======  ========  ==================================================================
-Flops   Inverts   Chains
-======  ========  ==================================================================
-382     no        0, 2, 3, 5, 6, 9, 11, 12, 14, 15, 17, 18, 21, 23
-381     yes       1, 4, 7, 8, 10, 13, 16, 19, 20, 22
-======  ========  ==================================================================
+The chains as laid out in run 07 are listed below, from the flop nearest
+``scan_in`` to the flop nearest ``scan_out``, each named by its register and
+bit.
+
+=====  =====  =======  ==================================================  =================================================
+Chain  Flops  Inverts  First flop                                          Last flop
+=====  =====  =======  ==================================================  =================================================
+0      382    no       ``g_bank[0].u_bank.read_word[0]``                   ``g_bank[0].u_miss_queue.fill_sent[3]``
+1      381    yes      ``g_bank[0].g_row[3].u_row.req_wdata_q[0]``         ``g_bank[0].g_row[0].u_row.req_wdata_q[64]``
+2      382    no       ``g_bank[0].u_miss_queue.g_entry[10].payload[13]``  ``g_bank[0].u_miss_queue.g_entry[9].payload[22]``
+3      382    no       ``g_bank[0].u_miss_queue.g_entry[10].payload[36]``  ``g_bank[0].u_miss_queue.g_entry[7].payload[32]``
+4      381    yes      ``g_bank[0].u_miss_queue.g_entry[10].payload[11]``  ``g_bank[0].u_miss_queue.g_entry[8].payload[39]``
+5      382    no       ``g_bank[0].g_row[3].u_row.req_wdata_q[177]``       ``g_bank[0].g_row[2].u_row.bist_ce_q``
+6      382    no       ``g_bank[0].u_bank.stage6_set[77]``                 ``g_bank[0].g_row[0].u_row.req_wdata_q[132]``
+7      381    yes      ``g_bank[1].u_bank.stage5_result[8]``               ``g_bank[0].g_row[0].u_row.req_wdata_q[158]``
+8      381    yes      ``u_ingress.g_queue[0].g_entry[3].stored[10]``      ``u_ingress.g_queue[1].g_entry[7].stored[31]``
+9      382    no       ``g_bank[0].u_bank.stage5_result[9]``               ``u_ingress.g_queue[1].g_entry[0].stored[22]``
+10     381    yes      ``g_bank[0].u_bank.stage1_pass[14]``                ``u_ingress.fifo[0][8]``
+11     382    no       ``g_bank[1].u_miss_queue.g_entry[0].payload[13]``   ``u_victim.dirty[30]``
+12     382    no       ``g_bank[1].u_miss_queue.g_entry[0].payload[17]``   ``u_cmd.fifo[5][58]``
+13     381    yes      ``g_bank[1].u_miss_queue.g_entry[0].payload[42]``   ``g_bank[1].u_bank.stage1_pass[44]``
+14     382    no       ``g_bank[1].u_miss_queue.corrected[4]``             ``g_bank[1].u_bank.read_word[10]``
+15     382    no       ``g_bank[1].u_miss_queue.g_entry[0].payload[32]``   ``g_bank[1].u_bank.read_word[103]``
+16     381    yes      ``g_bank[1].g_row[1].u_row.req_wdata_q[2]``         ``g_bank[1].u_bank.read_word[86]``
+17     382    no       ``u_ingress.g_queue[1].g_entry[2].stored[13]``      ``g_bank[1].u_bank.stage4_set[70]``
+18     382    no       ``g_bank[1].u_bank.stage5_result[90]``              ``u_ingress.g_queue[1].g_entry[0].stored[9]``
+19     381    yes      ``g_bank[1].u_bank.stage1_pass[17]``                ``u_ingress.g_queue[1].g_entry[0].stored[4]``
+20     381    yes      ``g_bank[1].u_miss_queue.g_entry[11].payload[8]``   ``g_bank[1].u_bank.stage4_set[125]``
+21     382    no       ``g_bank[1].u_miss_queue.g_entry[3].payload[7]``    ``g_bank[1].u_bank.stage4_set[60]``
+22     381    yes      ``g_bank[1].g_row[2].u_row.req_wdata_q[175]``       ``g_bank[1].u_bank.stage4_set[54]``
+23     382    no       ``u_regs.u_axi_slave.s_axi_rdata[14]``              ``g_bank[0].g_row[2].u_row.expect_read``
+=====  =====  =======  ==================================================  =================================================
 
 The kit's scan flop passes the chain on its inverted output, so a chain of an
 odd number of flops delivers the complement of what was shifted in. Chain 23
@@ -246,13 +272,14 @@ starts on the 85 ``axi_clk`` flops and passes to its ``clk`` flops through a
 lockup latch (``scan_lockup_23``) clocked by ``axi_clk``, so ``scan_in[23]``
 is timed on ``axi_clk``. The macros are black boxes to scan and are bounded by
 scan flops on their inputs and read registers. A shift simulation of the
-routed netlist through all 24 chains passes (run 06).
+routed netlist through all 24 chains, with these lengths and inversions,
+passes (run 07).
 
-These lengths are those of the chains as stitched after global placement in
-run 06. The plan orders the chains again after the clock tree, which keeps them
-within 10 flops of each other but can change each chain's length, and so
-whether it inverts, and moves the lockup latch to wherever a chain passes
-between the clocks. A new layout's scan record replaces this table.
+The chains are stitched by place after global placement and stitched again by
+clock leaf after the clock tree, as the Europa-TAG plan describes under "Scan".
+The second stitch keeps each chain's length, and so its inversion, from the
+first. The flops in between, and so the first and last flops, follow the
+placement and the tree, and a new layout's scan record replaces this table.
 
 Hand-off views
 --------------
