@@ -549,28 +549,35 @@ afterwards by the same script on run 06's routed design.
    ===================  ======  ======
 
 Scan shift. In run 06 the chains passed from one clock leaf to another 4,590
-times and came back 3,550 times to a leaf that they had left, and most of
-those shifts needed a cell. In run 07 they change leaf 677 times and never
-come back, and only 20 of the 681 leaves are cut between two chains. The 126
+times and came back 3,550 times to a leaf that they had left, and about half
+of those shifts needed a cell. In run 07 they change leaf 677 times and never
+come back, and only 20 of the 681 leaves are cut between chains. The 126
 cells left sit on shifts from one leaf to another, apart from 7 behind a
 ``scan_in`` port or the lockup latch.
 
 Macro input. Each macro input needs 50 ps of hold in the macros' view, and
 repair adds the 8 ps uncertainty and its 10 ps margin. The macros are the
 earliest ``clk`` sinks and their tree has no delay cells, so their lead over
-their input flops is what the tree gives, 27.5 to 41.7 ps at FF. The four
-macros of bank 0's rows 2 and 3, which lead by 38.6 to 41.7 ps, took 45 cells.
-The twelve others, which lead by 27.5 to 35.7 ps, took 955, and 961 of the
-1,000 cells are on write-data inputs. A larger lead would widen the skew, which
-at SS runs from the earliest macro to the latest flop and is already 67.4 ps
-of the 80 ps allowed.
+their input flops is what the tree gives, 27.5 to 41.7 ps at FF as the clock
+stage estimates it. The hold check then applies the 5% early and late derates
+to the two branches below the trunk. Timed on run 07's routed design with the
+flow's constraints, write-data bit 5 of bank 1's row 2 256x128 macro sees the
+macro clock only 12.8 ps ahead of its flop's. The four macros of bank 0's rows
+2 and 3, which lead by 38.6 to 41.7 ps, took 45 cells. The twelve others, which
+lead by 27.5 to 35.7 ps, took 955, and 961 of the 1,000 cells are on write-data
+inputs. A larger lead would widen the skew, which at SS runs from the earliest
+macro to the latest flop and is already 67.4 ps of the 80 ps allowed. All 1,000
+cells were inserted at the clock stage, on the placement's wire estimates. On
+the routed wires the worst hold path through each keeps 23.0 to 47.7 ps, at
+least 13 ps more than repair asks for.
 
 Flop to flop. 131 of the 185 cells (121 of 225 in run 06) sit on the shift from
 ``history1_set`` to ``history2_set`` in each bank, the two latest write-backs
 that a lookup may forward from. The two registers have clock gates of their
 own, so no bit of them shares a leaf, and ``history2_set`` takes
-``history1_set`` with no logic between. Most of the others lie between the
-ingress queues and a bank's first stage (24, and 51 in run 06).
+``history1_set`` through nothing but the inverter that the kit's flop, with its
+inverted output only, calls for. The next group, 24 cells (51 in run 06), lies
+between the ingress queues and a bank's first stage.
 
 Input port. Every input has a minimum input delay of 0 from the mean clock
 arrival at the port registers, so the path from the pin must cover the
