@@ -104,11 +104,23 @@ tree up to run 03 and propagated after it. Cells exclude taps, fill and macros.
      - 48,001
      - 7,326
      - ``07_scan_reorder.rst``
+   * - 08
+     - ``1c53957``
+     - release 1.0: GDS, whole sign-off, views read back and own checks (``make signoff``)
+     - 12
+     - +120.2
+     - 0
+     - +7.9
+     - 1 track (none short)
+     - 0
+     - 47,251
+     - 7,279
+     - ``08_release.rst``
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``950126e`` (miss-queue depth 12), from which runs 04 to 07 were
+The RTL is frozen at commit ``950126e`` (miss-queue depth 12), from which runs 04 to 08 were
 built. Its synthesis gives 6,018.7 um2 of cells, and at 53% starting utilization the outline is
 248.400 x 177.390 um (44,063.7 um2), 1.400 times as wide as tall. From here on an RTL change
 needs a reason from a report, a review or a failing test, and its commit names it. Since run 07
