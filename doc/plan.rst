@@ -15,8 +15,8 @@ This document is the specification of the implementation. Everything seen at
 the ports and registers, with the address and set formats, the SEC-DED code,
 the ordering rules and the reset behaviour, is in the Europa-TAG interface and
 is not repeated here. The budgets below were first estimated from the kit's
-LEF and Liberty files. Measured figures come from run 07, in which ``make
-signoff`` rebuilt commit ``339c62a`` from a clean checkout and the sign-off
+LEF and Liberty files. Measured figures come from run 08, in which ``make
+signoff`` rebuilt commit ``1c53957`` from a clean checkout and the sign-off
 gave SIGNOFF PASS, and each names the run. The macros have only a typical
 timing view, so figures that rest on them are estimates at every corner,
 measured ones included.
@@ -113,20 +113,21 @@ estimate.
    cells after synthesis               36,920       41,659
    flops                               8,456        9,158
    placed cells, before the tree       40,582       45,684
-   cells after the tree and hold       not run      47,825
-   routed cells                        not run      48,001
+   cells after the tree and hold       not run      47,075
+   routed cells                        not run      47,251
    ==================================  ===========  ===========
 
-The depth 12 counts are those of run 07. Its synthesis and placement are
-those of run 06, and only the cells from the tree on differ, because the scan
-chains are now ordered by clock leaf before hold is repaired (see "Hold").
+The depth 12 counts are those of run 08. Its synthesis and placement are
+those of runs 06 and 07, and only the cells from the tree on differ, because
+the scan chains are now ordered by clock leaf before hold is repaired and the
+clock stage repairs only the ends that miss the hold margin (see "Hold").
 
 One step of depth adds about 990 placed cells for both queues together, not the
-2,250 that we planned. The tree, hold and repair cells came to about 2,300 at
-depth 12 in run 07, of which 1,369 are hold cells. At depth 8 the block would
-therefore end near 42,900 cells, and the depth that brings it to 50,000 would
-be 8 + (50,000 - 42,900) / 990, about 15. The depth is held to 12, its upper
-limit, and the routed block has 48,001 cells (run 07).
+2,250 that we planned. The tree, hold and repair cells came to about 1,570 at
+depth 12 in run 08, of which 619 are hold cells. At depth 8 the block would
+therefore end near 42,150 cells, and the depth that brings it to 50,000 would
+be 8 + (50,000 - 42,150) / 990, about 16. The depth is held to 12, its upper
+limit, and the routed block has 47,251 cells (run 08).
 
 Floorplan
 ---------
@@ -200,8 +201,8 @@ the floorplan script gives:
    starting utilization                53.0%
    ==================================  ==============================
 
-As routed in run 07, the standard cells cover 7,326.2 um2, and sign-off puts
-the core's utilization with the macros at 56.3%.
+As routed in run 08, the standard cells cover 7,278.6 um2, and sign-off puts
+the core's utilization with the macros at 56.2%.
 
 Only the center region and the bands absorb a change, since the bank fields
 have a fixed size. At 30% less cell area the die is 234.0 x 167.1 um and the center
@@ -264,7 +265,7 @@ needs five hold cells, so the channel stays under 30% full and every pin keeps
 a free route. The stock tap insertion skips rows this short beside a macro,
 so the floorplan script places the taps itself, at most 40 um apart and
 within 20 um of the ends of every row piece, the channel rows included. It
-placed 4,543 taps, and no cell of run 07 is more than 17.6 um from one.
+placed 4,543 taps, and no cell of run 08 is more than 17.6 um from one.
 
 Read wire and routing tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,33 +388,36 @@ Ports                         Outside (ps)  Period (ps)  Left inside (ps)  Estim
 
 What is left inside is the period less the outside delay, the uncertainty
 and, for inputs, the setup. The port registers sit in the band behind their
-pins, within about 25 um. In run 07 the worst input had +123.7 ps of setup
-slack at SS and the worst output +181.1 ps, and every one of the 631 ``clk``
-port registers was clocked within 11.4 ps of their mean arrival.
+pins, within about 25 um. In run 08 the worst input had +121.8 ps of setup
+slack at SS and the worst output +182.5 ps, and every one of the 631 ``clk``
+port registers was clocked within 10.6 ps of their mean arrival.
 
 Measured margins
 ~~~~~~~~~~~~~~~~
 
 The figures here come from the five worst setup paths at SS and hold paths at
-FF of each mode in run 07's sign-off reports. The functional and BIST modes
+FF of each mode in run 08's sign-off reports. The functional and BIST modes
 have the same worst paths.
 
-Setup has about 124 ps of margin, a ninth of the period, and two path classes
-set it. The worst path, at +123.7 ps, runs from the ``dc_cmd_ready`` input to
-the count of the command FIFO. It has 555 ps of the period outside the block
-and spends 334.7 ps in 10 stages of the count logic inside. The correction and
-compare stage of both banks follows at +136.8 to +138.2 ps, from the read
-register through 19 to 21 stages of syndrome trees to the error flags, and then
-the forwarding into the lookup result at +143.3 ps. No path of the read stage
-is among the five. The ``axi_clk`` paths keep at least +562.6 ps. In shift mode
-the worst setup path is the 1,111 ps bound on the ``rst_n`` input, at
-+382.2 ps.
+Setup has about 120 ps of margin, a ninth of the period, and two path classes
+set it. The worst path, at +120.2 ps, is the correction and compare stage of
+bank 0, from bit 98 of the read register through 19 stages of syndrome trees
+and correction to the corrected flag. The ``dc_cmd_ready`` input follows at
++121.8 ps into the count of the command FIFO. It has 555 ps of the period
+outside the block and spends 334.7 ps in 10 stages of the count logic inside.
+Then come the uncorrectable flags of both banks at +127.4 and +128.5 ps, after
+18 and 20 stages, and the forwarding into the lookup result at +135.0 ps. No
+path of the read stage is among the five. The ``axi_clk`` paths keep at least
++569.2 ps. In shift mode the worst setup path is the 1,111 ps bound on the
+``rst_n`` input, at +367.6 ps.
 
-Hold has 9.0 to 9.8 ps of margin in all five paths of every mode, just under
-the 10 ps to which the flow repairs it (see "Hold"), so the repair target sets
-it and no path class does. The worst are ``mesh_req_addr`` inputs (+9.0 and
-+9.8 ps) and scan shifts out of the row 3 write-data flops of each bank (+9.1
-to +9.8 ps).
+Hold has 7.9 to 9.1 ps of margin in all five paths of every mode, around the
+10 ps to which the flow repairs it (see "Hold"), so the repair target sets it
+and no path class does. The worst path, at +7.9 ps, runs from a BIST address
+flop of bank 0's row 3 through its collar mux into the 256x64 macro, and has
+no hold cell. The others are ``mesh_req_addr`` inputs (+8.5 and +8.8 ps), an
+``s_axi_wstrb`` input on ``axi_clk`` (+9.0 ps) and a scan shift out of a row 3
+write-data flop of bank 1 (+9.1 ps).
 
 Clocking
 --------
@@ -450,9 +454,9 @@ SLVT. Tree nets use M4 to M7.
 The clock script builds the trees in three steps below the trunk. The
 branches below the clock gates come first, so that the tree above them sees
 their delay. The register tree follows from the trunk's end, and then a tree
-of its own for the macro clock pins. Run 07 built these trees:
+of its own for the macro clock pins. Run 08 built these trees:
 
-.. table:: Clock trees as built (run 07)
+.. table:: Clock trees as built (run 08)
 
    =====================  ==================================  ===============================
    Part                   Cells                               Sinks
@@ -473,10 +477,10 @@ The 9,158 flops thus have 915 tree buffers (BUFx4, BUFx6f, BUFx8, BUFx12f and
 BUFx16f), 725 of them leaves, all SLVT. With the trunk, the macro root, the
 delay buffers and the clock gates that is about 1,000 cells, 2% of the block.
 
-Measured on the routed design with its extracted wires (run 07), ``clk``
-reaches its sinks between 187.2 and 254.6 ps at SS and between 125.1 and
-173.7 ps at FF, so the insertion keeps 95.4 ps of margin under 350 ps and the
-skew of 67.4 ps keeps 12.6 ps under 80 ps. The skew at FF is 48.6 ps. The
+Measured on the routed design with its extracted wires (run 08), ``clk``
+reaches its sinks between 186.8 and 254.2 ps at SS and between 124.8 and
+174.6 ps at FF, so the insertion keeps 95.8 ps of margin under 350 ps and the
+skew of 67.3 ps keeps 12.7 ps under 80 ps. The skew at FF is 49.7 ps. The
 earliest sinks are macro clock pins, and the skew is mostly their planned lead.
 
 Each macro needs 50 ps of hold on every input (55 ps with the derate) plus
@@ -488,7 +492,7 @@ its BUFx12f root 3 um east of the trunk's center buffer. Delay buffers at that
 root would hold the macros back until they lead their input flops by about
 30 ps at FF. Hold then needs 33 ps and has about 12 ps to spare, which saves
 one or two delay cells on each of the 1,696 macro inputs. The offset stays
-within the 80 ps skew limit, and the read stage gains it. In run 07 the macro
+within the 80 ps skew limit, and the read stage gains it. In run 08 the macro
 tree needed no delay buffers, and each macro led the mean of its input flops by
 27.5 to 41.7 ps at FF and 44.8 to 60.4 ps at SS, as the clock stage estimated
 them before routing. That lead proved too small for most macros once hold was
@@ -501,9 +505,9 @@ need no hold repair.
 synchronizers. Its small tree starts at its west pin and serves only the 85
 AXI4-Lite handshake flops in the west strip and the scan lockup latch. Delay
 buffers at its pin bring the mean arrival at its flops to that of the ``clk``
-flops at SS, so that paths between the domains see no offset. Run 07 needed 11
-of them, and measured ``axi_clk`` at 247.3 to 250.4 ps at SS and 150.5 to
-153.2 ps at FF. In shift mode both clocks run at 10 ns in phase.
+flops at SS, so that paths between the domains see no offset. Run 08 needed 11
+of them, and measured ``axi_clk`` at 247.6 to 250.7 ps at SS and 150.7 to
+153.4 ps at FF. In shift mode both clocks run at 10 ns in phase.
 
 Hold
 ~~~~
@@ -529,60 +533,71 @@ Hold is met in this order through the flow:
 Repair works against the flow's constraints, in which the test pins are free
 (see "Modes and resets"), so that shift paths are repaired as well.
 
-Run 07 is the first layout with the chains ordered by leaf. Its routed block
-has 1,369 hold cells against 3,763 in run 06, and it signed off with +9.0 ps of
-hold at FF, on the ``mesh_req_addr[21]`` input. ``make signoff`` counts the
-hold cells by the class of the worst hold path through each at FF, on the
-routed wires and the flow's constraints. The run 06 column was counted
-afterwards by the same script on run 06's routed design.
+Run 07 was the first layout with the chains ordered by leaf, and its routed
+block had 1,369 hold cells against 3,763 in run 06. Run 08's layout differs
+from it only at the clock stage's hold repair, which now mends just the ends that miss the
+10 ps margin, as the routing stages already did. Padding the narrow ends as
+well, on the placement's wire estimates, had put about 750 cells on the block
+that the routed block did not need, most of them on the macro inputs. The
+design after the clock stage holds 443 hold cells in run 08 against 1,193 in
+run 07. The routed block of run 08 has 619 hold cells, and it signed off with
++7.9 ps of hold at FF, on a BIST address input of bank 0's row 3 256x64 macro.
+
+``make signoff`` counts the hold cells by the class of the worst hold path
+through each at FF, on the routed wires and the flow's constraints. The run 06
+column was counted afterwards by the same script on run 06's routed design.
 
 .. table:: Hold cells by class
 
-   ===================  ======  ======
-   Class                Run 06  Run 07
-   ===================  ======  ======
-   scan shift           2,513   126
-   macro input          962     1,000
-   flop to flop         225     185
-   input port           63      58
-   total                3,763   1,369
-   ===================  ======  ======
+   ===================  ======  ======  ======
+   Class                Run 06  Run 07  Run 08
+   ===================  ======  ======  ======
+   scan shift           2,513   126     125
+   macro input          962     1,000   266
+   flop to flop         225     185     171
+   input port           63      58      57
+   total                3,763   1,369   619
+   ===================  ======  ======  ======
 
 Scan shift. In run 06 the chains passed from one clock leaf to another 4,590
 times and came back 3,550 times to a leaf that they had left, and about half
-of those shifts needed a cell. In run 07 they change leaf 677 times and never
-come back, and only 20 of the 681 leaves are cut between chains. The 126
-cells left sit on shifts from one leaf to another, apart from 7 behind a
-``scan_in`` port or the lockup latch.
+of those shifts needed a cell. In runs 07 and 08 they change leaf 677 times
+and never come back, and only 20 of the 681 leaves are cut between chains. Of
+the 125 cells of run 08, 6 stand behind a ``scan_in`` port or the lockup latch
+and the rest on shifts between flops.
 
 Macro input. Each macro input needs 50 ps of hold in the macros' view, and
 repair adds the 8 ps uncertainty and its 10 ps margin. The macros are the
 earliest ``clk`` sinks and their tree has no delay cells, so their lead over
 their input flops is what the tree gives, 27.5 to 41.7 ps at FF as the clock
 stage estimates it. The hold check then applies the 5% early and late derates
-to the two branches below the trunk. Timed on run 07's routed design with the
-flow's constraints, write-data bit 5 of bank 1's row 2 256x128 macro sees the
-macro clock only 12.8 ps ahead of its flop's. The four macros of bank 0's rows
-2 and 3, which lead by 38.6 to 41.7 ps, took 45 cells. The twelve others, which
-lead by 27.5 to 35.7 ps, took 955, and 961 of the 1,000 cells are on write-data
-inputs. A larger lead would widen the skew, which at SS runs from the earliest
-macro to the latest flop and is already 67.4 ps of the 80 ps allowed. All 1,000
-cells were inserted at the clock stage, on the placement's wire estimates. On
-the routed wires the worst hold path through each keeps 23.0 to 47.7 ps, at
-least 13 ps more than repair asks for.
+to the two branches below the trunk, and the lead is a mean over the macro's
+input flops, so the lead that one path sees can be far smaller. On the worst
+hold path of run 08's sign-off, the clock of bank 0's row 3 256x64 macro
+arrives only 10.3 ps ahead of its BIST address flop's (128.9 against 139.2 ps), where the clock stage estimates a mean lead
+of 39.7 ps for that macro. All 266 cells of run 08 were still inserted at the
+clock stage, 245 of them on write-data inputs, and they sit on 250 inputs of
+13 of the 16 macros. The two macros of bank 0's row 0, which lead by only 27.5
+and 27.9 ps, took 171 of them, and the 256x128 macro of bank 0's row 3, which
+leads by 41.7 ps, took 24, as in run 07. On the routed wires the worst hold
+path through each cell keeps 22.9 to 47.0 ps, 12.9 ps or more beyond what
+repair asks for. A larger lead would widen the skew, which at SS runs from the
+earliest macro to the latest flop and is already 67.3 ps of the 80 ps allowed.
 
-Flop to flop. 131 of the 185 cells (121 of 225 in run 06) sit on the shift from
-``history1_set`` to ``history2_set`` in each bank, the two latest write-backs
-that a lookup may forward from. The two registers have clock gates of their
-own, so no bit of them shares a leaf, and ``history2_set`` takes
-``history1_set`` through nothing but the inverter that the kit's flop, with its
-inverted output only, calls for. The next group, 24 cells (51 in run 06), lies
-between the ingress queues and a bank's first stage.
+Flop to flop. 108 of the 171 cells (131 of 185 in run 07 and 121 of 225 in
+run 06) sit on the shift from ``history1_set`` to ``history2_set`` in each
+bank, the two latest write-backs that a lookup may forward from. The two
+registers have clock gates of their own, so no bit of them shares a leaf, and
+``history2_set`` takes ``history1_set`` through nothing but the inverter that
+the kit's flop, with its inverted output only, calls for. The next groups lie
+between the ingress queues and a bank's first stage (24 cells, as in run 07,
+against 51 in run 06) and between ``stage6_set`` and ``history1_set`` (17
+cells).
 
 Input port. Every input has a minimum input delay of 0 from the mean clock
 arrival at the port registers, so the path from the pin must cover the
 register's hold, the uncertainty and the margin, and any lateness of the
-register's clock behind that mean. All 58 cells are on inputs, 35 of them on
+register's clock behind that mean. All 57 cells are on inputs, 36 of them on
 ``mesh_req`` inputs, and none is on an output.
 
 Power grid
@@ -665,7 +680,7 @@ M7, M8 and M9 pitch halves to 10.8 um, which brings the worst case to about
 
 Sign-off measured 15.1 mV (2.15%) on VSS and 8.8 mV (1.25%) on VDD, both over
 256x64 macros of bank 1, close to the 14.7 mV estimated over such a macro, so
-the pitch stays at 21.6 um (run 07). The same run put the power at the
+the pitch stays at 21.6 um (run 08). The same run put the power at the
 workload's activity at 100.6 mW, of which 89.0 mW is in the macros and 11.6 mW
 in the logic, against the 15 mW estimated for the logic. Both figures rest on
 the macros' typical-only views and are estimates.
@@ -704,17 +719,17 @@ flops through a buffer tree of at most 64 pins a net. ``scan_mode`` holds every
 macro's chip enable low, bypasses the reset synchronizers and turns every
 clock gate on. Shift runs at 100 MHz.
 
-Run 07 stitched the chains after global placement and again after the tree.
+Run 08 stitched the chains after global placement and again after the tree.
 Its 9,158 scan flops formed 24 chains of 381 and 382 flops, with one lockup
 latch in chain 23, and ``scan_en`` reached them through 426 buffers and
 inverters. The scan inputs lie at the south end of the west edge and the scan
 outputs at its north end. The order by leaf costs wire. The distances between
 consecutive flops of the routed chains add up to about 27,100 um, against
 12,000 um in run 06, with a mean of 3.0 um against 1.3 um and a longest hop of
-98.3 um against 58.9 um, and sign-off's wire length rose from 482,686 to
-495,565 um. The shift simulation of the routed netlist passed through all 24
-chains at 100 MHz, and shift mode signed off with +382.2 ps of setup at SS and
-+9.0 ps of hold at FF.
+98.3 um against 58.9 um. Sign-off's wire length was 482,686 um in run 06 and
+495,240 um in run 08. The shift simulation of the routed netlist passed through
+all 24 chains at 100 MHz, and shift mode signed off with +367.6 ps of setup at
+SS and +7.9 ps of hold at FF.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -730,7 +745,7 @@ elements of a read and a write, then a read). The engine issues one operation
 a cycle with no gap between elements, so the 256 addresses take 2,560 cycles.
 The last read then passes the engine's and the collar's flops and the compare
 before the fail flags are captured, which brings a run to 2,564 cycles on the
-RTL and on the routed netlist (run 07), against the limit of 12,000. All bits
+RTL and on the routed netlist (run 08), against the limit of 12,000. All bits
 of every macro are tested, including the unused upper eight bits of each
 256x64 word.
 Starting a run, the result pins and the registers are described in the
@@ -768,7 +783,7 @@ Vt mix and corners
 
 LVT is the base library. SLVT is allowed on at most 28% of the cells and goes
 first to the clock tree and then to whatever the read and lookup stages need.
-Run 07 used 1,278 SLVT cells of 48,001 (2.7%), about 1,000 of them in the
+Run 08 used 1,275 SLVT cells of 47,251 (2.7%), about 1,000 of them in the
 clock trees and clock gates.
 
 ======  ==============  ====================================================
