@@ -9,7 +9,7 @@ BIST and scan on its west edge. These notes give what the chip team needs to
 place it, wire it and bring it up. The ports, formats and registers themselves
 are specified in the Europa-TAG interface, and the floorplan and clocking in
 the Europa-TAG plan. The figures below are those of the layout of commit
-``339c62a`` and of its sign-off, run 07.
+``1c53957`` and of its sign-off, run 08.
 
 Pin order
 ---------
@@ -66,7 +66,7 @@ each macro cross. Signals use M1 to M7 only.
 
 Static drop at the typical corner (0.70 V), counted from the M9 pins with 3 mW
 for each macro, is 15.1 mV (2.15%) on ``VSS`` and 8.8 mV (1.25%) on ``VDD``,
-both over 256x64 macros of bank 1, in rows 3 and 2 (run 07). These are
+both over 256x64 macros of bank 1, in rows 3 and 2 (run 08). These are
 estimates, because the macros have typical-only views. The block's limit is 3% per rail, and the
 drop from the chip's bumps to the M9 pins comes on top of it.
 
@@ -81,32 +81,32 @@ AXI4-Lite master must run on that same ``axi_clk``. In scan shift both run at
 The mesh stop and the two controllers are balanced to 350 ps of insertion at
 their port registers, and the block's own insertion to every flop and macro
 clock pin is at most 350 ps. The block's trees were measured on the routed
-design with its extracted wires, one timing session a corner (run 07).
+design with its extracted wires, one timing session a corner (run 08).
 
 ===========  ======  =====  ==========  ======================  ==============  =========
 Clock        Corner  Flops  Macro pins  Insertion, latest (ps)  Earliest (ps)   Skew (ps)
 ===========  ======  =====  ==========  ======================  ==============  =========
-``clk``      SS      9,073  16          254.6                   187.2           67.4
-``clk``      FF      9,073  16          173.7                   125.1           48.6
-``axi_clk``  SS      85     0           250.4                   247.3           3.1
-``axi_clk``  FF      85     0           153.2                   150.5           2.6
+``clk``      SS      9,073  16          254.2                   186.8           67.3
+``clk``      FF      9,073  16          174.6                   124.8           49.7
+``axi_clk``  SS      85     0           250.7                   247.6           3.1
+``axi_clk``  FF      85     0           153.4                   150.7           2.7
 ===========  ======  =====  ==========  ======================  ==============  =========
 
 The earliest ``clk`` sinks are macro clock pins, which are clocked ahead of
-their input flops on purpose, by 27.5 to 41.7 ps at FF (run 07). The insertion
+their input flops on purpose, by 27.5 to 41.7 ps at FF (run 08). The insertion
 and skew limits of the specification are 350 ps and 80 ps.
 
 Sign-off takes the mean clock arrival at the port registers as the reference
-of the port delays. It measured 227.4 ps for ``clk`` and 232.1 ps for
-``axi_clk`` at SS, and 152.5 ps and 142.4 ps at FF, with every one of the 631
-``clk`` and 84 ``axi_clk`` port registers within 11.4 ps of its clock's mean
-(run 07). These means are sign-off's own measure and read lower than the late
+of the port delays. It measured 227.6 ps for ``clk`` and 232.3 ps for
+``axi_clk`` at SS, and 152.6 ps and 142.6 ps at FF, with every one of the 631
+``clk`` and 84 ``axi_clk`` port registers within 10.6 ps of its clock's mean
+(run 08). These means are sign-off's own measure and read lower than the late
 arrivals of the table.
 
 The port budgets below count from that mean, so the block's registers must line
-up with those of its neighbours there. At SS the mean is 123 ps short of the
+up with those of its neighbours there. At SS the mean is 122 ps short of the
 350 ps to which the neighbours are balanced, so the chip's tree must reach the
-block's ``clk`` pin about 123 ps later than the neighbours' tree roots, or the
+block's ``clk`` pin about 122 ps later than the neighbours' tree roots, or the
 difference comes out of the port budgets. The same delay goes ahead of
 ``axi_clk``, so that the two clocks stay edge-aligned at the pins. The block
 matches its ``axi_clk`` tree to ``clk`` inside, with eleven delay buffers at
@@ -136,10 +136,10 @@ period, and the ``mesh_`` outputs are loaded with 10 fF. ``mbist_en``,
 ``scan_mode`` and ``scan_en`` are static and have no budget. Each reset input
 is bounded to one core period to the first flop of its synchronizer.
 
-In run 07 sign-off met these budgets with a worst setup slack of +123.7 ps at
-SS on an input (``dc_cmd_ready``) and +181.1 ps on an output
-(``mc_cpl_ready``), and a worst hold slack of +9.0 ps at FF on an input
-(``mesh_req_addr[21]``) and +38.0 ps on an output (``mesh_rsp_data[8]``).
+In run 08 sign-off met these budgets with a worst setup slack of +121.8 ps at
+SS on an input (``dc_cmd_ready``) and +182.5 ps on an output
+(``scan_out[11]``), and a worst hold slack of +8.5 ps at FF on an input
+(``mesh_req_addr[11]``) and +37.8 ps on an output (``mesh_rsp_data[8]``).
 
 Slice selection
 ---------------
@@ -204,7 +204,7 @@ BIST
 ----
 
 A BIST run tests all 16 macros at the full clock in 2,564 core cycles on the
-routed netlist (run 07, against the limit of 12,000). The mesh stop should be
+routed netlist (run 08, against the limit of 12,000). The mesh stop should be
 idle before BIST mode is entered, because entering it drops traffic as a core
 reset does.
 
@@ -233,7 +233,7 @@ The block has 24 scan chains, chain ``i`` from ``scan_in[i]`` to
 the whole test and ``scan_en`` at 1 selects shift. ``mbist_en`` is held at 0.
 Shift runs at 100 MHz, with ``clk`` and ``axi_clk`` in phase.
 
-The chains as laid out in run 07 are listed below, from the flop nearest
+The chains as laid out in run 08 are listed below, from the flop nearest
 ``scan_in`` to the flop nearest ``scan_out``, each named by its register and
 bit.
 
@@ -273,7 +273,7 @@ lockup latch (``scan_lockup_23``) clocked by ``axi_clk``, so ``scan_in[23]``
 is timed on ``axi_clk``. The macros are black boxes to scan and are bounded by
 scan flops on their inputs and read registers. A shift simulation of the
 routed netlist through all 24 chains, with these lengths and inversions,
-passes (run 07).
+passes (run 08).
 
 The chains are stitched by place after global placement and stitched again by
 clock leaf after the clock tree, as the Europa-TAG plan describes under "Scan".
