@@ -86,15 +86,15 @@ to the ps (func, mbist and shift).
      - 495.6
      - 495.2
 
-Hold at sign-off is now +7.9 ps, where the flow's own timing of the routed block reads +9.2 ps.
-The flow repairs hold on its router's extraction, which gave 7% more wire capacitance than
-sign-off's on run 06's layout (83.6 against 78.0 pF), so its wires look slower and its hold a
-little better. With fewer padded ends
-that difference now shows at the worst path. It is a BIST collar path, from
-``bist_addr_q[2]`` into ``addr_in[2]`` of macro ``g_bank[0].g_row[3].u_row.u_ram64``, whose
-input needs 50 ps of hold. The 7.9 ps still leaves room for the few ps by which a chip's flat
-timing reads hold across a block's edge worse. Repairing on sign-off's extraction in the flow was
-not tried.
+Hold at sign-off is now +7.9 ps, where the flow's own timing of the routed block reads +9.2 ps and
+does not list the same end among its worst. The flow repairs hold on its router's extraction,
+which gave 7% more wire capacitance than sign-off's on run 06's layout (83.6 against 78.0 pF), so
+its wires look slower and its hold a little better. That is the likely cause, but it was not
+traced path by path. With fewer padded ends the difference now shows at the worst path. It is a
+BIST collar path, from ``bist_addr_q[2]`` into ``addr_in[2]`` of macro
+``g_bank[0].g_row[3].u_row.u_ram64``, whose input needs 50 ps of hold. The 7.9 ps still leaves
+room for the few ps by which a chip's flat timing reads hold across a block's edge worse.
+Repairing on sign-off's extraction in the flow was not tried.
 
 171 of the 266 macro-input cells sit on the two macros of bank 0, row 0, whose clock leads their
 input flops least (27.5 and 27.9 ps at FF, ``cts/macro_clocks.rpt``). The other macros need 0 to

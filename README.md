@@ -68,9 +68,11 @@ map with each `MBIST_FAIL` bit's macro.
 
 - The macros have typical-only timing and power views, so the slack through them, the power
   (100.61 mW) and the IR drop (2.15%) are estimates.
-- Sign-off reads hold at +7.9 ps, below the 10 ps to which the flow repairs it, because the
-  flow's extraction gives about 7% more wire capacitance than sign-off's. The worst end is a BIST
-  collar input of a macro. Repairing on sign-off's extraction was not tried.
+- Sign-off reads hold at +7.9 ps, below the 10 ps to which the flow repairs it. The worst end is
+  a BIST collar input of a macro, which the flow's own timing of the routed block reads above
+  +9.2 ps. The likely cause is the flow's extraction, which gave 7% more wire capacitance than
+  sign-off's on run 06's layout; it was not traced further, and repairing on sign-off's
+  extraction was not tried.
 - 619 hold cells remain (run 08): 266 into macro inputs, 171 of them on the two macros whose clock
   leads their input flops least, since a larger lead would break the 80 ps skew limit; 171
   between functional flops on different leaves, most on the write-back history shift; 125 on
