@@ -11,31 +11,35 @@ engine. It is one flat block, `europa_tag`, in ASAP7 at 900 MHz.
 ## Release 1.0
 
 Release 1.0 is the content of commit `1c53957`. `make signoff` on a clean checkout of it (run
-08) rebuilt the block to GDS, the sign-off command gave SIGNOFF PASS, every hand-off view was
+08) rebuilt the block to GDS, and the sign-off command gave SIGNOFF PASS. Every hand-off view was
 read back against it, and the project's own clock, floorplan, Vt, pin-order, scan shift, BIST,
 equivalence, hold-cell and four-state checks passed on the routed block. Later commits change
 only the README, the plan, the integration notes and the run records, which no build step or
-check reads. The RTL is frozen at
-commit `950126e` and the outline with it, and an RTL change now needs a reason from a report, a
-review or a failing test.
+check reads. The RTL is frozen at commit `950126e` and the outline with it, and an RTL change
+now needs a reason from a report, a review or a failing test.
 
-What release 1.0 closes: the outline is held at the frozen 248.400 x 177.390 um by the
-floorplan script, its check and the sign-off limits; the scan chains are ordered again by clock
-leaf after the tree, which with a hold repair that mends only missed ends took the hold cells
-from 3,763 to 619; the worst paths of each mode are on record with their class
-([runs/08_release.rst](runs/08_release.rst)); the bench's queue cases no longer depend on the
-allocation order; the pin order and the BIST fail-bit map are generated from the layout; and
-`make views` reads every view back. What stays open is listed under "Known limits". The figures
-below name the commit and the run that produced them; run records are in
-[runs/](runs/README.rst).
+Release 1.0 closes these points:
 
-Every view is built by `make signoff` (or `make gds` and `signoff run
-signoff/europa_tag.toml --record`, then `make views`) into `build/flow/views/`: the GDS, the
-abstract LEF, Liberty at SS, FF and TT, the routed netlist, the SPEF, and the SDC of the modes
-`func`, `mbist` and `shift` at SS and FF, with a `MANIFEST`. The integration notes
-([doc/integration.rst](doc/integration.rst)) give the pin order, supplies, clocks, port budgets,
-resets, BIST and scan, and the interface ([doc/interface.rst](doc/interface.rst)) the register
-map with each `MBIST_FAIL` bit's macro.
+- The outline is held at the frozen 248.400 x 177.390 um by the floorplan script, its check and
+  the sign-off limits.
+- The scan chains are ordered again by clock leaf after the tree, and the clock stage mends only
+  the hold ends that miss the margin. Together these took the hold cells from 3,763 to 619.
+- The worst paths of each mode are on record with their class, in
+  [runs/08_release.rst](runs/08_release.rst).
+- The bench's directed queue cases no longer depend on the allocation order.
+- The pin order and the BIST fail-bit map are generated from the layout and checked against it.
+- `make views` reads every view back.
+
+What stays open is listed under "Known limits". The figures below name the commit and the run
+that produced them, and the run records are in [runs/](runs/README.rst).
+
+Every view is built by `make signoff` (or `make gds`, then `signoff run signoff/europa_tag.toml
+--record`, then `make views`) into `build/flow/views/`: the GDS, the abstract LEF, Liberty at SS,
+FF and TT, the routed netlist, the SPEF, and the SDC of the modes `func`, `mbist` and `shift` at
+SS and FF, with a `MANIFEST`. The integration notes ([doc/integration.rst](doc/integration.rst))
+give the pin order, supplies, clocks, port budgets, resets, BIST and scan. The interface
+([doc/interface.rst](doc/interface.rst)) gives the register map with each `MBIST_FAIL` bit's
+macro.
 
 ## Targets and results
 
