@@ -117,34 +117,132 @@ foreach row [$block getRows] {
 }
 puts "taps: $tap_count"
 
-# Pins. Mesh stop on the north edge over the centre with clk and rst_n in its middle, memory
-# channels on the south edge over the centre, register port, BIST and scan on the west edge.
-proc ports_matching {patterns} {
-    set names {}
+# Pins. Every port is placed by name, one interface after another, with each bus in ascending
+# bit order: west to east on the north and south edges, north to south on the west edge. Within
+# an interface pins stand four tracks (0.192 um) apart on the north and west edges and five
+# (0.240 um) on the south edge, so that its four groups span most of the centre's width.
+# Interfaces stand 0.96 um apart.
+set pin_pitch(north) 0.192
+set pin_pitch(south) 0.240
+set pin_pitch(west) 0.192
+set group_gap 0.96
+set corner_clearance 2.0
+set pin_layer(north) M5
+set pin_layer(south) M5
+set pin_layer(west) M4
+
+# Bits of a bus from bit 0 upwards, or the port itself
+proc bus {name} {
+    set bits {}
     foreach bterm [$::block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
+        if {[regexp {^(.+)\[(\d+)\]$} [$bterm getName] -> base bit] && $base eq $name} {
+            lappend bits [list $bit [$bterm getName]]
         }
     }
-    return $names
+    if {[llength $bits]} {
+        return [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
+    }
+    if {[$::block findBTerm $name] eq "NULL"} {
+        error "no port $name"
+    }
+    return [list $name]
 }
-# The mesh pins get a stretch a fifth longer than they need at two M5 tracks apart, centred on
-# clk and rst_n, so that these two end up in their middle.
-set pin_margin 2.0
+
+# Nearest track of an edge's pin layer, across the edge
+proc on_track {edge position} {
+    set layer [[ord::get_db_tech] findLayer $::pin_layer($edge)]
+    set grid [$::block findTrackGrid $layer]
+    set tracks [expr {$edge eq "west" ? [$grid getGridY] : [$grid getGridX]}]
+    set target [units $position]
+    set best [lindex $tracks 0]
+    foreach track $tracks {
+        if {abs($track - $target) < abs($best - $target)} {
+            set best $track
+        }
+    }
+    microns $best
+}
+
+# Places ports one pitch apart from start, eastwards on the north and south edges and
+# southwards on the west edge, and gives the position one pitch past the last
+proc place_group {edge start ports} {
+    set position [on_track $edge $start]
+    foreach name $ports {
+        switch $edge {
+            north {set location [list $position $::die_height]}
+            south {set location [list $position 0.0]}
+            west {set location [list 0.0 $position]}
+        }
+        place_pin -pin_name $name -layer $::pin_layer($edge) -location $location -force_to_die_boundary
+        set position [expr {$edge eq "west" ? $position - $::pin_pitch($edge) : $position + $::pin_pitch($edge)}]
+    }
+    return $position
+}
+
+proc group_width {edge ports} {
+    expr {([llength $ports] - 1) * $::pin_pitch($edge)}
+}
+
+# Mesh stop, north over the centre. The ingress and the response merge lie under it, and the
+# clock trunk starts at clk, so clk and rst_n keep their place at the centre's middle with the
+# request to their west and the response to their east, handshakes nearest the clock.
 set centre_middle [expr {($centre_left + $centre_right) / 2.0}]
-place_pin -pin_name clk -layer M5 -location [list [expr {$centre_middle - 0.1}] $die_height] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre_middle + 0.1}] $die_height] -force_to_die_boundary
-set mesh_pins [ports_matching {mesh_*}]
-set mesh_half_span [expr {0.6 * [llength $mesh_pins] * 2 * 0.048}]
-set_io_pin_constraint -pin_names $mesh_pins \
-    -region top:[expr {$centre_middle - $mesh_half_span}]-[expr {$centre_middle + $mesh_half_span}]
-set_io_pin_constraint -pin_names [ports_matching {dc_* mc_*}] \
-    -region bottom:[expr {$centre_left + $pin_margin}]-[expr {$centre_right - $pin_margin}]
-set_io_pin_constraint -pin_names [ports_matching {s_axi_* axi_clk axi_rst_n mbist_* scan_*}] -region left:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $pin_margin
+set clk_x [expr {$centre_middle - 0.1}]
+place_group north $clk_x {clk rst_n}
+set mesh_request [concat [bus mesh_req_addr] [bus mesh_req_op] [bus mesh_req_id] mesh_req_valid mesh_req_ready]
+set mesh_response [concat mesh_rsp_valid mesh_rsp_ready [bus mesh_rsp_data]]
+set request_end [expr {[on_track north $clk_x] - $group_gap}]
+place_group north [expr {$request_end - [group_width north $mesh_request]}] $mesh_request
+place_group north [expr {[on_track north $clk_x] + $pin_pitch(north) + $group_gap}] $mesh_response
+
+# Memory side, south over the centre. Both channels take commands from both miss queues and the
+# victim engine between them, and return completions to the same three, so the four groups
+# share one stretch centred under the centre, DRAM-cache channel west and memory channel east.
+set south_groups [list \
+    [concat dc_cmd_valid dc_cmd_ready [bus dc_cmd_data]] \
+    [concat dc_cpl_valid dc_cpl_ready [bus dc_cpl_data]] \
+    [concat mc_cmd_valid mc_cmd_ready [bus mc_cmd_data]] \
+    [concat mc_cpl_valid mc_cpl_ready [bus mc_cpl_data]]]
+set south_width [expr {([llength $south_groups] - 1) * $group_gap}]
+foreach group $south_groups {
+    set south_width [expr {$south_width + [group_width south $group]}]
+}
+set position [expr {$centre_middle - $south_width / 2.0}]
+foreach group $south_groups {
+    set position [expr {[place_group south $position $group] - $pin_pitch(south) + $group_gap}]
+}
+
+# Register port and BIST, west edge from its north corner. The register file and the BIST
+# engine sit in the north band over bank 0, so their pins face that band.
+set axi_groups [list \
+    [concat s_axi_awvalid s_axi_awready [bus s_axi_awaddr]] \
+    [concat s_axi_wvalid s_axi_wready [bus s_axi_wdata] [bus s_axi_wstrb]] \
+    [concat s_axi_bvalid s_axi_bready [bus s_axi_bresp]] \
+    {axi_clk axi_rst_n} \
+    [concat s_axi_arvalid s_axi_arready [bus s_axi_araddr]] \
+    [concat s_axi_rvalid s_axi_rready [bus s_axi_rdata] [bus s_axi_rresp]]]
+set position [expr {$die_height - $corner_clearance - $pin_pitch(west) / 2.0}]
+foreach group $axi_groups {
+    set position [place_group west $position $group]
+}
+place_group west [expr {$position + $pin_pitch(west) - $group_gap}] {mbist_en mbist_start mbist_done mbist_fail}
+
+# Scan, west edge at mid height. The chains are stitched from their scan_in pins to the nearest
+# flops after placement and end anywhere, so the middle of the edge keeps their first and last
+# wires shortest.
+set scan_ports [concat scan_mode scan_en [bus scan_in] [bus scan_out]]
+place_group west [expr {$die_height / 2.0 + [group_width west $scan_ports] / 2.0}] $scan_ports
+
+# Every signal port has its place in the plan above
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0 || [[lindex $bpins 0] getPlacementStatus] ni {FIRM LOCKED PLACED}} {
+        error "port [$bterm getName] has no place in the pin plan"
+    }
+}
 
 # Power grid: M1 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the pins.
 # M6 and M8 run the same way, so sparse M7 straps join them. Over the macros, M5 straps cross
