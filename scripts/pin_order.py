@@ -3,6 +3,7 @@
 
 import argparse
 import difflib
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -27,6 +28,28 @@ MACRO_NAME = re.compile(r"^g_bank\[([01])\]\.g_row\[([0-3])\]\.u_row\.u_ram(128|
 MACRO_MASTERS = {"128": "fakeram_256x128", "64": "fakeram_256x64"}
 MACRO_SIZES = {"128": "256x128", "64": "256x64"}
 GRID_UM = 0.0005
+
+# Interfaces, each one contiguous group along its edge, and the AXI4-Lite channels within theirs
+INTERFACES = [
+    ("mesh request", ["mesh_req_*"]),
+    ("mesh response", ["mesh_rsp_*"]),
+    ("core clock and reset", ["clk", "rst_n"]),
+    ("DRAM-cache command", ["dc_cmd_*"]),
+    ("DRAM-cache completion", ["dc_cpl_*"]),
+    ("memory command", ["mc_cmd_*"]),
+    ("memory completion", ["mc_cpl_*"]),
+    ("AXI4-Lite", ["s_axi_*", "axi_clk", "axi_rst_n"]),
+    ("BIST", ["mbist_*"]),
+    ("scan", ["scan_*"]),
+]
+CHANNELS = [
+    ("AXI4-Lite write address", ["s_axi_aw*"]),
+    ("AXI4-Lite write data", ["s_axi_w*"]),
+    ("AXI4-Lite write response", ["s_axi_b*"]),
+    ("AXI4-Lite clock and reset", ["axi_clk", "axi_rst_n"]),
+    ("AXI4-Lite read address", ["s_axi_ar*"]),
+    ("AXI4-Lite read data", ["s_axi_r*"]),
+]
 
 
 def unescape(name):
@@ -212,10 +235,71 @@ def bus_bit(name):
     return (match.group(1), int(match.group(2))) if match else (name, None)
 
 
+def group_of(name, groups):
+    base = bus_bit(name)[0]
+    for label, patterns in groups:
+        if any(fnmatch.fnmatchcase(base, pattern) for pattern in patterns):
+            return label
+    return None
+
+
+def ordered_edge(pins, edge):
+    axis, descending, _ = EDGES[edge]
+    return sorted((pin for pin in pins if pin["edge"] == edge), key=lambda pin: pin[axis], reverse=descending)
+
+
+def order_faults(pins):
+    """Buses out of ascending bit order along their edge, and interfaces or channels that interleave."""
+    faults = []
+    for pin in pins:
+        if group_of(pin["name"], INTERFACES) is None:
+            faults.append(f"pin {pin['name']} belongs to no interface")
+    for edge in EDGES:
+        ordered = ordered_edge(pins, edge)
+        _, _, direction = EDGES[edge]
+
+        buses = {}
+        for pin in ordered:
+            base, bit = bus_bit(pin["name"])
+            if bit is not None:
+                buses.setdefault(base, []).append(bit)
+        for base, bits in buses.items():
+            for first, second in zip(bits, bits[1:]):
+                if second <= first:
+                    faults.append(f"bus {base} is out of ascending bit order on the {edge} edge ({direction}): "
+                                  f"bit {second} follows bit {first}")
+                    break
+
+        for level, groups in (("interface", INTERFACES), ("channel", CHANNELS)):
+            labels = [group_of(pin["name"], groups) for pin in ordered]
+            for label in dict.fromkeys(label for label in labels if label is not None):
+                places = [index for index, other in enumerate(labels) if other == label]
+                between = [ordered[index]["name"] for index in range(places[0], places[-1] + 1)
+                           if labels[index] != label]
+                if between:
+                    faults.append(f"{level} {label} is interleaved with other pins on the {edge} edge, "
+                                  f"{between[0]} among them")
+    return faults
+
+
+def interface_rows(pins):
+    rows = []
+    for edge in EDGES:
+        axis, _, _ = EDGES[edge]
+        ordered = ordered_edge(pins, edge)
+        for label in dict.fromkeys(group_of(pin["name"], INTERFACES) for pin in ordered):
+            members = [pin for pin in ordered if group_of(pin["name"], INTERFACES) == label]
+            steps = {round(abs(second[axis] - first[axis]), 3) for first, second in zip(members, members[1:])}
+            pitch = f"{steps.pop():.3f}" if len(steps) == 1 else ""
+            rows.append([str(label), edge, ", ".join(sorted({pin["layer"] for pin in members})), str(len(members)),
+                         f"{members[0][axis]:.3f}", f"{members[-1][axis]:.3f}", pitch])
+    return rows
+
+
 def edge_runs(pins, edge):
     """Consecutive bits of one bus at one pitch and layer become one run."""
-    axis, descending, _ = EDGES[edge]
-    ordered = sorted((pin for pin in pins if pin["edge"] == edge), key=lambda pin: pin[axis], reverse=descending)
+    ordered = ordered_edge(pins, edge)
+    axis, _, _ = EDGES[edge]
     runs = []
     for pin in ordered:
         base, bit = bus_bit(pin["name"])
@@ -281,6 +365,9 @@ def pin_order_text(pins, supplies):
                      f"{ordered[-1][axis]:.3f} um.")
         lines.append("")
 
+    lines += table("Interfaces along each edge", ["Interface", "Edge", "Layer", "Pins", "First (um)", "Last (um)",
+                                                  "Pitch (um)"], interface_rows(pins))
+
     lines += table("Extent of each port along its edge", ["Port", "Edge", "Layer", "Pins", "From (um)", "To (um)"],
                    group_rows)
 
@@ -342,9 +429,16 @@ def main():
         print("PIN ORDER CHECK FAIL" if arguments.check else "PIN ORDER FAIL")
         return 1
 
+    faults = order_faults(pins)
+    for fault in faults:
+        print(f"error: {fault}")
+
     texts = {PIN_ORDER_FILE: pin_order_text(pins, supplies), MACRO_FILE: macro_text(macros)}
     out_dir = Path(arguments.out_dir)
     if not arguments.check:
+        if faults:
+            print("PIN ORDER FAIL")
+            return 1
         out_dir.mkdir(parents=True, exist_ok=True)
         for name, text in texts.items():
             (out_dir / name).write_text(text)
@@ -365,10 +459,11 @@ def main():
             print(f"  {line}")
         if len(diff) > 42:
             print(f"  ... {len(diff) - 42} more lines")
-    if differences:
+    if differences or faults:
         print("PIN ORDER CHECK FAIL")
         return 1
-    print(f"PIN ORDER CHECK PASS: {len(pins)} pins and {len(macros)} macros as committed")
+    print(f"PIN ORDER CHECK PASS: {len(pins)} pins and {len(macros)} macros as committed, every bus in ascending "
+          f"bit order and every interface in one group")
     return 0
 
 

@@ -8,6 +8,23 @@ The south edge has 168 pins on M5, 0.024 x 0.084 um each, with centres at y = 0.
 
 The west edge has 162 pins on M4, 0.084 x 0.024 um each, with centres at x = 0.042 um, from y = 175.308 to 84.012 um.
 
+.. table:: Interfaces along each edge
+
+   =====================  =====  =====  ====  ==========  =========  ==========
+   Interface              Edge   Layer  Pins  First (um)  Last (um)  Pitch (um)
+   =====================  =====  =====  ====  ==========  =========  ==========
+   mesh request           north  M5     62    116.892     128.604    0.192
+   core clock and reset   north  M5     2     129.564     129.756    0.192
+   mesh response          north  M5     26    130.716     135.516    0.192
+   DRAM-cache command     south  M5     66    108.540     124.140    0.240
+   DRAM-cache completion  south  M5     18    125.100     129.180    0.240
+   memory command         south  M5     66    130.140     145.740    0.240
+   memory completion      south  M5     18    146.700     150.780    0.240
+   AXI4-Lite              west   M4     108   175.308     154.764    0.192
+   BIST                   west   M4     4     153.804     153.228    0.192
+   scan                   west   M4     50    93.420      84.012     0.192
+   =====================  =====  =====  ====  ==========  =========  ==========
+
 .. table:: Extent of each port along its edge
 
    =======================  =====  =====  ====  =========  =======
