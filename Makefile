@@ -87,6 +87,7 @@ include tests/checks.mk
 include tests/paths.mk
 include tests/docs.mk
 include tests/views.mk
+include tests/ports.mk
 include tools/gatesim.mk
 include model/model.mk
 
