@@ -14,18 +14,32 @@ the Europa-TAG plan. The figures below are those of the layout of commit
 Pin order
 ---------
 
-North and south pins are on M5 and west pins on M4, and the east edge has
-none. The floorplan script fixes each group's stretch of its edge, and the pin
-placer then orders the pins within it by their connections. The bits of a bus
-are therefore not in sequence, and most buses are interleaved with other
-ports. The tables below give the order as laid out, with positions as pin
-centers in um from the die's lower left corner. A row is one pin, or a run of
-consecutive bits of one bus at one pitch, written ``name[a:b]`` from bit ``a``
-at the first position to bit ``b`` at the last.
+The mesh stop, the DRAM-cache controller and the memory controller mirror the
+pin order below at their own edges. It replaces the order of release 1.0, in
+which the pin placer ordered the pins within each edge's stretch and
+interleaved the buses, so a neighbour laid out against release 1.0 must change
+its pin order. Unlike the other figures in these notes, the order is that of
+the current floorplan script, not of run 08.
+
+Each interface is one group along its edge, and the AXI4-Lite channels are
+groups within it. Each bus runs in ascending bit order, west to east on the
+north and south edges and north to south on the west edge, and the valid and
+ready of its interface stand next to it. Pins are 0.192 um apart within an
+interface on the north and west edges and 0.240 um apart on the south edge,
+and adjacent interfaces are 0.96 um apart. North and south pins are on M5 and
+west pins on M4, and the east edge has none. The reasons for each stretch are
+given in the Europa-TAG plan, "Pins".
+
+The tables below give the order as laid out, with positions as pin centers in
+um from the die's lower left corner. A row is one pin, or a run of consecutive
+bits of one bus at one pitch, written ``name[a:b]`` from bit ``a`` at the
+first position to bit ``b`` at the last.
 
 The tables are generated from the floorplan's pin report and the placed DEF by
 ``make pin-order``. ``make pin-order-check`` runs in CI after placement and
-fails when the layout no longer gives exactly these tables.
+fails when the layout no longer gives exactly these tables, when a bus is out
+of ascending bit order, or when two interfaces or two AXI4-Lite channels
+interleave along an edge.
 
 .. include:: generated/pin_order.rst
 

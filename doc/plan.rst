@@ -287,27 +287,56 @@ the free M6 tracks. With a four-way mux at the read register it would be 74%.
 Pins
 ~~~~
 
-The mesh-stop pins lie on the north edge over the center, with ``clk`` and
-``rst_n`` in the middle of that group. The ``dc_`` and ``mc_`` pins lie on the
-south edge over the center, and AXI4-Lite, BIST and scan pins on the west
-edge. North and south pins are on M5 and west pins on M4. The floorplan script
-places ``clk`` at x = 129.564 um and ``rst_n`` at 129.756 um, gives the mesh
-pins a stretch of 10.1 um centered on them, the ``dc_`` and ``mc_`` pins the
-center's width less 2 um at each end, and the west pins the whole west edge.
-The pin placer orders the pins within each stretch, at one M5 or M4 track
-(0.096 um) apart where it can.
+The floorplan script places every port by name, one interface after another,
+in the order that the mesh stop, the DRAM-cache controller and the memory
+controller mirror at their own edges. Each bus runs in ascending bit order,
+west to east on the north and south edges and north to south on the west
+edge, and its valid and ready stand next to it. North and south pins are on M5
+and west pins on M4. Within an interface the pins are four tracks (0.192 um)
+apart on the north and west edges and five tracks (0.240 um) apart on the
+south edge, and adjacent interfaces are 0.96 um apart. Every pin keeps
+2 um clear of the die's corners.
 
-=====  ====  =====  ======================  ===========
-Edge   Pins  Layer  Span (um)               Length (um)
-=====  ====  =====  ======================  ===========
-north  90    M5     x = 124.62 to 134.70    10.1
-south  168   M5     x = 104.94 to 154.38    49.4
-west   162   M4     y = 2.03 to 175.31      173.3
-=====  ====  =====  ======================  ===========
+=====  ==============================  ====  =========================
+Edge   Interface                       Pins  Stretch (um)
+=====  ==============================  ====  =========================
+north  mesh request                    62    x = 116.89 to 128.60
+north  ``clk``, ``rst_n``              2     x = 129.56 to 129.76
+north  mesh response                   26    x = 130.72 to 135.52
+south  DRAM-cache command              66    x = 108.54 to 124.14
+south  DRAM-cache completion           18    x = 125.10 to 129.18
+south  memory command                  66    x = 130.14 to 145.74
+south  memory completion               18    x = 146.70 to 150.78
+west   AXI4-Lite                       108   y = 175.31 to 154.76
+west   BIST                            4     y = 153.80 to 153.23
+west   scan                            50    y = 93.42 to 84.01
+=====  ==============================  ====  =========================
 
-The order that the placer chose interleaves the bits of different buses, and
-is given in the Europa-TAG integration notes, "Pin order", generated from the
-layout.
+The stretches follow the data flow. The clock trunk starts at ``clk`` in the
+middle of the center's north edge, so ``clk`` and ``rst_n`` stay there. The
+ingress and the response merge lie below them at the north of the center, so
+the mesh request takes the stretch west of the clock and the mesh response the
+stretch east of it, with both handshakes nearest the clock.
+
+Each command channel carries requests from both banks' miss queues and from
+the victim engine, which sit side by side across the south of the center, and
+returns its completions to the same three units. Neither channel prefers a
+side, so the four south groups share one stretch under the middle of the
+center, the DRAM-cache channel to the west and the memory channel to the east,
+each command group ahead of its completions. At five tracks apart they cover
+42 um of the center's 53.6 um.
+
+The placer puts the AXI4-Lite slave at the west end of the north band, and the
+register file and the BIST engine at the east end of bank 0's part of that
+band, next to the center. The AXI4-Lite pins therefore take the top of the
+west edge, channel by channel (AW, W, B, then ``axi_clk`` and ``axi_rst_n``,
+then AR and R), with the BIST pins just below them. The scan chains start and
+end all over the die, so the scan pins sit in the middle of the west edge.
+
+The full order is given in the Europa-TAG integration notes, "Pin order",
+generated from the layout. ``make pin-order-check`` fails when it no longer
+matches the layout, when a bus is out of ascending bit order, or when two
+interfaces or two AXI4-Lite channels interleave along an edge.
 
 Timing
 ------
