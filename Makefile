@@ -59,7 +59,7 @@ $(BUILD)/stamps/gplace: $(FLOORPLAN) FORCE
 	$(call stamp,$(FLOORPLAN:.odb=.def) $(SDC) $(FLOW_SCRIPTS) flow/place.tcl,THREADS=$(THREADS))
 
 $(BUILD)/stamps/place: $(GPLACE) FORCE
-	$(call stamp,$(GPLACE:.odb=.def) $(SDC) $(FLOW_SCRIPTS) flow/place.tcl,THREADS=$(THREADS))
+	$(call stamp,$(GPLACE:.odb=.def) $(SDC) $(FLOW_SCRIPTS) flow/place.tcl flow/spares.tcl,THREADS=$(THREADS))
 
 $(BUILD)/stamps/picture: $(PLACE) FORCE
 	$(call stamp,$(PLACE:.odb=.def) flow/picture.tcl,)

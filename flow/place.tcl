@@ -1,5 +1,5 @@
-# Placement in two steps: global placement with the scan chains, then port buffers, repair,
-# legal placement and setup repair
+# Placement in two steps: global placement with the scan chains, then spare cells, port buffers,
+# repair, legal placement and setup repair
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
@@ -14,6 +14,7 @@ if {$::env(PLACE_STEP) eq "global"} {
     global_placement -timing_driven -density $placement_density
     stitch_scan_chains $out/scan_chains.rpt
 } else {
+    source [file join [file dirname [info script]] spares.tcl]
     buffer_ports
     repair_design
     detailed_placement

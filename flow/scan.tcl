@@ -405,9 +405,10 @@ proc restitch_scan_chains {report_file arrival_proc} {
             odb::dbInst_destroy $inst
         }
     }
+    # Spare flops (spare_*) have their inputs tied and stay off the chains
     set flops {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
             set si [$inst findITerm SI]
             if {[$si getNet] ne "NULL"} {
