@@ -54,7 +54,12 @@ def main():
     groups = defaultdict(list)
     macro_pins = defaultdict(set)
     unclocked = defaultdict(list)
+    spares = defaultdict(int)
     for corner, pin, kind, clock, late, early in rows:
+        # Spare flops (spare_*) have their clock tied low
+        if pin.startswith("spare_"):
+            spares[corner] += 1
+            continue
         if late is None or clock == "none":
             unclocked[corner].append(pin)
             continue
@@ -62,6 +67,8 @@ def main():
         if kind == "macro":
             macro_pins[corner].add(pin)
 
+    for corner, count in sorted(spares.items()):
+        print(f"{corner}: {count} spare flop clock pins (spare_*) left out")
     for corner, pins in sorted(unclocked.items()):
         violations.append(f"unclocked: {len(pins)} pins have no clock arrival at {corner}, e.g. {pins[0]}")
     for corner in arguments.corners:

@@ -31,6 +31,8 @@ PIN_EDGES = {
 }
 
 FLOP_CELL = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+# Spare cells for metal-only changes have their inputs tied and stay off the chains and scan_en
+SPARE = re.compile(r"^spare_")
 CLOCK_PINS = ("CLK",)
 EDGE_TOLERANCE_UM = 0.5
 GRID_UM = 0.001
@@ -329,7 +331,8 @@ def check_scan(design, macros, report):
             report.fail("scan chains", f"lengths {min(lengths)} to {max(lengths)} differ by more than {SCAN_BALANCE} flops")
 
     chained = {name for members in complete.values() for name in members}
-    flops = [name for name, component in components.items() if FLOP_CELL.match(component["master"])]
+    flops = [name for name, component in components.items()
+             if FLOP_CELL.match(component["master"]) and not SPARE.match(name)]
     plain = [name for name in flops if "SI" not in macros[components[name]["master"]]["pins"]]
     loose = [name for name in flops if name not in chained and name not in plain]
     if plain:
@@ -385,7 +388,10 @@ def check_scan_enable(design, macros, report):
             tree_cells += 1
             pending.append((following, depth + 1, inversions + ("INV" in master)))
 
-    scan_flops = [name for name, component in components.items() if "SI" in macros[component["master"]]["pins"]]
+    scan_flops = [name for name, component in components.items()
+                  if "SI" in macros[component["master"]]["pins"] and not SPARE.match(name)]
+    spares = sum(1 for name, component in components.items()
+                 if "SI" in macros[component["master"]]["pins"] and SPARE.match(name))
     missed = [name for name in scan_flops if name not in reached]
     inverted = [name for name, inversions in reached.items() if inversions % 2]
     if crowded:
@@ -394,7 +400,11 @@ def check_scan_enable(design, macros, report):
         report.fail("scan enable", f"{len(missed)} scan flops get no scan_en, e.g. {missed[0]}")
     if inverted:
         report.fail("scan enable", f"{len(inverted)} scan flops get scan_en inverted, e.g. {inverted[0]}")
-    report.note("scan enable", f"{len(reached)} scan flops behind {tree_cells} buffers and inverters")
+    spared = [name for name in reached if SPARE.match(name)]
+    if spared:
+        report.fail("scan enable", f"scan_en reaches {len(spared)} spare flops, e.g. {spared[0]}")
+    report.note("scan enable", f"{len(reached)} scan flops behind {tree_cells} buffers and inverters, "
+                f"{spares} spare flops (spare_*) left out")
 
 
 def check_layers(design, settings, flow_text, report):

@@ -16,10 +16,17 @@ NOT_COUNTED = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 
 
+# Spare cells for metal-only changes are not logic until a change uses them
+SPARE = re.compile(r"^spare_")
+
+
 def cell_counts(path):
+    """Cells by kit cell name, and the number of spare cells left out."""
     if path.endswith(".def"):
-        return Counter(component["master"] for component in read_def(path)["components"].values())
-    return netlist_cells(path, None)
+        components = read_def(path)["components"]
+        spares = sum(1 for name in components if SPARE.match(name))
+        return Counter(component["master"] for name, component in components.items() if not SPARE.match(name)), spares
+    return netlist_cells(path, None), 0
 
 
 def main():
@@ -28,7 +35,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        counts = cell_counts(arguments.design)
+        counts, spares = cell_counts(arguments.design)
     except (ReadError, OSError) as error:
         print(f"VIOLATION input: cannot check: {error}")
         print("VT CHECK FAIL")
@@ -46,7 +53,8 @@ def main():
         else:
             by_vt[VT_NAMES[match.group(1)]] += count
     total = sum(by_vt.values())
-    print(f"counted: every kit standard cell but fill, tap and decap ({skipped} left out, {macros} macros left out)")
+    print(f"counted: every kit standard cell but fill, tap, decap and spare cells ({skipped} left out, "
+          f"{spares} spare cells (spare_*) left out, {macros} macros left out)")
     print("cells: " + ", ".join(f"{vt} {count}" for vt, count in sorted(by_vt.items())) + f", total {total}")
     if total == 0:
         print("VIOLATION input: no standard cells found")

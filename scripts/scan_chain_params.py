@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 RECORD_LINE = re.compile(r"^chain\s+(\d+)\s+length\s+(\d+)\s+first\s+(\S+)\s+last\s+(\S+)\s+lockup\s+(\S+)\s*$")
-SCAN_FLOP = re.compile(r"^\s*SDFH\w+_ASAP7_75t_\w+\s+\S", re.M)
+SCAN_FLOP = re.compile(r"^\s*SDFH\w+_ASAP7_75t_\w+\s+(\S+)", re.M)
 
 
 def main():
@@ -30,7 +30,10 @@ def main():
         print(f"error: {arguments.record} does not number its chains from 0 without gaps")
         return 1
 
-    flops = len(SCAN_FLOP.findall(Path(arguments.netlist).read_text()))
+    # Spare flops (spare_*) have their inputs tied and are on no chain
+    names = SCAN_FLOP.findall(Path(arguments.netlist).read_text())
+    spares = sum(1 for name in names if name.startswith("spare_"))
+    flops = len(names) - spares
     count = len(lengths)
     ordered = [lengths[chain] for chain in range(count)]
     # Each scan flop passes on QN, so a chain of odd length inverts
@@ -44,7 +47,7 @@ def main():
         f"localparam bit [{count - 1}:0] CHAIN_INVERTS = {count}'b{inverts};\n"
         f"localparam int NETLIST_SCAN_FLOPS = {flops};\n")
     print(f"{count} chains of {min(ordered)} to {max(ordered)} flops, {sum(ordered)} in all; "
-          f"{flops} scan flops in {arguments.netlist}; written to {out}")
+          f"{flops} scan flops in {arguments.netlist}, {spares} spare flops left out; written to {out}")
     return 0
 
 
