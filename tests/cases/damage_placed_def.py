@@ -14,14 +14,22 @@ def main():
 
     macro = re.compile(r"^(\s*- \S+ fakeram_\w+ \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \)) F?N ;", re.M)
     pin = re.compile(r"^(\s*- mesh_req_valid \+ NET .*?\+ (?:FIXED|PLACED) \( -?\d+ )-?\d+( \) \w+ ;)", re.M | re.S)
-    scan_link = re.compile(r" \( \S+ SI \)")
-    scan_enable = re.compile(r" \( \S+ SE \)")
-    faults = [(macro, r"\1 S ;"), (pin, r"\g<1>0\2"), (scan_link, ""), (scan_enable, "")]
+    faults = [(macro, r"\1 S ;"), (pin, r"\g<1>0\2")]
     for pattern, replacement in faults:
         text, count = pattern.subn(replacement, text, count=1)
         if count != 1:
             print(f"error: {sys.argv[1]} has nothing that matches {pattern.pattern}")
             return 1
+
+    # The links are cut at chained scan flops. Clock gates have an SE pin too, and spare flops
+    # (spare_*) have theirs tied.
+    flops = {name for name in re.findall(r"^\s*- (\S+) SDFH\w+", text, re.M) if not name.startswith("spare_")}
+    for pin in ("SI", "SE"):
+        link = next((match for match in re.finditer(rf" \( (\S+) {pin} \)", text) if match.group(1) in flops), None)
+        if link is None:
+            print(f"error: {sys.argv[1]} has no scan flop {pin} pin on a net")
+            return 1
+        text = text[:link.start()] + text[link.end():]
 
     Path(sys.argv[2]).parent.mkdir(parents=True, exist_ok=True)
     Path(sys.argv[2]).write_text(text)
