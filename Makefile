@@ -97,7 +97,7 @@ SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
 .PHONY: bench mutants coverage early model-test ci signoff signoff-checks \
-	signoff-clock signoff-floorplan signoff-scan signoff-bist signoff-equivalence
+	signoff-clock signoff-floorplan signoff-spares signoff-scan signoff-bist signoff-equivalence
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bench
@@ -123,7 +123,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
-	$(MAKE) floorplan-check vt-check floorplan-selftest-placed
+	$(MAKE) floorplan-check vt-check floorplan-selftest-placed spares-check spares-selftest
 	$(MAKE) pin-order-check pin-order-selftest
 	$(MAKE) checks-selftest
 	$(MAKE) xcheck xcheck-selftest
@@ -140,8 +140,8 @@ signoff:
 	$(MAKE) -k views views-selftest signoff-checks || status=1; \
 	exit $$status
 
-signoff-checks: signoff-clock signoff-floorplan signoff-scan signoff-bist signoff-equivalence hold-cells xcheck \
-	worst-paths
+signoff-checks: signoff-clock signoff-floorplan signoff-spares signoff-scan signoff-bist signoff-equivalence hold-cells \
+	xcheck worst-paths
 
 signoff-clock:
 	$(MAKE) clock-check CLOCK_DEF=$(FINAL:.odb=.def) CLOCK_SPEF=$(FINAL:.odb=.spef)
@@ -149,6 +149,9 @@ signoff-clock:
 signoff-floorplan:
 	$(MAKE) floorplan-check vt-check PLACED_DEF=$(FINAL:.odb=.def)
 	$(MAKE) pin-order-check PIN_DEF=$(FINAL:.odb=.def)
+
+signoff-spares:
+	$(MAKE) spares-check spares-selftest SPARES_DEF=$(FINAL:.odb=.def)
 
 signoff-scan:
 	$(MAKE) scan-sim NETLIST_SIM=$(FINAL:.odb=.v) SCAN_RECORD=$(BUILD)/cts/scan_chains.rpt

@@ -13,8 +13,8 @@ CLOCK_SPEF ?=
 CLOCK_SDC ?= constraints/func.sdc
 EXPECT_FAILURE = python3 scripts/expect_failure.py
 
-.PHONY: floorplan-check vt-check clock-check hold-cells checks checks-selftest \
-	floorplan-selftest floorplan-selftest-placed vt-selftest clock-selftest hold-cells-selftest
+.PHONY: floorplan-check vt-check clock-check hold-cells spares-check checks checks-selftest \
+	floorplan-selftest floorplan-selftest-placed vt-selftest clock-selftest hold-cells-selftest spares-selftest
 
 # real outputs
 floorplan-check: $(PLACE)
@@ -25,6 +25,12 @@ floorplan-check: $(PLACE)
 vt-check: $(PLACE)
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_vt.py $(PLACED_DEF) 2>&1 | tee $(CHECKS)/vt.log
+
+# Spare cells by kind and cluster, their ties, open outputs and locks
+SPARES_DEF ?= $(PLACE:.odb=.def)
+spares-check: $(PLACE)
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_spares.py --def $(SPARES_DEF) --lef $(CHECK_LEF) 2>&1 | tee $(CHECKS)/spares.log
 
 # After the clock tree: one timing session a corner, then the limits over both
 clock-check:
@@ -46,7 +52,7 @@ hold-cells:
 		|| { tail -n 5 $(CHECKS)/hold_cells.log; exit 1; }
 	grep '^hold cells' $(CHECKS)/hold_cells.log
 
-checks: floorplan-check floorplan-selftest-placed vt-check xcheck
+checks: floorplan-check floorplan-selftest-placed vt-check spares-check spares-selftest xcheck
 
 # bad inputs: each target passes only when its check fails with the expected messages
 floorplan-selftest:
@@ -60,6 +66,12 @@ floorplan-selftest-placed: $(PLACE)
 	$(EXPECT_FAILURE) --expect tests/cases/floorplan_damaged.expected --log $(CHECKS)/selftest/floorplan_damaged.log -- \
 		python3 scripts/check_floorplan.py --def $(CHECKS)/selftest/damaged.def --lef $(CHECK_LEF) --netlist $(NETLIST) \
 		--flow $(CHECK_FLOW)
+
+# a copy of the DEF without cluster 05, with one spare unlocked, one input untied and one output wired
+spares-selftest: $(PLACE)
+	python3 tests/cases/damage_spares_def.py $(SPARES_DEF) $(CHECKS)/selftest/spares_damaged.def
+	$(EXPECT_FAILURE) --expect tests/cases/spares_damaged.expected --log $(CHECKS)/selftest/spares.log -- \
+		python3 scripts/check_spares.py --def $(CHECKS)/selftest/spares_damaged.def --lef $(CHECK_LEF)
 
 vt-selftest:
 	$(EXPECT_FAILURE) --expect tests/cases/vt_bad.expected --log $(CHECKS)/selftest/vt.log -- \
