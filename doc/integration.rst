@@ -295,6 +295,15 @@ The second stitch keeps each chain's length, and so its inversion, from the
 first. The flops in between, and so the first and last flops, follow the
 placement and the tree, and a new layout's scan record replaces this table.
 
+Spare cells
+-----------
+
+The block holds 560 spare cells for metal-only changes in 35 clusters on a 24
+um grid over the west strip, the center and the north and south bands (the
+Europa-TAG plan, "Spare cells"). Each is named ``spare_<cluster>_<kind>_<index>``,
+for example ``spare_07_nand2_1``, and its inputs are tied to the cluster's
+``spare_<cluster>_low`` or ``spare_<cluster>_high`` net.
+
 Hand-off views
 --------------
 

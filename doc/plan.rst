@@ -338,6 +338,61 @@ generated from the layout. ``make pin-order-check`` fails when it no longer
 matches the layout, when a bus is out of ascending bit order, or when two
 interfaces or two AXI4-Lite channels interleave along an edge.
 
+Spare cells
+~~~~~~~~~~~
+
+A logic fix after tape-out should need new metal masks only, so the block
+carries spare cells that such a fix can wire in. We size the set for a fix of a
+few dozen gates in any logic region, at about 1% of the cells. The place stage
+creates the spares after global placement, puts them on legal sites and locks
+them, ahead of port buffering and repair.
+
+The spares stand in clusters on a 24 um grid that starts 6 um from the west
+edge and 12 um from the south edge, so that one column runs down the middle of
+the west strip. A grid point is kept when it lies at least 4 um from every
+macro and outside the channels. That leaves 35 clusters, ten in each band, ten
+in the center and five in the west strip. Each cluster fills two rows eastward
+from its point, over about 3.6 um.
+
+=====  ===================  ======  ======
+Kind   Cell                 Count   Inputs
+=====  ===================  ======  ======
+nand2  NAND2x1              2       low
+nor2   NOR2x1               2       high
+inv    INVx2                3       low
+buf    BUFx2                2       low
+aoi22  AOI22x1              1       low
+oai22  OAI22x1              1       high
+mux    AO22x1               1       low
+flop   SDFHx1               2       low
+tie    TIELOx1 and TIEHIx1  1 each
+=====  ===================  ======  ======
+
+The kit has no 2-input mux, so the AO22 stands in for one, with one of the
+cluster's three inverters on its select. Every cell is LVT. A cluster holds 14
+gates and 2 tie cells, and the block 490 gates and 70 tie cells, 560 cells in
+all.
+
+Every input is tied to its cluster's TIELO or TIEHI cell. NOR2 and OAI22 inputs
+are tied high and all others low, which turns off the series transistor stacks
+and keeps the leakage lowest. Outputs are left open. The flops' clocks are tied
+low with their data, scan input and scan enable, so the spare flops are on no
+clock tree and no scan chain. The gates, the tie cells and the two tie nets of
+each cluster are dont_touch, so repair neither sizes nor removes them. The
+flops are not, because a dont_touch flop stops the tree builder, and their lock
+alone keeps them in place. A change that uses a spare flop must wire its clock
+and its scan pins as well.
+
+Instances are named ``spare_<cluster>_<kind>_<index>`` (``spare_07_nand2_1``),
+the tie cells ``spare_<cluster>_tie_low`` and ``spare_<cluster>_tie_high``, and
+their nets ``spare_<cluster>_low`` and ``spare_<cluster>_high``, so an ECO
+script finds every spare with ``get_cells spare_*``. Clusters are numbered by
+grid row from the south and then from west to east. ``make spares-check``
+counts the spares of the placed or final DEF by kind and cluster and fails on
+a shortfall, an input off its tie net, a connected output or a spare that is
+not fixed. The floorplan, clock, Vt and scan shift checks leave the spares out
+by that name and report how many they left out.
+
 Timing
 ------
 

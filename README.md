@@ -101,18 +101,18 @@ It runs, in order: `signoff run signoff/europa_tag.toml --only lock,design,bench
 mutants and coverage checks; the flow through placement (`make ci-flow place`), which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply; the equivalence proof of the placed, scan-stitched netlist against the RTL; `signoff run
---early` on the placed DEF; the floorplan, scan and Vt checks; the four-state reset simulation;
-the scan shift and BIST simulations of the placed netlist; the check of the generated pin order
-against the layout; and the reference model's tests. Each of the project's checks also runs on
-a bad input that must fail.
+--early` on the placed DEF; the floorplan, spare-cell, scan and Vt checks; the four-state reset
+simulation; the scan shift and BIST simulations of the placed netlist; the check of the generated
+pin order against the layout; and the reference model's tests. Each of the project's checks also
+runs on a bad input that must fail.
 
 `make signoff THREADS=8 SIGNOFF_JOBS=12` is the sign-off, outside CI (47 minutes in run 08).
 It builds every stage from the checkout to GDS, runs the whole sign-off command with `--record`,
 writes the hand-off views and reads them back against its results (each read-back also on a
 damaged view, `make views-selftest`), and then runs the clock check
 (insertion delay and skew to every flop and macro clock pin, one session a corner), the
-floorplan, pin-order, scan and Vt checks, the scan shift and BIST simulations of the routed
-netlist, the equivalence proof of the routed netlist, the hold cells by class, the four-state
+floorplan, pin-order, spare-cell, scan and Vt checks, the scan shift and BIST simulations of the
+routed netlist, the equivalence proof of the routed netlist, the hold cells by class, the four-state
 simulation and the excerpt of the worst paths with their class. The layout repeats exactly at a
 given thread count, and runs 06 to 08 used 8.
 
