@@ -20,13 +20,14 @@ ROUTED_PICTURE := $(BUILD)/final/$(TOP).png
 CTS := $(BUILD)/cts/$(TOP).odb
 GROUTE := $(BUILD)/grt/$(TOP).odb
 ROUTE := $(BUILD)/route/$(TOP).odb
+ECO := $(BUILD)/eco/$(TOP).odb
 FINAL := $(BUILD)/final/$(TOP).odb
 GDS := $(BUILD)/final/$(TOP).gds
 
 export THREADS MQ_DEPTH
 export SDC_FILE := $(SDC)
 
-.PHONY: synth floorplan gplace place picture routed-picture cts groute route final gds ci-flow FORCE
+.PHONY: synth floorplan gplace place picture routed-picture cts groute route eco final gds ci-flow FORCE
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 gplace: $(GPLACE)
@@ -36,6 +37,7 @@ routed-picture: $(ROUTED_PICTURE)
 cts: $(CTS)
 groute: $(GROUTE)
 route: $(ROUTE)
+eco: $(ECO)
 final: $(FINAL)
 gds: $(GDS)
 
@@ -73,8 +75,11 @@ $(BUILD)/stamps/groute: $(CTS) FORCE
 $(BUILD)/stamps/route: $(GROUTE) FORCE
 	$(call stamp,$(GROUTE:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/route.tcl,THREADS=$(THREADS))
 
-$(BUILD)/stamps/final: $(ROUTE) FORCE
-	$(call stamp,$(ROUTE:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/final.tcl,THREADS=$(THREADS))
+$(BUILD)/stamps/eco: $(ROUTE) FORCE
+	$(call stamp,$(ROUTE:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/eco.tcl flow/views.tcl,THREADS=$(THREADS))
+
+$(BUILD)/stamps/final: $(ECO) FORCE
+	$(call stamp,$(ECO:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/final.tcl,THREADS=$(THREADS))
 
 $(BUILD)/stamps/gds: $(FINAL) FORCE
 	$(call stamp,$(FINAL:.odb=.def) flow/gds.py,)
