@@ -6,6 +6,10 @@ set ::tree_skew_options {-max_skew 40}
 # Hold repair pads every end that meets hold narrowly unless told to repair missed ends alone
 set ::hold_repair_options {-hold_missed_only}
 
+# Hold repair on a routed block must not move or shrink the cells that are there, so that the
+# new cells are placed around them
+set ::eco_hold_options {-hold_missed_only -skip_cell_moves -skip_placing_again -skip_size_down}
+
 # Extraction prices only a sample of the nets exactly unless asked for all
 set ::extraction_options {-exact}
 

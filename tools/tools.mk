@@ -1,6 +1,6 @@
 # Tool invocations of the flow stages: gatesyn synthesizes, laypnr floorplans, places, builds
-# the clock trees and routes, KLayout writes the GDS, openroad draws the picture and ImageMagick
-# scales it down
+# the clock trees, routes and makes the hold ECO, KLayout writes the GDS, openroad extracts the
+# ECO's parasitics and draws the picture, and ImageMagick scales it down
 
 PNR := laypnr -exit
 
@@ -35,9 +35,22 @@ $(ROUTE): $(BUILD)/stamps/route
 	@mkdir -p $(@D)
 	DB_IN=$(GROUTE) STAGE_DIR=$(@D) ROUTE_STEP=detailed $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
+# The ECO is timed on openroad's extraction of the DEF before and after it, since the router
+# cannot read openroad's database and sign-off extracts the same way
+$(ECO): $(BUILD)/stamps/eco
+	@mkdir -p $(@D)/start
+	DEF_IN=$(ROUTE:.odb=.def) VIEW=spef VIEW_DIR=$(@D)/start openroad -no_init -no_splash -exit flow/views.tcl \
+		2>&1 | tee $(@D)/start/spef.log
+	DB_IN=$(ROUTE) SPEF_IN=$(@D)/start/$(TOP).spef STAGE_DIR=$(@D) ECO_STEP=repair $(PNR) flow/eco.tcl \
+		2>&1 | tee $(@D)/eco.log
+	DEF_IN=$(@D)/$(TOP).def VIEW=spef VIEW_DIR=$(@D) openroad -no_init -no_splash -exit flow/views.tcl \
+		2>&1 | tee $(@D)/spef.log
+	DB_IN=$@ SPEF_IN=$(@D)/$(TOP).spef STAGE_DIR=$(@D) ECO_STEP=report $(PNR) flow/eco.tcl \
+		2>&1 | tee $(@D)/eco_report.log
+
 $(FINAL): $(BUILD)/stamps/final
 	@mkdir -p $(@D)
-	DB_IN=$(ROUTE) STAGE_DIR=$(@D) $(PNR) flow/final.tcl 2>&1 | tee $(@D)/final.log
+	DB_IN=$(ECO) STAGE_DIR=$(@D) $(PNR) flow/final.tcl 2>&1 | tee $(@D)/final.log
 
 $(GDS): $(BUILD)/stamps/gds
 	klayout -zz -rd def_file=$(FINAL:.odb=.def) -rd gds_file=$@ -r flow/gds.py 2>&1 | tee $(@D)/gds.log
