@@ -71,3 +71,8 @@ reason = "completion bits 15 to 5 are reserved and ignored; only the 5-bit tag i
 what = "unread_input"
 names = ["s_axi_wdata[30]", "s_axi_wdata[29]", "s_axi_wdata[28]", "s_axi_wdata[27]", "s_axi_wdata[26]", "s_axi_wdata[25]", "s_axi_wdata[24]", "s_axi_wdata[23]", "s_axi_wdata[22]", "s_axi_wdata[21]", "s_axi_wdata[20]", "s_axi_wdata[19]", "s_axi_wdata[18]"]
 reason = "no register holds write-data bits 30 to 18 (Europa-TAG interface, Registers)"
+
+# The hold ECO starts from the routed layout, and final then adds only fill
+[frozen]
+start = "build/flow/route/europa_tag.def"
+keep = ["logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
