@@ -48,7 +48,11 @@ proc wire_shape {net} {
     if {$wire eq "NULL"} {
         return {}
     }
-    list [$wire length] [$wire count] [[$wire getBBox] ll] [[$wire getBBox] ur]
+    set shape {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        lappend shape [$wire getOpcode $i] [$wire getData $i]
+    }
+    return $shape
 }
 set start_wires {}
 foreach net [$block getNets] {
