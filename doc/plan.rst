@@ -613,6 +613,8 @@ Hold is met in this order through the flow:
    timing reads hold across the block's edge a few ps worse than the block
    alone. Only ends that miss that margin are repaired, and the kit's delay
    cells, which data paths may not use, serve there.
+5. The ECO stage repairs the routed block once more, on the parasitics that
+   sign-off extracts (see "Hold ECO").
 
 Repair works against the flow's constraints, in which the test pins are free
 (see "Modes and resets"), so that shift paths are repaired as well.
@@ -683,6 +685,60 @@ arrival at the port registers, so the path from the pin must cover the
 register's hold, the uncertainty and the margin, and any lateness of the
 register's clock behind that mean. All 57 cells are on inputs, 36 of them on
 ``mesh_req`` inputs, and none is on an output.
+
+Hold ECO
+~~~~~~~~
+
+The ``eco`` stage takes the routed database, repairs hold on sign-off's
+extraction, and hands the result to the final stage, which adds only fill. We
+need it because the routing stages repair on the router's own extraction,
+which gave 7% more wire capacitance than sign-off's on run 06's layout (83.6
+against 78.0 pF). Slower wires make hold look better, so run 08 was repaired
+to 10 ps and still signed off at +7.9 ps.
+
+The stage writes the SPEF from the routed DEF in openroad, exactly as the
+hand-off SPEF is made, and reads it for both corners. It then repairs every
+end that misses the margin at FF with delay cells, without trading setup for
+hold. The cells of the routed block are locked while the new ones are
+legalized, so none of them moves, and only the nets whose pins changed are
+routed again. The stage fails on any router violation or wiring fault. It
+extracts the result again, times it and prints the cells added and resized,
+the nets rerouted and the worst setup and hold slack before and after.
+
+The repair aims at 11 ps rather than 10. On the same SPEF the flow's timer
+reads the clock at the macros up to 0.7 ps earlier than sign-off does. On run
+08's worst path it gave the leaf buffer of the macro tree 19.23 ps of delay
+where sign-off gave 19.87 ps, and read the path at +8.6 ps against +7.9 ps.
+
+Sign-off compares the final layout with the routed DEF before the ECO
+(``[frozen]`` in the sign-off configuration). Logic, clock tree, pins, pin
+order, outline and placement must be unchanged, apart from new buffers and
+new sizes, and no cell of the start may move.
+
+On release 1.0's routed layout the stage added 27 delay cells (18 on scan
+shifts, 6 on macro inputs and 3 on input ports), turned 16 input port buffers
+into delay cells, moved no cell and rerouted 71 nets. It took about a minute
+and a half, most of it in the two extractions.
+
+.. table:: Hold ECO on release 1.0's routed layout
+
+   ====================================  ==========  =========
+   Figure                                Before      After
+   ====================================  ==========  =========
+   hold at FF, sign-off, every mode      +7.9 ps     +10.7 ps
+   setup at SS, sign-off, every mode     +120.2 ps   +120.2 ps
+   hold at FF, flow timer                +8.6 ps     +11.1 ps
+   setup at SS, flow timer               +119.6 ps   +119.6 ps
+   hold cells                            619         646
+   cells                                 47,251      47,278
+   cell area (um2)                       7,278.6     7,280.0
+   ====================================  ==========  =========
+
+The sign-off figures after the ECO come from its slack and electrical checks
+alone, and the frozen check passed with the counts above. The worst hold end
+is now a write-data input of bank 1's row 2 256x128 macro
+(``req_wdata_q[98]`` into ``wd_in[98]``). The whole sign-off was not run on
+this layout.
 
 Power grid
 ----------
