@@ -10,13 +10,13 @@ engine. It is one flat block, `europa_tag`, in ASAP7 at 900 MHz.
 
 ## Release 1.0
 
-Release 1.0 is the content of commit `1c53957`. `make signoff` on a clean checkout of it (run
-08) rebuilt the block to GDS, and the sign-off command gave SIGNOFF PASS. Every hand-off view was
+Release 1.0 is the content of commit `1c53957`. `make signoff` on a clean checkout of it (run 08)
+rebuilt the block to GDS, and the sign-off command gave SIGNOFF PASS. Every hand-off view was
 read back against it, and the project's own clock, floorplan, Vt, pin-order, scan shift, BIST,
-equivalence, hold-cell and four-state checks passed on the routed block. Later commits change
-only the README, the plan, the integration notes and the run records, which no build step or
-check reads. The RTL is frozen at commit `950126e` and the outline with it, and an RTL change
-now needs a reason from a report, a review or a failing test.
+equivalence, hold-cell and four-state checks passed on the routed block. The commits after it up
+to `8b1b2ce` change only the README, the plan, the integration notes and the run records, which
+no build step or check reads. The RTL is frozen at commit `950126e` and the outline with it, and
+an RTL change now needs a reason from a report, a review or a failing test.
 
 Release 1.0 closes these points:
 
@@ -72,11 +72,12 @@ macro.
 
 - The macros have typical-only timing and power views, so the slack through them, the power
   (100.61 mW) and the IR drop (2.15%) are estimates.
-- Sign-off reads hold at +7.9 ps, below the 10 ps to which the flow repairs it. The worst end is
-  a BIST collar input of a macro, which the flow's own timing of the routed block reads above
-  +9.2 ps. The likely cause is the flow's extraction, which gave 7% more wire capacitance than
-  sign-off's on run 06's layout; it was not traced further, and repairing on sign-off's
-  extraction was not tried.
+- Release 1.0 signs off with hold at +7.9 ps, below the 10 ps to which the flow repairs it,
+  because the routing stages repair on the router's extraction, which gave 7% more wire
+  capacitance than sign-off's on run 06's layout. The `eco` stage after routing now repairs on
+  sign-off's extraction. On release 1.0's layout it took sign-off's hold to +10.7 ps in every
+  mode with setup unchanged, as measured by sign-off's slack, electrical and frozen checks
+  alone (see "Hold ECO" in the plan). No whole sign-off has run with it yet.
 - 619 hold cells remain (run 08): 266 into macro inputs, 171 of them on the two macros whose clock
   leads their input flops least, since a larger lead would break the 80 ps skew limit; 171
   between functional flops on different leaves, most on the write-back history shift; 125 on
@@ -116,7 +117,7 @@ routed netlist, the equivalence proof of the routed netlist, the hold cells by c
 simulation and the excerpt of the worst paths with their class. The layout repeats exactly at a
 given thread count, and runs 06 to 08 used 8.
 
-Other targets: `make synth floorplan gplace place picture cts groute route final gds
+Other targets: `make synth floorplan gplace place picture cts groute route eco final gds
 routed-picture` (one database a stage under `build/flow/`, redone when the content of its inputs
 changes), `make views` (GDS, abstract LEF, Liberty at SS, FF and TT, netlist, SPEF and the SDC
 of each mode at SS and FF, in `build/flow/views/`, each read back; it needs the sign-off
