@@ -717,8 +717,9 @@ new sizes, and no cell of the start may move.
 
 On release 1.0's routed layout the stage added 27 delay cells (18 on scan
 shifts, 6 on macro inputs and 3 on input ports), turned 16 input port buffers
-into delay cells, moved no cell and rerouted 71 nets. It took about a minute
-and a half, most of it in the two extractions.
+into delay cells, moved no cell and rerouted 71 nets. It took 101 s with 8
+threads, 82 s of them in the two extractions, and gave the same DEF when run
+again.
 
 .. table:: Hold ECO on release 1.0's routed layout
 
