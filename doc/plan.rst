@@ -735,11 +735,13 @@ again.
    cell area (um2)                       7,278.6     7,280.0
    ====================================  ==========  =========
 
-The sign-off figures after the ECO come from its slack and electrical checks
-alone, and the frozen check passed with the counts above. The worst hold end
-is now a write-data input of bank 1's row 2 256x128 macro
-(``req_wdata_q[98]`` into ``wd_in[98]``). The whole sign-off was not run on
-this layout.
+The sign-off figures after the ECO come from its slack, electrical, frozen,
+placement and routing checks, which all passed, and the frozen check counted
+the changes above. The routed netlist was proved equal to the RTL again, and
+its scan shift and BIST simulations passed. The worst hold end is now a
+write-data input of bank 1's row 2 256x128 macro (``req_wdata_q[98]`` into
+``wd_in[98]``). The whole sign-off and the hand-off views were not run on this
+layout.
 
 Power grid
 ----------
