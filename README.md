@@ -76,8 +76,8 @@ macro.
   because the routing stages repair on the router's extraction, which gave 7% more wire
   capacitance than sign-off's on run 06's layout. The `eco` stage after routing now repairs on
   sign-off's extraction. On release 1.0's layout it took sign-off's hold to +10.7 ps in every
-  mode with setup unchanged, as measured by sign-off's slack, electrical and frozen checks
-  alone (see "Hold ECO" in the plan). No whole sign-off has run with it yet.
+  mode with setup unchanged, as measured by sign-off's slack, electrical, frozen, placement and
+  routing checks (see "Hold ECO" in the plan). No whole sign-off has run with it yet.
 - 619 hold cells remain (run 08): 266 into macro inputs, 171 of them on the two macros whose clock
   leads their input flops least, since a larger lead would break the 80 ps skew limit; 171
   between functional flops on different leaves, most on the write-back history shift; 125 on
