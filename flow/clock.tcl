@@ -136,10 +136,13 @@ while {[set axi_mean_ss [mean [flop_arrivals axi_clk ss]]] < $clk_mean_ss - 5.0}
 }
 puts "axi_clk delay cells: $delay_count, mean arrival [format %.1f $axi_mean_ss] ps against [format %.1f $clk_mean_ss] ps"
 
-# Macro clock pins. The 16 macros get a small tree of their own from the trunk's end, and
-# buffers at its root delay it until the macros lead their input flops by about 30 ps at the
-# fast corner, so that most of the 50 ps hold at their inputs is met by skew.
-set macro_lead 30.0
+# Macro clock pins. The 16 macros get a small tree of their own from the trunk's end, so that
+# they lead their input flops and most of the 50 ps hold at their inputs is met by skew. Each
+# ps of lead saves delay cells on some of the 3,648 macro inputs, so the lead is bounded by the
+# skew limit alone: buffers at the root delay the macros only while the skew at the slow corner,
+# from the earliest macro to the latest flop, is over 72 ps. The other 8 ps of the 80 ps limit
+# are kept for the routed tree.
+set skew_budget 72.0
 set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] macro_clock_root]
 place_on_row $macro_root [expr {$centre_x + 3.0}] $centre_y
 set macro_net [odb::dbNet_create $block macro_clock]
@@ -180,22 +183,44 @@ proc macro_lead {corner} {
     mean $leads
 }
 
-set clock_cells [list $trunk_north $trunk_centre $macro_root]
-set delay_count 0
-while {[macro_lead ff] > $macro_lead + 5.0} {
-    set delay [insert_buffer -load_pins [get_pins [$macro_root getName]/A] -buffer_cell $delay_cell \
-                   -buffer_name macro_clock_delay -net_name macro_clock_delay]
-    place_on_row $delay [expr {$centre_x + 3.0 + 0.5 * $delay_count}] [expr {$centre_y + 0.3}]
-    set_dont_touch [$delay getName]
-    lappend clock_cells $delay
-    incr delay_count
-    estimate_parasitics -placement
-    if {$delay_count > 20} {
-        error "the macros still lead their input flops by [macro_lead ff] ps"
+# Skew of clk at the slow corner over its flops and the macro clock pins
+proc slow_skew {} {
+    set arrivals [flop_arrivals clk ss]
+    foreach pin $::macro_clock_pins {
+        lappend arrivals [clock_arrival [get_pins [$pin getName]] ss]
     }
+    expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
+set clock_cells [list $trunk_north $trunk_centre $macro_root]
+puts "macro clock tree: skew [format %.1f [slow_skew]] ps at SS, mean lead [format %.1f [macro_lead ff]] ps at FF"
+
+# A delay buffer moves the macros by about 20 ps at SS, too coarse a step on its own, so the
+# root is first made weaker one size at a time, and each delay buffer starts the sizes again.
+set root_sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4 BUFx3 BUFx2}
+set root_size 0
+set delay_count 0
+while {[slow_skew] > $skew_budget} {
+    if {$root_size < [llength $root_sizes] - 1} {
+        incr root_size
+    } else {
+        set delay [insert_buffer -load_pins [get_pins [$macro_root getName]/A] -buffer_cell $delay_cell \
+                       -buffer_name macro_clock_delay -net_name macro_clock_delay]
+        place_on_row $delay [expr {$centre_x + 3.0 + 0.5 * $delay_count}] [expr {$centre_y + 0.3}]
+        set_dont_touch [$delay getName]
+        lappend clock_cells $delay
+        incr delay_count
+        set root_size 0
+        if {$delay_count > 20} {
+            error "the clock still spreads over [format %.1f [slow_skew]] ps at SS"
+        }
+    }
+    $macro_root swapMaster [[ord::get_db] findMaster [lindex $root_sizes $root_size]_ASAP7_75t_SL]
+    estimate_parasitics -placement
 }
 set_dont_touch [$macro_root getName]
-puts "macro clock delay cells: $delay_count"
+puts "macro clock root [[$macro_root getMaster] getName], delay cells: $delay_count, skew [format %.1f [slow_skew]] ps at SS,\
+    mean lead [format %.1f [macro_lead ff]] ps at FF"
 
 set report [open $out/macro_clocks.rpt w]
 puts $report "# macro input_flops flop_mean_ff flop_mean_ss macro_ff macro_ss lead_ff lead_ss"
