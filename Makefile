@@ -146,6 +146,7 @@ signoff:
 	exit $$status
 
 signoff-checks: signoff-clock signoff-floorplan signoff-spares signoff-scan signoff-bist signoff-equivalence hold-cells \
+	port-slack port-slack-selftest \
 	xcheck worst-paths
 
 signoff-clock:
