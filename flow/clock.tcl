@@ -138,7 +138,7 @@ puts "axi_clk delay cells: $delay_count, mean arrival [format %.1f $axi_mean_ss]
 
 # Macro clock pins. The 16 macros get a small tree of their own from the trunk's end, so that
 # they lead their input flops and most of the 50 ps hold at their inputs is met by skew. Each
-# ps of lead saves delay cells on some of the 3,648 macro inputs, so the lead is bounded by the
+# ps of lead saves delay cells on some of the 1,696 macro inputs, so the lead is bounded by the
 # skew limit alone: buffers at the root delay the macros only while the skew at the slow corner,
 # from the earliest macro to the latest flop, is over 72 ps. The other 8 ps of the 80 ps limit
 # are kept for the routed tree.
