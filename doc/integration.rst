@@ -9,7 +9,7 @@ BIST and scan on its west edge. These notes give what the chip team needs to
 place it, wire it and bring it up. The ports, formats and registers themselves
 are specified in the Europa-TAG interface, and the floorplan and clocking in
 the Europa-TAG plan. The figures below are those of the layout of commit
-``1c53957`` and of its sign-off, run 08.
+``cb925b6`` (release 1.1) and of its sign-off, run 09, unless a run is named.
 
 Pin order
 ---------
@@ -18,8 +18,8 @@ The mesh stop, the DRAM-cache controller and the memory controller mirror the
 pin order below at their own edges. It replaces the order of release 1.0, in
 which the pin placer ordered the pins within each edge's stretch and
 interleaved the buses, so a neighbour laid out against release 1.0 must change
-its pin order. Unlike the other figures in these notes, the order is that of
-the current floorplan script, not of run 08.
+its pin order. The order is that of the floorplan script, and run 09 was laid
+out with it.
 
 Each interface is one group along its edge, and the AXI4-Lite channels are
 groups within it. Each bus runs in ascending bit order, west to east on the
@@ -80,7 +80,7 @@ each macro cross. Signals use M1 to M7 only.
 
 Static drop at the typical corner (0.70 V), counted from the M9 pins with 3 mW
 for each macro, is 15.1 mV (2.15%) on ``VSS`` and 8.8 mV (1.25%) on ``VDD``,
-both over 256x64 macros of bank 1, in rows 3 and 2 (run 08). These are
+both over 256x64 macros of bank 1, in rows 3 and 2. These are
 estimates, because the macros have typical-only views. The block's limit is 3% per rail, and the
 drop from the chip's bumps to the M9 pins comes on top of it.
 
@@ -95,27 +95,27 @@ AXI4-Lite master must run on that same ``axi_clk``. In scan shift both run at
 The mesh stop and the two controllers are balanced to 350 ps of insertion at
 their port registers, and the block's own insertion to every flop and macro
 clock pin is at most 350 ps. The block's trees were measured on the routed
-design with its extracted wires, one timing session a corner (run 08).
+design with its extracted wires, one timing session a corner (run 09).
 
 ===========  ======  =====  ==========  ======================  ==============  =========
 Clock        Corner  Flops  Macro pins  Insertion, latest (ps)  Earliest (ps)   Skew (ps)
 ===========  ======  =====  ==========  ======================  ==============  =========
-``clk``      SS      9,073  16          254.2                   186.8           67.3
-``clk``      FF      9,073  16          174.6                   124.8           49.7
-``axi_clk``  SS      85     0           250.7                   247.6           3.1
-``axi_clk``  FF      85     0           153.4                   150.7           2.7
+``clk``      SS      9,073  16          263.9                   193.4           70.5
+``clk``      FF      9,073  16          178.9                   128.7           50.3
+``axi_clk``  SS      85     0           259.6                   257.8           1.8
+``axi_clk``  FF      85     0           157.1                   155.8           1.3
 ===========  ======  =====  ==========  ======================  ==============  =========
 
 The earliest ``clk`` sinks are macro clock pins, which are clocked ahead of
-their input flops on purpose, by 27.5 to 41.7 ps at FF (run 08). The insertion
+their input flops on purpose, by 31.0 to 39.5 ps at FF. The insertion
 and skew limits of the specification are 350 ps and 80 ps.
 
 Sign-off takes the mean clock arrival at the port registers as the reference
 of the port delays. It measured 227.6 ps for ``clk`` and 232.3 ps for
 ``axi_clk`` at SS, and 152.6 ps and 142.6 ps at FF, with every one of the 631
 ``clk`` and 84 ``axi_clk`` port registers within 10.6 ps of its clock's mean
-(run 08). These means are sign-off's own measure and read lower than the late
-arrivals of the table.
+(run 08, not measured again in run 09). These means are sign-off's own measure
+and read lower than the late arrivals of the table.
 
 The port budgets below count from that mean, so the block's registers must line
 up with those of its neighbours there. At SS the mean is 122 ps short of the
@@ -123,7 +123,7 @@ up with those of its neighbours there. At SS the mean is 122 ps short of the
 block's ``clk`` pin about 122 ps later than the neighbours' tree roots, or the
 difference comes out of the port budgets. The same delay goes ahead of
 ``axi_clk``, so that the two clocks stay edge-aligned at the pins. The block
-matches its ``axi_clk`` tree to ``clk`` inside, with eleven delay buffers at
+matches its ``axi_clk`` tree to ``clk`` inside, with twelve delay buffers at
 the ``axi_clk`` pin.
 
 Port timing
@@ -150,10 +150,11 @@ period, and the ``mesh_`` outputs are loaded with 10 fF. ``mbist_en``,
 ``scan_mode`` and ``scan_en`` are static and have no budget. Each reset input
 is bounded to one core period to the first flop of its synchronizer.
 
-In run 08 sign-off met these budgets with a worst setup slack of +121.8 ps at
-SS on an input (``dc_cmd_ready``) and +182.5 ps on an output
-(``scan_out[11]``), and a worst hold slack of +8.5 ps at FF on an input
-(``mesh_req_addr[11]``) and +37.8 ps on an output (``mesh_rsp_data[8]``).
+In run 09 sign-off met these budgets with a worst setup slack of +142.0 ps at
+SS on an input (``mesh_rsp_ready``) and +192.1 ps on an output
+(``mc_cpl_ready``), and a worst hold slack of +11.2 ps at FF on an input
+(``s_axi_wdata[6]``) and +44.0 ps on an output (``mesh_rsp_data[2]``). The
+worst slack of each interface in every mode is in the run 09 record.
 
 Slice selection
 ---------------
@@ -218,7 +219,7 @@ BIST
 ----
 
 A BIST run tests all 16 macros at the full clock in 2,564 core cycles on the
-routed netlist (run 08, against the limit of 12,000). The mesh stop should be
+routed netlist (against the limit of 12,000). The mesh stop should be
 idle before BIST mode is entered, because entering it drops traffic as a core
 reset does.
 
@@ -247,38 +248,38 @@ The block has 24 scan chains, chain ``i`` from ``scan_in[i]`` to
 the whole test and ``scan_en`` at 1 selects shift. ``mbist_en`` is held at 0.
 Shift runs at 100 MHz, with ``clk`` and ``axi_clk`` in phase.
 
-The chains as laid out in run 08 are listed below, from the flop nearest
+The chains as laid out in run 09 are listed below, from the flop nearest
 ``scan_in`` to the flop nearest ``scan_out``, each named by its register and
 bit.
 
-=====  =====  =======  ==================================================  =================================================
-Chain  Flops  Inverts  First flop                                          Last flop
-=====  =====  =======  ==================================================  =================================================
-0      382    no       ``g_bank[0].u_bank.read_word[0]``                   ``g_bank[0].u_miss_queue.fill_sent[3]``
-1      381    yes      ``g_bank[0].g_row[3].u_row.req_wdata_q[0]``         ``g_bank[0].g_row[0].u_row.req_wdata_q[64]``
-2      382    no       ``g_bank[0].u_miss_queue.g_entry[10].payload[13]``  ``g_bank[0].u_miss_queue.g_entry[9].payload[22]``
-3      382    no       ``g_bank[0].u_miss_queue.g_entry[10].payload[36]``  ``g_bank[0].u_miss_queue.g_entry[7].payload[32]``
-4      381    yes      ``g_bank[0].u_miss_queue.g_entry[10].payload[11]``  ``g_bank[0].u_miss_queue.g_entry[8].payload[39]``
-5      382    no       ``g_bank[0].g_row[3].u_row.req_wdata_q[177]``       ``g_bank[0].g_row[2].u_row.bist_ce_q``
-6      382    no       ``g_bank[0].u_bank.stage6_set[77]``                 ``g_bank[0].g_row[0].u_row.req_wdata_q[132]``
-7      381    yes      ``g_bank[1].u_bank.stage5_result[8]``               ``g_bank[0].g_row[0].u_row.req_wdata_q[158]``
-8      381    yes      ``u_ingress.g_queue[0].g_entry[3].stored[10]``      ``u_ingress.g_queue[1].g_entry[7].stored[31]``
-9      382    no       ``g_bank[0].u_bank.stage5_result[9]``               ``u_ingress.g_queue[1].g_entry[0].stored[22]``
-10     381    yes      ``g_bank[0].u_bank.stage1_pass[14]``                ``u_ingress.fifo[0][8]``
-11     382    no       ``g_bank[1].u_miss_queue.g_entry[0].payload[13]``   ``u_victim.dirty[30]``
-12     382    no       ``g_bank[1].u_miss_queue.g_entry[0].payload[17]``   ``u_cmd.fifo[5][58]``
-13     381    yes      ``g_bank[1].u_miss_queue.g_entry[0].payload[42]``   ``g_bank[1].u_bank.stage1_pass[44]``
-14     382    no       ``g_bank[1].u_miss_queue.corrected[4]``             ``g_bank[1].u_bank.read_word[10]``
-15     382    no       ``g_bank[1].u_miss_queue.g_entry[0].payload[32]``   ``g_bank[1].u_bank.read_word[103]``
-16     381    yes      ``g_bank[1].g_row[1].u_row.req_wdata_q[2]``         ``g_bank[1].u_bank.read_word[86]``
-17     382    no       ``u_ingress.g_queue[1].g_entry[2].stored[13]``      ``g_bank[1].u_bank.stage4_set[70]``
-18     382    no       ``g_bank[1].u_bank.stage5_result[90]``              ``u_ingress.g_queue[1].g_entry[0].stored[9]``
-19     381    yes      ``g_bank[1].u_bank.stage1_pass[17]``                ``u_ingress.g_queue[1].g_entry[0].stored[4]``
-20     381    yes      ``g_bank[1].u_miss_queue.g_entry[11].payload[8]``   ``g_bank[1].u_bank.stage4_set[125]``
-21     382    no       ``g_bank[1].u_miss_queue.g_entry[3].payload[7]``    ``g_bank[1].u_bank.stage4_set[60]``
-22     381    yes      ``g_bank[1].g_row[2].u_row.req_wdata_q[175]``       ``g_bank[1].u_bank.stage4_set[54]``
-23     382    no       ``u_regs.u_axi_slave.s_axi_rdata[14]``              ``g_bank[0].g_row[2].u_row.expect_read``
-=====  =====  =======  ==================================================  =================================================
+=====  =====  =======  =================================================  ==================================================
+Chain  Flops  Inverts  First flop                                         Last flop
+=====  =====  =======  =================================================  ==================================================
+0      382    no       ``g_bank[0].u_bank.stage3_pass[31]``               ``g_bank[0].u_bank.read_word[10]``
+1      381    yes      ``g_bank[0].u_bank.stage1_pass[32]``               ``g_bank[0].u_bank.read_word[89]``
+2      382    no       ``g_bank[0].u_miss_queue.g_entry[0].payload[18]``  ``u_cmd.dc_cmd_data[60]``
+3      382    no       ``g_bank[0].u_miss_queue.g_entry[0].payload[35]``  ``u_cmd.fifo[1][3]``
+4      381    yes      ``g_bank[0].u_miss_queue.g_entry[0].payload[9]``   ``g_bank[0].u_bank.stage5_pass[57]``
+5      382    no       ``g_bank[0].g_row[0].u_row.expect_read``           ``g_bank[0].u_bank.read_word[179]``
+6      382    no       ``g_bank[0].u_miss_queue.g_entry[6].payload[11]``  ``g_bank[0].u_bank.stage2_pass[23]``
+7      381    yes      ``g_bank[0].g_row[0].u_row.req_wdata_q[163]``      ``u_regs.uncorrectable_count[14]``
+8      381    yes      ``g_bank[0].u_miss_queue.g_entry[0].payload[10]``  ``g_bank[0].u_bank.stage4_pass[36]``
+9      382    no       ``g_bank[0].u_bank.history1_set[162]``             ``u_ingress.g_queue[0].g_entry[5].stored[18]``
+10     381    yes      ``u_ingress.g_queue[0].g_entry[3].stored[35]``     ``u_ingress.g_queue[0].g_entry[0].stored[7]``
+11     382    no       ``g_bank[1].u_miss_queue.g_entry[7].payload[18]``  ``g_bank[1].u_miss_queue.g_entry[11].payload[12]``
+12     382    no       ``g_bank[1].u_miss_queue.g_entry[0].payload[25]``  ``u_cmd.fifo[7][51]``
+13     381    yes      ``g_bank[1].u_miss_queue.g_entry[0].payload[46]``  ``g_bank[1].u_bank.stage5_result[76]``
+14     382    no       ``g_bank[1].u_miss_queue.g_entry[1].payload[16]``  ``g_bank[1].u_miss_queue.g_entry[11].payload[20]``
+15     382    no       ``g_bank[1].u_miss_queue.g_entry[1].payload[35]``  ``g_bank[1].u_miss_queue.g_entry[11].payload[34]``
+16     381    yes      ``g_bank[1].u_bank.read_word[24]``                 ``g_bank[1].g_row[3].u_row.req_wdata_q[2]``
+17     382    no       ``u_ingress.g_queue[1].g_entry[0].stored[39]``     ``g_bank[0].u_bank.stage1_pass[59]``
+18     382    no       ``g_bank[1].u_bank.stage6_set[75]``                ``u_ingress.g_queue[0].g_entry[7].stored[33]``
+19     381    yes      ``u_ingress.g_queue[1].g_entry[0].stored[34]``     ``u_ingress.g_queue[1].g_entry[7].stored[9]``
+20     381    yes      ``g_bank[1].u_miss_queue.g_entry[0].payload[5]``   ``g_bank[1].u_bank.stage5_set[67]``
+21     382    no       ``g_bank[1].u_miss_queue.g_entry[10].payload[0]``  ``g_bank[1].g_row[3].u_row.req_wdata_q[183]``
+22     381    yes      ``g_bank[1].g_row[2].u_row.req_wdata_q[178]``      ``g_bank[1].g_row[3].u_row.req_wdata_q[139]``
+23     382    no       ``u_regs.u_axi_slave.s_axi_rdata[31]``             ``g_bank[0].g_row[2].u_row.bist_addr_q[7]``
+=====  =====  =======  =================================================  ==================================================
 
 The kit's scan flop passes the chain on its inverted output, so a chain of an
 odd number of flops delivers the complement of what was shifted in. Chain 23
@@ -287,7 +288,7 @@ lockup latch (``scan_lockup_23``) clocked by ``axi_clk``, so ``scan_in[23]``
 is timed on ``axi_clk``. The macros are black boxes to scan and are bounded by
 scan flops on their inputs and read registers. A shift simulation of the
 routed netlist through all 24 chains, with these lengths and inversions,
-passes (run 08).
+passes (run 09).
 
 The chains are stitched by place after global placement and stitched again by
 clock leaf after the clock tree, as the Europa-TAG plan describes under "Scan".

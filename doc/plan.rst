@@ -15,9 +15,10 @@ This document is the specification of the implementation. Everything seen at
 the ports and registers, with the address and set formats, the SEC-DED code,
 the ordering rules and the reset behaviour, is in the Europa-TAG interface and
 is not repeated here. The budgets below were first estimated from the kit's
-LEF and Liberty files. Measured figures come from run 08, in which ``make
-signoff`` rebuilt commit ``1c53957`` from a clean checkout and the sign-off
-gave SIGNOFF PASS, and each names the run. The macros have only a typical
+LEF and Liberty files. Measured figures come from run 08 (release 1.0, commit
+``1c53957``) and run 09 (release 1.1, commit ``cb925b6``), in each of which
+``make signoff`` rebuilt the commit from a clean checkout and the sign-off gave
+SIGNOFF PASS, and each figure names its run. The macros have only a typical
 timing view, so figures that rest on them are estimates at every corner,
 measured ones included.
 
@@ -474,34 +475,38 @@ What is left inside is the period less the outside delay, the uncertainty
 and, for inputs, the setup. The port registers sit in the band behind their
 pins, within about 25 um. In run 08 the worst input had +121.8 ps of setup
 slack at SS and the worst output +182.5 ps, and every one of the 631 ``clk``
-port registers was clocked within 10.6 ps of their mean arrival.
+port registers was clocked within 10.6 ps of their mean arrival. In run 09,
+with the pin plan of release 1.1, the worst input had +142.0 ps
+(``mesh_rsp_ready``) and the worst output +192.1 ps.
 
 Measured margins
 ~~~~~~~~~~~~~~~~
 
 The figures here come from the five worst setup paths at SS and hold paths at
-FF of each mode in run 08's sign-off reports. The functional and BIST modes
+FF of each mode in run 09's sign-off reports. The functional and BIST modes
 have the same worst paths.
 
-Setup has about 120 ps of margin, a ninth of the period, and two path classes
-set it. The worst path, at +120.2 ps, is the correction and compare stage of
-bank 0, from bit 98 of the read register through 19 stages of syndrome trees
-and correction to the corrected flag. The ``dc_cmd_ready`` input follows at
-+121.8 ps into the count of the command FIFO. It has 555 ps of the period
-outside the block and spends 334.7 ps in 10 stages of the count logic inside.
-Then come the uncorrectable flags of both banks at +127.4 and +128.5 ps, after
-18 and 20 stages, and the forwarding into the lookup result at +135.0 ps. No
-path of the read stage is among the five. The ``axi_clk`` paths keep at least
-+569.2 ps. In shift mode the worst setup path is the 1,111 ps bound on the
-``rst_n`` input, at +367.6 ps.
+Setup has about 140 ps of margin, an eighth of the period, and three path
+classes set it within 5 ps. The worst path, at +140.7 ps, is bank 0's
+write-back forwarding into the lookup result, from ``stage4_forward[1]``
+through 23 stages to ``stage5_result[17]``. The ``mesh_rsp_ready`` input
+follows at +142.0 ps into the count of the ingress FIFO. It has 445 ps of the
+period outside the block and spends 430.7 ps in 12 stages inside. The error
+counters of the register file follow at +142.9 and +144.3 ps, fed from the
+miss-queue valid bits of bank 1. The ``axi_clk`` paths keep at least +647.3 ps.
+In shift mode the worst setup path is the 1,111 ps bound on the ``rst_n``
+input, at +488.7 ps. Run 08's worst path, bank 0's correction stage at
++120.2 ps, is no longer among the five. The pin plan moved the worst setup by
+up to 40 ps between variants that differ only in pin pitch, with the worst
+paths inside the banks, so this margin depends on the placement more than on
+any one path class.
 
-Hold has 7.9 to 9.1 ps of margin in all five paths of every mode, around the
-10 ps to which the flow repairs it (see "Hold"), so the repair target sets it
-and no path class does. The worst path, at +7.9 ps, runs from a BIST address
-flop of bank 0's row 3 through its collar mux into the 256x64 macro, and has
-no hold cell. The others are ``mesh_req_addr`` inputs (+8.5 and +8.8 ps), an
-``s_axi_wstrb`` input on ``axi_clk`` (+9.0 ps) and a scan shift out of a row 3
-write-data flop of bank 1 (+9.1 ps).
+Hold has 11.1 to 11.2 ps of margin in all five paths of every mode, at the
+11 ps to which the ECO stage repairs it on sign-off's extraction (see "Hold
+ECO"), so the repair target sets it and no path class does. The worst paths
+run from ``stage3_pass[36]`` to ``stage4_pass[36]`` and from
+``history1_set`` to ``history2_set`` in bank 1, and from ``s_axi_wdata`` and
+``s_axi_awaddr`` inputs on ``axi_clk``.
 
 Clocking
 --------
@@ -566,21 +571,37 @@ reaches its sinks between 186.8 and 254.2 ps at SS and between 124.8 and
 174.6 ps at FF, so the insertion keeps 95.8 ps of margin under 350 ps and the
 skew of 67.3 ps keeps 12.7 ps under 80 ps. The skew at FF is 49.7 ps. The
 earliest sinks are macro clock pins, and the skew is mostly their planned lead.
+In run 09 ``clk`` reaches its sinks between 193.4 and 263.9 ps at SS and
+between 128.7 and 178.9 ps at FF, with 70.5 ps of skew at SS and 50.3 ps at FF,
+since the macro lead now takes the skew as near the limit as the clock stage's
+estimate allows (see below). The tree table above is run 08's and was not
+counted again for run 09.
 
 Each macro needs 50 ps of hold on every input (55 ps with the derate) plus
 8 ps of hold uncertainty. Its input flops give about 30 ps of clock to output
 at FF and the collar mux about 15 ps, so the natural path is about 45 ps
 against 63 ps needed. We therefore take the macro clock pins off before the
 register tree is built and give them their own tree from the trunk's end, with
-its BUFx12f root 3 um east of the trunk's center buffer. Delay buffers at that
-root would hold the macros back until they lead their input flops by about
-30 ps at FF. Hold then needs 33 ps and has about 12 ps to spare, which saves
-one or two delay cells on each of the 1,696 macro inputs. The offset stays
-within the 80 ps skew limit, and the read stage gains it. In run 08 the macro
-tree needed no delay buffers, and each macro led the mean of its input flops by
-27.5 to 41.7 ps at FF and 44.8 to 60.4 ps at SS, as the clock stage estimated
-them before routing. That lead proved too small for most macros once hold was
-repaired with a margin, and "Hold" gives the cells that it cost. The macros'
+its root 3 um east of the trunk's center buffer. Every ps by which the macros
+lead their input flops is a ps of hold that no delay cell on the 1,696 macro
+inputs has to give, and the lead widens the skew, which at SS runs from the
+earliest macro to the latest flop. The skew limit therefore bounds the lead,
+and nothing else does. The clock script holds the macros back only while its
+estimate of that skew is over 72 ps, keeping 8 ps of the 80 ps limit for the
+routed tree. It first weakens the root one size at a time from BUFx12f, since
+a delay buffer moves the macros by about 22 ps at SS, and adds a delay buffer
+only when the sizes run out.
+
+Up to run 08 the rule was a lead of about 30 ps at FF, with a delay buffer at
+the root whenever the mean lead exceeded 35 ps. Run 08's tree needed none and
+led by 27.5 to 41.7 ps. With the pin plan and the spare cells of release 1.1
+the tree led by 39.6 ps, so one delay buffer went in and took the lead to
+26.3 ps, and the routed block then carried 1,099 macro-input hold cells
+against 266. Under the skew bound, run 09's tree has a BUFx10 root and no
+delay buffer. The estimate before routing was 71.6 ps of skew at SS with a
+mean lead of 36.5 ps at FF, and each macro led the mean of its input flops by
+31.0 to 39.5 ps at FF and 51.2 to 58.2 ps at SS. The routed skew was 70.5 ps
+at SS. The macros'
 read outputs change at least 196 ps after their clock, so the read registers
 need no hold repair.
 
@@ -591,7 +612,8 @@ AXI4-Lite handshake flops in the west strip and the scan lockup latch. Delay
 buffers at its pin bring the mean arrival at its flops to that of the ``clk``
 flops at SS, so that paths between the domains see no offset. Run 08 needed 11
 of them, and measured ``axi_clk`` at 247.6 to 250.7 ps at SS and 150.7 to
-153.4 ps at FF. In shift mode both clocks run at 10 ns in phase.
+153.4 ps at FF. Run 09 needed 12, and measured 257.8 to 259.6 ps at SS and
+155.8 to 157.1 ps at FF. In shift mode both clocks run at 10 ns in phase.
 
 Hold
 ~~~~
@@ -628,6 +650,10 @@ that the routed block did not need, most of them on the macro inputs. The
 design after the clock stage holds 443 hold cells in run 08 against 1,193 in
 run 07. The routed block of run 08 has 619 hold cells, and it signed off with
 +7.9 ps of hold at FF, on a BIST address input of bank 0's row 3 256x64 macro.
+Run 09 is release 1.1. Its macro tree leads by as much as the skew limit
+allows (see "Clocking"), which took the macro-input cells to 66, and its ECO
+stage added 38 cells on sign-off's extraction. It has 367 hold cells and
+signed off with +11.1 ps of hold at FF in every mode.
 
 ``make signoff`` counts the hold cells by the class of the worst hold path
 through each at FF, on the routed wires and the flow's constraints. The run 06
@@ -635,15 +661,15 @@ column was counted afterwards by the same script on run 06's routed design.
 
 .. table:: Hold cells by class
 
-   ===================  ======  ======  ======
-   Class                Run 06  Run 07  Run 08
-   ===================  ======  ======  ======
-   scan shift           2,513   126     125
-   macro input          962     1,000   266
-   flop to flop         225     185     171
-   input port           63      58      57
-   total                3,763   1,369   619
-   ===================  ======  ======  ======
+   ===================  ======  ======  ======  ======
+   Class                Run 06  Run 07  Run 08  Run 09
+   ===================  ======  ======  ======  ======
+   scan shift           2,513   126     125     157
+   macro input          962     1,000   266     66
+   flop to flop         225     185     171     81
+   input port           63      58      57      63
+   total                3,763   1,369   619     367
+   ===================  ======  ======  ======  ======
 
 Scan shift. In run 06 the chains passed from one clock leaf to another 4,590
 times and came back 3,550 times to a leaf that they had left, and about half
@@ -668,7 +694,10 @@ and 27.9 ps, took 171 of them, and the 256x128 macro of bank 0's row 3, which
 leads by 41.7 ps, took 24, as in run 07. On the routed wires the worst hold
 path through each cell keeps 22.9 to 47.0 ps, 12.9 ps or more beyond what
 repair asks for. A larger lead would widen the skew, which at SS runs from the
-earliest macro to the latest flop and is already 67.3 ps of the 80 ps allowed.
+earliest macro to the latest flop and was 67.3 ps of the 80 ps allowed. Run 09
+takes the lead as far as the skew limit allows. Its macros lead by 31.0 to
+39.5 ps at FF, the routed skew at SS is 70.5 ps, and the macro inputs keep 66
+hold cells.
 
 Flop to flop. 108 of the 171 cells (131 of 185 in run 07 and 121 of 225 in
 run 06) sit on the shift from ``history1_set`` to ``history2_set`` in each
@@ -719,29 +748,27 @@ On release 1.0's routed layout the stage added 27 delay cells (18 on scan
 shifts, 6 on macro inputs and 3 on input ports), turned 16 input port buffers
 into delay cells, moved no cell and rerouted 71 nets. It took 101 s with 8
 threads, 82 s of them in the two extractions, and gave the same DEF when run
-again.
+again. On run 09, release 1.1, it added 38 cells, resized 10, moved none and
+rerouted 88 nets, and the whole sign-off passed on the result.
 
-.. table:: Hold ECO on release 1.0's routed layout
+.. table:: Hold ECO on release 1.0's layout and in run 09
 
-   ====================================  ==========  =========
-   Figure                                Before      After
-   ====================================  ==========  =========
-   hold at FF, sign-off, every mode      +7.9 ps     +10.7 ps
-   setup at SS, sign-off, every mode     +120.2 ps   +120.2 ps
-   hold at FF, flow timer                +8.6 ps     +11.1 ps
-   setup at SS, flow timer               +119.6 ps   +119.6 ps
-   hold cells                            619         646
-   cells                                 47,251      47,278
-   cell area (um2)                       7,278.6     7,280.0
-   ====================================  ==========  =========
+   ====================================  ==========  =========  ==========  =========
+   Figure                                1.0 before  1.0 after  Run 09      Run 09
+                                                                before      after
+   ====================================  ==========  =========  ==========  =========
+   hold at FF, sign-off, every mode      +7.9 ps     +10.7 ps   not run     +11.1 ps
+   setup at SS, sign-off, every mode     +120.2 ps   +120.2 ps  not run     +140.7 ps
+   hold at FF, flow timer                +8.6 ps     +11.1 ps   +8.3 ps     +11.1 ps
+   setup at SS, flow timer               +119.6 ps   +119.6 ps  +132.1 ps   +132.1 ps
+   cells                                 47,251      47,278     46,998      47,036
+   ====================================  ==========  =========  ==========  =========
 
-The sign-off figures after the ECO come from its slack, electrical, frozen,
-placement and routing checks, which all passed, and the frozen check counted
-the changes above. The routed netlist was proved equal to the RTL again, and
-its scan shift and BIST simulations passed. The worst hold end is now a
-write-data input of bank 1's row 2 256x128 macro (``req_wdata_q[98]`` into
-``wd_in[98]``). The whole sign-off and the hand-off views were not run on this
-layout.
+On release 1.0's layout the sign-off figures after the ECO come from its slack,
+electrical, frozen, placement and routing checks, and the routed netlist was
+proved equal to the RTL again. Run 09's come from the whole sign-off. Its
+worst hold end after the ECO is ``stage3_pass[36]`` to ``stage4_pass[36]`` of
+bank 1, which both timers read at +11.1 ps.
 
 Power grid
 ----------

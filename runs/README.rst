@@ -116,6 +116,19 @@ tree up to run 03 and propagated after it. Cells exclude taps, fill and macros.
      - 47,251
      - 7,279
      - ``08_release.rst``
+   * - 09
+     - ``cb925b6``
+     - release 1.1: pin plan, spare cells, hold ECO; GDS, whole sign-off, views read back and own
+       checks (``make signoff``)
+     - 12
+     - +140.7
+     - 0
+     - +11.1
+     - 3 tracks (none short)
+     - 0
+     - 47,036
+     - 7,271
+     - ``09_release_1_1.rst``
 
 RTL freeze
 ----------

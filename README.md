@@ -8,27 +8,37 @@ engine. It is one flat block, `europa_tag`, in ASAP7 at 900 MHz.
 
 ![routed europa_tag](runs/routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the content of commit `1c53957`. `make signoff` on a clean checkout of it (run 08)
-rebuilt the block to GDS, and the sign-off command gave SIGNOFF PASS. Every hand-off view was
-read back against it, and the project's own clock, floorplan, Vt, pin-order, scan shift, BIST,
-equivalence, hold-cell and four-state checks passed on the routed block. The commits after it up
-to `8b1b2ce` change only the README, the plan, the integration notes and the run records, which
-no build step or check reads. The RTL is frozen at commit `950126e` and the outline with it, and
-an RTL change now needs a reason from a report, a review or a failing test.
+Release 1.1 is the content of commit `cb925b6`. `make signoff` on a clean checkout of it (run 09)
+rebuilt the block to GDS, and the sign-off command gave SIGNOFF PASS, its frozen check included.
+Every hand-off view was read back against it, and the project's own checks passed on the routed
+block: clock, floorplan, Vt, pin order, spare cells, scan shift, BIST, equivalence, hold cells,
+port slack and four-state. Later commits change only the README, the plan, the integration notes
+and the run records, which no build step or check reads. The RTL is still frozen at commit
+`950126e` and the outline with it.
 
-Release 1.0 closes these points:
+What changed from release 1.0:
 
-- The outline is held at the frozen 248.400 x 177.390 um by the floorplan script, its check and
-  the sign-off limits.
-- The scan chains are ordered again by clock leaf after the tree, and the clock stage mends only
-  the hold ends that miss the margin. Together these took the hold cells from 3,763 to 619.
-- The worst paths of each mode are on record with their class, in
-  [runs/08_release.rst](runs/08_release.rst).
-- The bench's directed queue cases no longer depend on the allocation order.
-- The pin order and the BIST fail-bit map are generated from the layout and checked against it.
-- `make views` reads every view back.
+- The pin order is new. The floorplan script places every port by name: each interface is one
+  group, each bus runs in ascending bit order with its valid and ready beside it, and each group
+  faces the logic that it serves. The mesh stop, the DRAM-cache controller and the memory
+  controller must mirror the order given in the integration notes, which replaces release 1.0's.
+  `make pin-order-check` fails on a bus out of bit order and on interleaved groups.
+- The block carries 560 spare cells for metal-only changes, in 35 locked clusters on a 24 um
+  grid, each with NAND2, NOR2, inverters, buffers, AOI22, OAI22, AO22 (as the mux) and scan flops,
+  all inputs tied. `make spares-check` counts them in the routed DEF.
+- A hold ECO stage (`make eco`) follows routing. It repairs hold on the parasitics that sign-off
+  extracts, places the new cells without moving any other and routes them incrementally.
+  Sign-off's `[frozen]` check proves that it changed only what an ECO may (38 cells added, 10
+  resized, none moved, 88 nets rerouted). Hold at sign-off rose from +7.9 to +11.1 ps.
+- The macro clock tree now leads the macros' input flops by as much as the 80 ps skew limit
+  allows, keeping 8 ps for the routed tree, in place of a fixed 30 ps lead. The hold cells fell
+  from 619 to 367.
+
+Run 09's record, with the port slack of each interface before and after the pin plan, is
+[runs/09_release_1_1.rst](runs/09_release_1_1.rst). Release 1.0 (commit `1c53957`, run 08) is
+described in [runs/08_release.rst](runs/08_release.rst).
 
 What stays open is listed under "Known limits". The figures below name the commit and the run
 that produced them, and the run records are in [runs/](runs/README.rst).
@@ -45,52 +55,55 @@ macro.
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty, every mode | slack >= 0 at 1.111 ns | +120.2 ps | `1c53957`, run 08 (sign-off) |
-| hold at FF, 8 ps uncertainty, every mode | slack >= 0 | +7.9 ps (shift mode too) | `1c53957`, run 08 (sign-off) |
-| uncontended hit latency | <= 7 cycles | 7 (also with the miss queue full) | `1c53957`, run 08 (bench) |
-| sustained address-interleaved hits | >= 666 lookups per kcycle | 1000 | `1c53957`, run 08 (bench) |
-| single-bit tag errors | none reaches a response | none in `test=ecc` (every bit of a set) | `1c53957`, run 08 (bench) |
-| March C- on all 16 macros | <= 12,000 cycles | 2,564 on the RTL and on the routed netlist | `1c53957`, run 08 (bench, `make bist-sim`) |
-| BIST simulation of the routed netlist | passes | pass, fail mask 0, a read and a hit served after BIST mode | `1c53957`, run 08 (`make bist-sim`) |
-| clock insertion delay, every flop and macro clock pin | <= 350 ps | 254.2 ps SS, 174.6 ps FF | `1c53957`, run 08 (`make clock-check`) |
-| clock skew, flops and macro pins | <= 80 ps | 67.3 ps SS, 49.7 ps FF (macros about 30 ps early by design) | `1c53957`, run 08 (`make clock-check`) |
-| SLVT share | <= 28% of cells | 2.7% | `1c53957`, run 08 (`make vt-check`) |
-| outline | 1.4:1, long edges north and south, 53% start | 248.400 x 177.390 um (1.400), 44,063.7 um2, 53.0%, frozen with the RTL | `1c53957`, run 08 (`make floorplan-check`, sign-off goal) |
-| pin edges | mesh north; dc, mc south; AXI, BIST, scan west | as specified; the pin order in the integration notes is generated from the layout | `1c53957`, run 08 (`make floorplan-check pin-order-check`) |
-| layers | signals M1 to M7, power M8 and M9 | as specified, no routing fault | `1c53957`, run 08 (sign-off routing) |
-| static IR drop | <= 3% per rail, 3 mW per macro | 2.15% VSS, 1.25% VDD (estimate: typical-only macro views) | `1c53957`, run 08 (sign-off ir) |
-| size | about 50,000 cells | 47,251 routed (41,659 after synthesis, 619 of them hold cells), miss-queue depth 12 | `1c53957`, run 08 |
-| scan | 24 chains within 10 flops, ordered by placement | 24 chains of 381 to 382 flops, ordered again by clock leaf after the tree, one lockup latch; `scan_en` through 426 buffers | `1c53957`, run 08 (`make floorplan-check`) |
-| scan shift at 100 MHz, routed netlist | every chain's length and inversion | all 24 as stitched, 9,158 flops | `1c53957`, run 08 (`make scan-sim`) |
-| equivalence of the routed netlist | proved | equivalent (scan enable held at 0) | `1c53957`, run 08 (`make equivalence-routed`) |
-| hand-off views | read back | LEF, Liberty at SS and FF, each mode's SDC (slack equal to sign-off's within 1 ps) and GDS read back; each read-back fails on a damaged view | `1c53957`, run 08 (`make views views-selftest`) |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | `1c53957`, run 08 (sign-off coverage) |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30; control 20 of 20 | `1c53957`, run 08 (sign-off mutants) |
-| DRC and LVS | no class of error beyond a stock block's | pass (macros as black boxes, no fakeram GDS in the kit) | `1c53957`, run 08 (sign-off decks) |
+| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty, every mode | slack >= 0 at 1.111 ns | +140.7 ps (func, mbist), +488.7 ps (shift) | `cb925b6`, run 09 (sign-off) |
+| hold at FF, 8 ps uncertainty, every mode | slack >= 0, repaired to 10 ps | +11.1 ps in every mode | `cb925b6`, run 09 (sign-off) |
+| uncontended hit latency | <= 7 cycles | 7 (also with the miss queue full) | `cb925b6`, run 09 (bench) |
+| sustained address-interleaved hits | >= 666 lookups per kcycle | 1000 | `cb925b6`, run 09 (bench) |
+| single-bit tag errors | none reaches a response | none in `test=ecc` (every bit of a set) | `cb925b6`, run 09 (bench) |
+| March C- on all 16 macros | <= 12,000 cycles | 2,564 on the RTL and on the routed netlist | `cb925b6`, run 09 (bench, `make bist-sim`) |
+| BIST simulation of the routed netlist | passes | pass, fail mask 0, a read and a hit served after BIST mode | `cb925b6`, run 09 (`make bist-sim`) |
+| clock insertion delay, every flop and macro clock pin | <= 350 ps | 263.9 ps SS, 178.9 ps FF | `cb925b6`, run 09 (`make clock-check`) |
+| clock skew, flops and macro pins | <= 80 ps | 70.5 ps SS, 50.3 ps FF (macros 31 to 40 ps ahead of their input flops at FF by design) | `cb925b6`, run 09 (`make clock-check`) |
+| SLVT share | <= 28% of cells | 2.9% of the logic cells | `cb925b6`, run 09 (`make vt-check`) |
+| outline | 1.4:1, long edges north and south, 53% start | 248.400 x 177.390 um (1.400), 44,063.7 um2, 53.0%, frozen with the RTL | `cb925b6`, run 09 (`make floorplan-check`, sign-off goal) |
+| pin edges and order | mesh north; dc, mc south; AXI, BIST, scan west; one group per interface, buses in bit order | as specified; the order in the integration notes is generated from the layout | `cb925b6`, run 09 (`make floorplan-check pin-order-check`) |
+| layers | signals M1 to M7, power M8 and M9 | as specified, no routing fault | `cb925b6`, run 09 (sign-off routing) |
+| static IR drop | <= 3% per rail, 3 mW per macro | 2.15% VSS, 1.25% VDD (estimate: typical-only macro views) | `cb925b6`, run 09 (sign-off ir) |
+| size | about 50,000 cells | 47,036 routed with 560 spare cells (41,659 after synthesis, 367 hold cells), miss-queue depth 12 | `cb925b6`, run 09 |
+| scan | 24 chains within 10 flops, ordered by placement | 24 chains of 381 to 382 flops, ordered again by clock leaf after the tree, one lockup latch; `scan_en` through 366 buffers | `cb925b6`, run 09 (`make floorplan-check`) |
+| scan shift at 100 MHz, routed netlist | every chain's length and inversion | all 24 as stitched, 9,158 flops | `cb925b6`, run 09 (`make scan-sim`) |
+| equivalence of the routed netlist | proved | equivalent (scan enable held at 0) | `cb925b6`, run 09 (`make equivalence-routed`, sign-off equiv) |
+| hand-off views | read back | LEF, Liberty at SS and FF, each mode's SDC (slack equal to sign-off's within 1 ps) and GDS read back; each read-back fails on a damaged view | `cb925b6`, run 09 (`make views views-selftest`) |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | `cb925b6`, run 09 (sign-off coverage) |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30; control 20 of 20 | `cb925b6`, run 09 (sign-off mutants) |
+| DRC and LVS | no class of error beyond a stock block's | pass (macros as black boxes, no fakeram GDS in the kit) | `cb925b6`, run 09 (sign-off decks) |
+| spare cells | about 1% of the cells, a fixed mix in clusters over the logic, inputs tied | 560 (1.2%) in 35 clusters on a 24 um grid, all locked and tied | `cb925b6`, run 09 (`make spares-check`) |
+| hold ECO | on sign-off's extraction, changing only what an ECO may | 38 cells added, 10 resized, none moved, 88 nets rerouted; logic, clock tree, pins, pin order, outline and placement unchanged | `cb925b6`, run 09 (sign-off frozen) |
 
 ## Known limits
 
 - The macros have typical-only timing and power views, so the slack through them, the power
-  (100.61 mW) and the IR drop (2.15%) are estimates.
-- Release 1.0 signs off with hold at +7.9 ps, below the 10 ps to which the flow repairs it,
-  because the routing stages repair on the router's extraction, which gave 7% more wire
-  capacitance than sign-off's on run 06's layout. The `eco` stage after routing now repairs on
-  sign-off's extraction. On release 1.0's layout it took sign-off's hold to +10.7 ps in every
-  mode with setup unchanged, as measured by sign-off's slack, electrical, frozen, placement and
-  routing checks (see "Hold ECO" in the plan). No whole sign-off has run with it yet.
-- 619 hold cells remain (run 08): 266 into macro inputs, 171 of them on the two macros whose clock
-  leads their input flops least, since a larger lead would break the 80 ps skew limit; 171
-  between functional flops on different leaves, most on the write-back history shift; 125 on
-  scan paths where the routed clock reverses the order that the tree-stage estimate gave; 57
-  from inputs with a minimum delay of 0.
+  (100.4 mW) and the IR drop (2.15%) are estimates.
+- The hold ECO repairs to 11 ps on sign-off's extraction, 1 ps over the flow's 10 ps margin,
+  because on the same SPEF the router's timer reads the macro clock up to 0.7 ps earlier than
+  sign-off's timer does. The offset was measured on release 1.0's layout only, and a layout with
+  a larger offset could sign off a little under 10 ps.
+- 367 hold cells remain (run 09): 157 on scan paths where the routed clock reverses the order that
+  the tree-stage estimate gave, 81 between functional flops on different leaves, 66 into macro
+  inputs and 63 from inputs with a minimum delay of 0. The scan class was not analysed further.
+- The macro lead now takes the skew at SS to 70.5 ps, 9.5 ps under the 80 ps limit, against
+  67.3 ps in release 1.0.
+- The pin plan moved the worst setup slack by up to 40 ps between variants that differ only in
+  pin pitch, with the worst paths inside the banks, so the setup margin is sensitive to
+  placement. Run 09's +140.7 ps is one such draw.
+- Each spare cluster's TIELO drives 25 inputs and its TIEHI 8, and the placement repair warns
+  that it leaves them so, since they are dont_touch.
 - The GDS holds the macros as empty cells by name, because the kit ships no layout for them; the
   chip's GDS merge must supply it.
 - The Liberty views time the functional mode only; the test modes are timed at the chip level
   from the block's SDC, netlist and SPEF.
-- The pin placer orders pins freely within each edge's stretch, so bus bits are not in bit
-  order. The generated table in the integration notes gives every pin's place.
-- Ordering the chains by clock leaf doubled the scan wire (27.1 mm of hops between flops against
-  12.0 mm in run 06), and the routed wire grew by 2.6% (482.7 to 495.2 mm).
+- Ordering the chains by clock leaf doubled the scan wire (27.1 mm of hops between flops in run 08
+  against 12.0 mm in run 06).
 
 ## Building and testing
 
@@ -107,15 +120,16 @@ simulation; the scan shift and BIST simulations of the placed netlist; the check
 pin order against the layout; and the reference model's tests. Each of the project's checks also
 runs on a bad input that must fail.
 
-`make signoff THREADS=8 SIGNOFF_JOBS=12` is the sign-off, outside CI (47 minutes in run 08).
+`make signoff THREADS=8 SIGNOFF_JOBS=12` is the sign-off, outside CI (80 minutes in run 09).
 It builds every stage from the checkout to GDS, runs the whole sign-off command with `--record`,
 writes the hand-off views and reads them back against its results (each read-back also on a
 damaged view, `make views-selftest`), and then runs the clock check
 (insertion delay and skew to every flop and macro clock pin, one session a corner), the
 floorplan, pin-order, spare-cell, scan and Vt checks, the scan shift and BIST simulations of the
-routed netlist, the equivalence proof of the routed netlist, the hold cells by class, the four-state
-simulation and the excerpt of the worst paths with their class. The layout repeats exactly at a
-given thread count, and runs 06 to 08 used 8.
+routed netlist, the equivalence proof of the routed netlist, the hold cells by class, the worst
+port slack of each interface in every mode (`make port-slack`), the four-state simulation and the
+excerpt of the worst paths with their class. The layout repeats exactly at a
+given thread count, and runs 06 to 09 used 8.
 
 Other targets: `make synth floorplan gplace place picture cts groute route eco final gds
 routed-picture` (one database a stage under `build/flow/`, redone when the content of its inputs
