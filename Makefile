@@ -96,6 +96,7 @@ include tests/ports.mk
 include tools/gatesim.mk
 include model/model.mk
 include eco/fill_order/eco.mk
+include tools/eco.mk
 
 # Sign-off command: the function checks on the RTL, and the early checks on the placed design
 SIGNOFF_CONFIG := signoff/europa_tag.toml

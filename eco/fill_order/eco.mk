@@ -19,3 +19,4 @@ $(ECO_BUILD)/stamps/rtl: $(RTL) $(ECO_DIR)/tag_cmd.patch
 
 eco-bench: eco-rtl
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/eco_bench
+
