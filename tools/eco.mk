@@ -18,7 +18,7 @@ ECO_KIT_LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO_%_SS_nldm_211120.lib
 # Checks that run with BUILD set to the ECO's folder see only the layout's own rules
 ifneq ($(BUILD),$(ECO_BUILD))
 
-.PHONY: fill-order-final fill-order-slack fill-order-synth
+.PHONY: fill-order-final fill-order-slack fill-order-synth fill-order-picture
 
 # the patched RTL synthesized with release 1.1's script: sign-off's equivalence reference
 fill-order-synth: $(ECO_SYNTH)
@@ -66,6 +66,15 @@ $(ECO_SLACK)/$(1)/%.txt: $(3) $(ECO_SLACK)/$(1)/$(TOP).spef $(ECO_POINTS) $(VIEW
 endef
 $(eval $(call eco_slack_session,before,$(FINAL:.odb=.def),$(FINAL)))
 $(eval $(call eco_slack_session,after,$(ECO_DB:.odb=.def),$(ECO_DB)))
+
+# The part of the die round the spares that the ECO used, marked, as runs/ shows it
+ECO_PICTURE := $(ECO_STAGE)/$(TOP)_spares.png
+fill-order-picture: $(ECO_PICTURE)
+$(ECO_PICTURE): $(ECO_DB) flow/picture.tcl scripts/mark_picture.py
+	DEF_IN=$(ECO_DB:.odb=.def) PICTURE_MARK=$(ECO_STAGE)/spares_used.txt PICTURE=$(@:.png=_large.png) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(@D)/picture.log
+	python3 scripts/mark_picture.py $(@:.png=_large.png) $(@:.png=_large.png).marks $(@:.png=_marked.png)
+	convert $(@:.png=_marked.png) -resize 900x -colors 64 $@
 
 fill-order-slack: $(ECO_SLACK_SESSIONS)
 	python3 scripts/eco_slack_table.py $(ECO_SLACK) --output $(ECO_STAGE)/slack.rst
