@@ -1,11 +1,13 @@
-# The fill-order ECO on release 1.1's final layout: scripts/eco_points.py finds the change in the
-# routed netlist, laypnr wires the spare cells and routes the changed nets, KLayout writes the
-# GDS, and openroad times the layout before and after in every mode at both corners as sign-off
-# does. Included from the top Makefile after eco/fill_order/eco.mk and tools/views.mk.
+# The fill-order ECO on release 1.1's final layout: gatesyn synthesizes the patched RTL anew,
+# scripts/eco_points.py finds the change in release 1.1's synthesized and routed netlists and
+# compares each with that synthesis, laypnr wires the spare cells and routes the changed nets,
+# KLayout writes the GDS, and openroad times the layout before and after in every mode at both
+# corners as sign-off does. Included from the top Makefile after eco/fill_order/eco.mk and tools/views.mk.
 
 ECO_STAGE := $(ECO_BUILD)/final
 ECO_POINTS := $(ECO_BUILD)/eco/points.tcl
 ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
+ECO_RESYNTH := $(ECO_BUILD)/resynth/$(TOP).v
 ECO_DB := $(ECO_STAGE)/$(TOP).odb
 ECO_GDS := $(ECO_STAGE)/$(TOP).gds
 ECO_SLACK := $(ECO_BUILD)/slack
@@ -20,22 +22,31 @@ ifneq ($(BUILD),$(ECO_BUILD))
 
 .PHONY: fill-order-final fill-order-slack fill-order-synth fill-order-picture
 
-# the patched RTL synthesized with release 1.1's script: sign-off's equivalence reference
+# sign-off's equivalence reference
 fill-order-synth: $(ECO_SYNTH)
 
-fill-order-final: $(ECO_DB) $(ECO_GDS) fill-order-slack
+fill-order-final: $(ECO_SYNTH) $(ECO_DB) $(ECO_GDS) fill-order-slack
 
-$(ECO_BUILD)/stamps/synth: $(ECO_BUILD)/stamps/rtl FORCE
+# The patched RTL synthesized anew with release 1.1's script, which the change is compared with
+$(ECO_BUILD)/stamps/resynth: $(ECO_BUILD)/stamps/rtl FORCE
 	$(call stamp,$(ECO_RTL) $(SDC) tools/synth.tcl,MQ_DEPTH=$(MQ_DEPTH))
 
-$(ECO_SYNTH): $(ECO_BUILD)/stamps/synth
+$(ECO_RESYNTH): $(ECO_BUILD)/stamps/resynth
 	@mkdir -p $(@D)
 	SYNTH_DIR=$(@D) RTL_FILES="$(ECO_RTL)" gatesyn tools/synth.tcl 2>&1 | tee $(@D)/synth.log
 
-$(ECO_POINTS): $(FINAL) $(ECO_SYNTH) scripts/eco_points.py scripts/eco_netlist.py
+# The patched RTL synthesized as an ECO: release 1.1's synthesized netlist with the same gates
+# as the layout's change, compared with the new synthesis before it is written
+$(ECO_SYNTH): $(NETLIST) $(ECO_RESYNTH) scripts/eco_points.py scripts/eco_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_points.py --netlist $(NETLIST) --liberty $(ECO_KIT_LIBERTY) --reference $(ECO_RESYNTH) \
+		--tcl $(@D)/points.tcl --write-netlist $@.new 2>&1 | tee $(@D)/points.log
+	mv $@.new $@
+
+$(ECO_POINTS): $(FINAL) $(ECO_RESYNTH) scripts/eco_points.py scripts/eco_netlist.py
 	@mkdir -p $(@D)
 	python3 scripts/eco_points.py --netlist $(FINAL:.odb=.v) --liberty $(ECO_KIT_LIBERTY) \
-		--reference $(ECO_SYNTH) --tcl $@.new 2>&1 | tee $(@D)/points.log
+		--reference $(ECO_RESYNTH) --tcl $@.new 2>&1 | tee $(@D)/points.log
 	mv $@.new $@
 
 $(ECO_DB): $(ECO_POINTS) $(FINAL) flow/eco_metal.tcl flow/setup.tcl tools/pnr_hooks.tcl $(SDC)
