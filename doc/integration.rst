@@ -179,7 +179,10 @@ demand command on ``dc`` (kind 2 for a read, 3 for a write) with the
 requester's ID, the location and the line tag. The DRAM-cache controller moves
 that sector's data to or from the requester, and returns no completion. The
 slice sends a fill or a drain read only when no demand command that it
-generated earlier is still waiting to be sent. Together with the per-location
+generated earlier is still waiting to be sent, one generated in the same cycle
+included (release 1.2; release 1.1 could send a fill or drain read in the
+cycle in which a demand command entered its empty queue, ahead of that demand
+command). Together with the per-location
 order, this keeps every requester's access ahead of a later drain or refill of
 its location. Probes, invalidates and error responses send no demand command.
 

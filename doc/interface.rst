@@ -419,7 +419,10 @@ named by the ID.
 
 The DRAM-cache controller must carry out commands to one location in the order
 in which it accepted them. The slice sends a fill or a drain read only when no
-demand command that it generated earlier is still waiting to be sent. A
+demand command that it generated earlier is still waiting to be sent. This
+includes a demand command generated in the same cycle: in a cycle in which one
+enters the slice's empty demand queue, no fill or drain read is taken, and the
+demand command leaves first at the next edge at which ``dc`` is free. A
 requester's access is thus always ordered ahead of any later drain or refill of
 that location. Nothing else is assumed about order within or between the
 channels.
@@ -486,6 +489,13 @@ on ``dc`` and, after its completion, a memory write on ``mc``; the slot is free
 once the memory write of its last dirty sector has completed. A sector that a
 waiting fill needs (rule 2) is read out first; other sectors are drained after
 the demand fill, lowest sector first.
+
+When both banks need a slot in the same cycle and only one is free, bank 0
+takes it. Bank 1's pass then finds all slots busy and follows rule 5: it leaves
+its set unchanged, waits until a slot frees and repeats its lookup. This holds
+even when bank 0's pass is cancelled in that cycle because its miss queue is
+full: the slot stays free for that cycle, and bank 1 does not take it. No
+response is lost; only the order and timing of the commands differ.
 
 Timing
 ------

@@ -770,6 +770,91 @@ proved equal to the RTL again. Run 09's come from the whole sign-off. Its
 worst hold end after the ECO is ``stage3_pass[36]`` to ``stage4_pass[36]`` of
 bank 1, which both timers read at +11.1 ps.
 
+Fill-order ECO
+~~~~~~~~~~~~~~
+
+From release 1.1 on, the base layers are frozen as if masks were made, and a
+change to the function is made in metal on the spare cells. Release 1.2 makes
+one. The Europa-TAG interface (section Commands) says that a fill or a drain
+read leaves only when no earlier demand command is still waiting. Release 1.1
+chose the next DRAM-cache command from the registered demand-FIFO count, which
+misses a demand generated in the same cycle, so a fill or drain read could
+load into ``dc_cmd`` while that demand entered the FIFO behind it.
+
+The RTL change is a patch to a copy of release 1.1's RTL
+(``eco/fill_order/tag_cmd.patch``, applied by ``make eco-rtl``). It adds one
+term at the end of the channel's choice:
+
+.. code-block:: systemverilog
+
+   // a demand that enters the empty FIFO goes first: nothing else is taken this cycle
+   if (fifo_count == 4'd0 && demand_valid != 2'b00) begin
+     fill_taken = '0;
+     drain_taken = 1'b0;
+     dc_next_valid = 1'b0;
+   end
+
+The command data are left as they were, under a low valid bit, so the data
+multiplexer keeps its early select from ``fifo_count``. A first form, which
+sent the FIFO's word instead, had to gate that select with the late push
+signal; the ECO then missed setup by 46.9 ps into ``dc_cmd_data[32]``.
+
+The netlist change is four gates on spares, which ``scripts/eco_points.py``
+finds in the routed netlist by the registers that they read and the
+functions of the nets that these drive:
+
+=========  =======  ===================================  ===================================
+Gate       Spare    Inputs                               In place of
+=========  =======  ===================================  ===================================
+hold       NOR2x1   FIFO not empty, no push              (new: empty and push)
+load       NOR2x1   command register busy, hold          register free, at the two AND2
+                                                         gates that make ``fill_taken``
+load_bar   INVx2    load                                 register busy, at the OR4 that
+                                                         makes ``drain_taken`` low
+request    AO22x1   any fill or drain waiting, no push   any request, at the AO221 that
+                                                         sets ``dc_cmd_valid``
+=========  =======  ===================================  ===================================
+
+Each taken signal must come from one gate, which the other nets of its value
+only buffer or invert, and the command's valid bit must read the request at
+one pin; the script stops otherwise. It then applies the gates to the netlist
+in memory and compares it with the patched RTL synthesized, on 2,048 random
+patterns of the registers, macros and inputs, at all 9,345 register, macro and
+output inputs. The unchanged netlist differs there, at the miss queues'
+``fill_sent`` registers among others.
+
+The ECO stage (``flow/eco_metal.tcl``) reads release 1.1's final database,
+fill included. For each gate it takes the free spare of its kind nearest the
+centre of the pins that the gate serves, releases its dont_touch while it is
+wired, and moves its inputs off the cluster's ties and the named pins onto its
+output. It destroys the wires of every changed net and routes them
+incrementally, and fails on any router, antenna or wiring fault and on any
+cell added, moved or resized. It writes the DEF, the netlist and the
+extraction. ``make fill-order-slack`` times release 1.1's final layout and the
+ECO's in every mode at both corners, one session each, on openroad's
+extraction as sign-off makes it.
+
+The change has its own sign-off configuration,
+``signoff/europa_tag_fill_order.toml``. Its design is the patched RTL, and its
+``[frozen]`` table starts from release 1.1's final DEF and keeps the base
+layers (the same cells in the same places, fill included), pins, pin order,
+outline, clock tree and placement.
+
+Its equivalence reference (``files.synth``) is the patched RTL synthesized as
+an ECO: release 1.1's synthesized netlist with the same four gates, which the
+same script finds and writes there (``make fill-order-synth``). A synthesis of
+the patched RTL from scratch, with release 1.1's script, maps much of the rest
+of the block anew (41,975 cells against 41,675), and sign-off's equivalence
+check left 397 registers undecided against it when its time ran out: the ECC
+syndrome and correction logic of both banks (``stage4_set``,
+``stage4_corrected``) and the write check bits of the macro rows. Against the
+ECO synthesis it proves all 9,158 registers in two minutes. The ECO synthesis
+is tied to the patched RTL three ways: the script compares it with the new
+synthesis at all 9,345 register, macro and output inputs on random patterns
+before writing it, sign-off's ``rtl`` check compares the final netlist with the
+patched RTL, and ``make equivalence-routed`` proves the routed netlist against
+the patched RTL.
+
 Power grid
 ----------
 

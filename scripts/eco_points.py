@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--tcl", required=True, help="points for the ECO stage")
     parser.add_argument("--width", type=int, default=2048)
     parser.add_argument("--reference", help="the patched RTL synthesized, to compare the rewired netlist with")
+    parser.add_argument("--write-netlist", help="write the netlist with the gates in it (for a synthesized netlist)")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, args.liberty)
@@ -180,7 +181,13 @@ def main():
         print(f"gate    {name}: {kind} ({cell}) of {' '.join(f'{p}={n}' for p, n in inputs.items())}, "
               f"{len(loads)} loads")
 
-    if args.reference:
+    if args.write_netlist:
+        # the written text is read again and compared, not the netlist in memory
+        write_netlist(args.netlist, netlist, gates, args.write_netlist)
+        if args.reference:
+            check_against(Netlist(args.write_netlist, args.liberty), [], args.reference, args.liberty,
+                          args.width)
+    elif args.reference:
         check_against(netlist, gates, args.reference, args.liberty, args.width)
 
     with open(args.tcl, "w") as out:
@@ -195,6 +202,50 @@ def main():
     print(f"points written to {args.tcl}")
 
 
+def write_netlist(source, netlist, gates, output):
+    """The netlist text with each gate as a cell instance on a new net, and its loads moved.
+    Inputs that a gate leaves unused go to the netlist's tie cell."""
+    import re
+    text = Path(source).read_text()
+    tie_low = next((net for net, (c, p) in netlist.driver.items() if netlist.cells[c][0].startswith("TIELO")), None)
+    cell_re = re.compile(r"^(\s*)(\w+)\s+(\\\S+\s|\w+)\s*\(", re.M)
+    starts = {}
+    for match in cell_re.finditer(text):
+        name = match.group(3).strip()
+        starts[name[1:] if name.startswith("\\") else name] = match.start()
+    edits = []
+    for name, kind, cell, inputs, loads in gates:
+        for load, pin, old in loads:
+            start = starts[load]
+            end = text.index(");", start)
+            block = text[start:end]
+            moved, count = re.subn(r"\." + pin + r"\(\s*" + re.escape(old) + r"\s*\)", f".{pin}({name})", block)
+            if count != 1:
+                raise SystemExit(f"FAIL {load}/{pin} on {old}: found {count} times in the netlist text")
+            edits.append((start, end, moved))
+    for start, end, moved in sorted(edits, reverse=True):
+        text = text[:start] + moved + text[end:]
+
+    def ref(net):
+        return net if re.fullmatch(r"[A-Za-z_]\w*", net) else "\\" + net + " "
+    added = []
+    for name, kind, cell, inputs, loads in gates:
+        added.append(f"  wire {name};\n")
+    for name, kind, cell, inputs, loads in gates:
+        pins = dict(inputs)
+        if kind in ("mux", "aoi22"):
+            if tie_low is None:
+                raise SystemExit("FAIL the netlist has no TIELO cell for the unused inputs")
+            for pin in ("B1", "B2"):
+                pins.setdefault(pin, tie_low)
+        conns = [f"    .Y({name})"] + [f"    .{p}({ref(n)})" for p, n in pins.items()]
+        added.append(f"  {cell} {name}_cell (\n" + ",\n".join(conns) + "\n  );\n")
+    end = text.rindex("endmodule")
+    text = text[:end] + "".join(added) + text[end:]
+    Path(output).write_text(text)
+    print(f"netlist with {len(gates)} gates written to {output}")
+
+
 def check_against(netlist, gates, reference, liberty, width):
     """Apply the gates to the netlist in memory and compare the next state of every register, the
     macros' inputs and the outputs with the reference netlist (the patched RTL synthesized), on
@@ -202,8 +253,8 @@ def check_against(netlist, gates, reference, liberty, width):
     ties = {"low": "TIELO", "high": "TIEHI"}
     tie_net = {}
     for level, prefix in ties.items():
-        tie_net[level] = next(net for net, (c, p) in netlist.driver.items()
-                              if netlist.cells[c][0].startswith(prefix))
+        tie_net[level] = next((net for net, (c, p) in netlist.driver.items()
+                               if netlist.cells[c][0].startswith(prefix)), None)
     for name, kind, cell, inputs, loads in gates:
         instance = "eco/" + name
         pins = dict(inputs)
