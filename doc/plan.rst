@@ -394,6 +394,16 @@ a shortfall, an input off its tie net, a connected output or a spare that is
 not fixed. The floorplan, clock, Vt and scan shift checks leave the spares out
 by that name and report how many they left out.
 
+A metal-only change that wires spares in lists them, one line a spare with its
+cluster, its distance in um and its role (``spare_07_nor2_1 07 4.3
+fill_order_select``), and lines that start with ``#`` are comments. Given the
+list (``USED_SPARES``), the spare-cell check takes every listed spare as logic,
+which must have an input off its cluster's tie net or a connected output, and
+it fails on a listed spare that is not wired and on a wired spare that is not
+listed. The other spares are checked as before. The floorplan, clock, Vt and
+scan shift checks count the listed spares as logic too, so a spare flop that a
+change uses must be clocked, stitched into a chain and reached by ``scan_en``.
+
 Timing
 ------
 

@@ -5,6 +5,8 @@ import argparse
 import sys
 from collections import defaultdict
 
+from layout_files import ReadError, read_used_spares
+
 INSERTION_LIMIT_PS = 350.0
 SKEW_LIMIT_PS = 80.0
 MACRO_CLOCK_PINS = 16
@@ -41,11 +43,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="files written by clock_report.tcl")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"], help="corners that must be present")
+    parser.add_argument("--used-spares", help="spares that an ECO wired in; their flops are clock sinks")
     arguments = parser.parse_args()
 
     try:
         rows = read_reports(arguments.reports)
-    except (OSError, ValueError) as error:
+        used = read_used_spares(arguments.used_spares) if arguments.used_spares else {}
+    except (OSError, ValueError, ReadError) as error:
         print(f"VIOLATION input: cannot check: {error}")
         print("CLOCK CHECK FAIL")
         return 1
@@ -56,8 +60,8 @@ def main():
     unclocked = defaultdict(list)
     spares = defaultdict(int)
     for corner, pin, kind, clock, late, early in rows:
-        # Spare flops (spare_*) have their clock tied low
-        if pin.startswith("spare_"):
+        # Spare flops (spare_*) have their clock tied low, unless an ECO used them
+        if pin.startswith("spare_") and pin.rsplit("/", 1)[0] not in used:
             spares[corner] += 1
             continue
         if late is None or clock == "none":

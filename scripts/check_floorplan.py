@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 from layout_files import (ReadError, is_block, layer_number, netlist_cells, placed_box,
-                          read_def, read_lef, read_settings, row_box)
+                          read_def, read_lef, read_settings, read_used_spares, row_box)
 
 # targets of the specification
 ASPECT_RATIO = 1.4
@@ -31,7 +31,8 @@ PIN_EDGES = {
 }
 
 FLOP_CELL = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
-# Spare cells for metal-only changes have their inputs tied and stay off the chains and scan_en
+# Spare cells for metal-only changes have their inputs tied and stay off the chains and scan_en.
+# A spare that an ECO used is logic like any other cell.
 SPARE = re.compile(r"^spare_")
 CLOCK_PINS = ("CLK",)
 EDGE_TOLERANCE_UM = 0.5
@@ -300,7 +301,11 @@ def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def check_scan(design, macros, report):
+def unused_spare(name, used):
+    return SPARE.match(name) is not None and name not in used
+
+
+def check_scan(design, macros, report, used):
     components = design["components"]
     chains, problems = trace_chains(design, macros)
     for problem in problems:
@@ -332,7 +337,7 @@ def check_scan(design, macros, report):
 
     chained = {name for members in complete.values() for name in members}
     flops = [name for name, component in components.items()
-             if FLOP_CELL.match(component["master"]) and not SPARE.match(name)]
+             if FLOP_CELL.match(component["master"]) and not unused_spare(name, used)]
     plain = [name for name in flops if "SI" not in macros[components[name]["master"]]["pins"]]
     loose = [name for name in flops if name not in chained and name not in plain]
     if plain:
@@ -349,7 +354,7 @@ def check_scan(design, macros, report):
             report.fail("scan chains", "the SCANCHAINS section disagrees with the chains traced through the nets")
 
 
-def check_scan_enable(design, macros, report):
+def check_scan_enable(design, macros, report, used):
     """scan_en reaches every scan flop's SE pin through a tree of buffers and inverters, in true polarity."""
     components = design["components"]
     net_of = {}
@@ -389,9 +394,9 @@ def check_scan_enable(design, macros, report):
             pending.append((following, depth + 1, inversions + ("INV" in master)))
 
     scan_flops = [name for name, component in components.items()
-                  if "SI" in macros[component["master"]]["pins"] and not SPARE.match(name)]
+                  if "SI" in macros[component["master"]]["pins"] and not unused_spare(name, used)]
     spares = sum(1 for name, component in components.items()
-                 if "SI" in macros[component["master"]]["pins"] and SPARE.match(name))
+                 if "SI" in macros[component["master"]]["pins"] and unused_spare(name, used))
     missed = [name for name in scan_flops if name not in reached]
     inverted = [name for name, inversions in reached.items() if inversions % 2]
     if crowded:
@@ -400,7 +405,7 @@ def check_scan_enable(design, macros, report):
         report.fail("scan enable", f"{len(missed)} scan flops get no scan_en, e.g. {missed[0]}")
     if inverted:
         report.fail("scan enable", f"{len(inverted)} scan flops get scan_en inverted, e.g. {inverted[0]}")
-    spared = [name for name in reached if SPARE.match(name)]
+    spared = [name for name in reached if unused_spare(name, used)]
     if spared:
         report.fail("scan enable", f"scan_en reaches {len(spared)} spare flops, e.g. {spared[0]}")
     report.note("scan enable", f"{len(reached)} scan flops behind {tree_cells} buffers and inverters, "
@@ -447,12 +452,17 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--netlist", required=True, help="synthesized netlist that the floorplan was sized from")
     parser.add_argument("--flow", nargs="+", required=True, help="the flow's settings and stage scripts")
+    parser.add_argument("--used-spares", help="spares that an ECO wired in, which are checked as logic")
     arguments = parser.parse_args()
 
     report = Report()
     try:
         macros, sites = read_lef(arguments.lef)
         design = read_def(arguments.def_file)
+        used = read_used_spares(arguments.used_spares) if arguments.used_spares else {}
+        missing = sorted(name for name in used if name not in design["components"])
+        if missing:
+            raise ReadError(f"{arguments.def_file} has no {missing[0]}, which the list of used spares names")
         settings = read_settings(arguments.flow)
         flow_text = "\n".join(Path(path).read_text().replace("\\\n", " ") for path in arguments.flow)
         check_outline(design, report)
@@ -460,8 +470,8 @@ def main():
         boxes = check_macros(design, macros, sites, report)
         check_keepouts(design, macros, boxes, flow_halo(settings, flow_text), report)
         check_pins(design, report)
-        check_scan(design, macros, report)
-        check_scan_enable(design, macros, report)
+        check_scan(design, macros, report, used)
+        check_scan_enable(design, macros, report, used)
         check_layers(design, settings, flow_text, report)
     except (ReadError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"VIOLATION input: cannot check: {error}")

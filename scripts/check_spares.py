@@ -6,7 +6,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from layout_files import ReadError, is_block, placed_box, read_def, read_lef
+from layout_files import ReadError, is_block, placed_box, read_def, read_lef, read_used_spares
 
 # the plan's spare set
 CLUSTERS = 35
@@ -63,7 +63,7 @@ def over_macro_area(x, y, macro_boxes):
     return right_edge - left_edge <= CHANNEL_LIMIT_UM
 
 
-def check(design, macros, report):
+def check(design, macros, report, used=None):
     components = design["components"]
     net_of = {}
     for net, data in design["nets"].items():
@@ -106,6 +106,7 @@ def check(design, macros, report):
     # cells, ties, open outputs and locks
     macro_boxes = [placed_box(component, macros) for component in components.values()
                    if is_block(macros, component["master"]) and component["x"] is not None]
+    in_use = []
     for cluster, members in sorted(clusters.items()):
         places = []
         for name, (kind, index, component) in sorted(members.items()):
@@ -129,14 +130,31 @@ def check(design, macros, report):
                     report.fail("tie", f"{net} reaches {len(strangers)} pins outside its cluster, e.g. {strangers[0]}")
                 continue
             tie_net = f"spare_{cluster:02d}_{MIX[kind][2]}"
-            for pin in signal_pins(macros, master, "INPUT"):
-                net = net_of.get((name, pin))
-                if net != tie_net:
-                    report.fail("untied input", f"{name}/{pin} is on {net or 'no net'}, not {tie_net}")
-            for pin in signal_pins(macros, master, "OUTPUT"):
-                net = net_of.get((name, pin))
-                if net is not None:
-                    report.fail("connected output", f"{name}/{pin} drives {net}")
+            inputs = {pin: net_of.get((name, pin)) for pin in signal_pins(macros, master, "INPUT")}
+            outputs = {pin: net_of.get((name, pin)) for pin in signal_pins(macros, master, "OUTPUT")}
+            floating = [pin for pin, net in inputs.items() if net is None]
+            wiring = [f"{pin} on {net}" for pin, net in inputs.items() if net not in (None, tie_net)]
+            wiring += [f"{pin} drives {net}" for pin, net in outputs.items() if net is not None]
+            if used is None:
+                for pin, net in inputs.items():
+                    if net != tie_net:
+                        report.fail("untied input", f"{name}/{pin} is on {net or 'no net'}, not {tie_net}")
+                for pin, net in outputs.items():
+                    if net is not None:
+                        report.fail("connected output", f"{name}/{pin} drives {net}")
+            elif name in used:
+                in_use.append((name, wiring))
+                if not wiring:
+                    report.fail("unwired spare", f"{name} is listed as used ({used[name][2]}) but its inputs "
+                                f"are on {tie_net} and its outputs are open")
+                for pin in floating:
+                    report.fail("floating input", f"{name}/{pin} of a used spare is on no net")
+            else:
+                for pin in floating:
+                    report.fail("untied input", f"{name}/{pin} is on no net, not {tie_net}")
+                if wiring:
+                    report.fail("unlisted spare", f"{name} is wired ({', '.join(wiring)}) but is not in the list "
+                                "of used spares")
 
         if not places:
             continue
@@ -163,19 +181,36 @@ def check(design, macros, report):
     spares = sum(len(members) for members in clusters.values())
     print("spares by kind: " + ", ".join(f"{kind} {totals[kind]}" for kind in list(MIX) + ["tie"]))
     print(f"spares: {spares} cells in {len(clusters)} clusters, {100.0 * spares / max(cells, 1):.2f}% of {cells} cells")
+    if used is None:
+        return
+
+    # The list names exactly the spares that the change wired in
+    spare_cells = {name for members in clusters.values() for name in members}
+    for name in sorted(used):
+        if name not in spare_cells:
+            report.fail("used spares", f"{name} is listed as used but is no spare of the DEF")
+    for name, wiring in in_use:
+        if wiring:
+            _, distance, role = used[name]
+            print(f"used spare {name} ({role}, {distance:.1f} um): {', '.join(wiring)}")
+    print(f"used spares: {len(used)} listed, {len(in_use)} of them spare gates or flops of the DEF; "
+          f"{spares - len(in_use)} spare cells left as spares")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--used-spares", help="spares that an ECO wired in, one '<instance> <cluster> <distance_um> "
+                        "<role>' a line; each must be wired, and every other spare must not be")
     arguments = parser.parse_args()
 
     report = Report()
     try:
         macros, _ = read_lef(arguments.lef)
         design = read_def(arguments.def_file)
-        check(design, macros, report)
+        used = read_used_spares(arguments.used_spares) if arguments.used_spares else None
+        check(design, macros, report, used)
     except (ReadError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"VIOLATION input: cannot check: {error}")
         print("SPARES CHECK FAIL")

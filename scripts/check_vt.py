@@ -6,7 +6,7 @@ import re
 import sys
 from collections import Counter
 
-from layout_files import ReadError, netlist_cells, read_def
+from layout_files import ReadError, netlist_cells, read_def, read_used_spares
 
 SLVT_LIMIT_PCT = 28.0
 
@@ -20,22 +20,30 @@ VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 SPARE = re.compile(r"^spare_")
 
 
-def cell_counts(path):
-    """Cells by kit cell name, and the number of spare cells left out."""
+def cell_counts(path, used=()):
+    """Cells by kit cell name, and the number of spare cells left out; the used spares count as logic."""
     if path.endswith(".def"):
         components = read_def(path)["components"]
-        spares = sum(1 for name in components if SPARE.match(name))
-        return Counter(component["master"] for name, component in components.items() if not SPARE.match(name)), spares
+        missing = sorted(name for name in used if name not in components)
+        if missing:
+            raise ReadError(f"{path} has no {missing[0]}, which the list of used spares names")
+        left_out = {name for name in components if SPARE.match(name) and name not in used}
+        counts = Counter(component["master"] for name, component in components.items() if name not in left_out)
+        return counts, len(left_out)
+    if used:
+        raise ReadError("a list of used spares needs a DEF")
     return netlist_cells(path, None), 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="a .def file, or a structural Verilog netlist")
+    parser.add_argument("--used-spares", help="spares that an ECO wired in, which count as logic")
     arguments = parser.parse_args()
 
     try:
-        counts, spares = cell_counts(arguments.design)
+        used = read_used_spares(arguments.used_spares) if arguments.used_spares else {}
+        counts, spares = cell_counts(arguments.design, used)
     except (ReadError, OSError) as error:
         print(f"VIOLATION input: cannot check: {error}")
         print("VT CHECK FAIL")
@@ -55,6 +63,8 @@ def main():
     total = sum(by_vt.values())
     print(f"counted: every kit standard cell but fill, tap, decap and spare cells ({skipped} left out, "
           f"{spares} spare cells (spare_*) left out, {macros} macros left out)")
+    if used:
+        print(f"used spares: {len(used)} counted as logic")
     print("cells: " + ", ".join(f"{vt} {count}" for vt, count in sorted(by_vt.items())) + f", total {total}")
     if total == 0:
         print("VIOLATION input: no standard cells found")

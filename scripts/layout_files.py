@@ -325,3 +325,36 @@ def read_settings(paths):
                     value = " ".join(shlex.split(value))
                 values[tcl_line.group(1)] = value
     return values
+
+
+# spares that an ECO used
+
+USED_SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\w+)$")
+
+
+def read_used_spares(path):
+    """Spares listed as used: instance -> (cluster, distance_um, role), from '<instance> <cluster> <distance_um> <role>' lines."""
+    used = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split()
+        where = f"{path}:{number}"
+        if len(words) != 4:
+            raise ReadError(f"{where}: '{line.strip()}' is not '<instance> <cluster> <distance_um> <role>'")
+        name, cluster, distance, role = words
+        match = USED_SPARE_NAME.match(name)
+        if not match or match.group(2) == "tie":
+            raise ReadError(f"{where}: {name} is not the name of a spare gate or flop")
+        if not cluster.isdigit() or int(cluster) != int(match.group(1)):
+            raise ReadError(f"{where}: cluster '{cluster}' does not match {name}")
+        try:
+            distance_um = float(distance)
+        except ValueError:
+            raise ReadError(f"{where}: distance '{distance}' is not a number") from None
+        if not distance_um >= 0.0:
+            raise ReadError(f"{where}: distance {distance} is negative")
+        if name in used:
+            raise ReadError(f"{where}: {name} is listed twice")
+        used[name] = (int(cluster), distance_um, role)
+    return used

@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from layout_files import ReadError, read_used_spares
+
 RECORD_LINE = re.compile(r"^chain\s+(\d+)\s+length\s+(\d+)\s+first\s+(\S+)\s+last\s+(\S+)\s+lockup\s+(\S+)\s*$")
 SCAN_FLOP = re.compile(r"^\s*SDFH\w+_ASAP7_75t_\w+\s+(\S+)", re.M)
 
@@ -15,6 +17,7 @@ def main():
     parser.add_argument("--record", required=True, help="stitch record, one line a chain")
     parser.add_argument("--netlist", required=True, help="netlist whose scan flops are counted")
     parser.add_argument("--out", required=True, help="SystemVerilog include to write")
+    parser.add_argument("--used-spares", help="spares that an ECO wired in; their flops count as scan flops")
     arguments = parser.parse_args()
 
     lengths = {}
@@ -30,9 +33,14 @@ def main():
         print(f"error: {arguments.record} does not number its chains from 0 without gaps")
         return 1
 
-    # Spare flops (spare_*) have their inputs tied and are on no chain
+    # Spare flops (spare_*) have their inputs tied and are on no chain, until an ECO uses one
+    try:
+        used = read_used_spares(arguments.used_spares) if arguments.used_spares else {}
+    except (ReadError, OSError) as error:
+        print(f"error: {error}")
+        return 1
     names = SCAN_FLOP.findall(Path(arguments.netlist).read_text())
-    spares = sum(1 for name in names if name.startswith("spare_"))
+    spares = sum(1 for name in names if name.startswith("spare_") and name not in used)
     flops = len(names) - spares
     count = len(lengths)
     ordered = [lengths[chain] for chain in range(count)]
@@ -48,6 +56,8 @@ def main():
         f"localparam int NETLIST_SCAN_FLOPS = {flops};\n")
     print(f"{count} chains of {min(ordered)} to {max(ordered)} flops, {sum(ordered)} in all; "
           f"{flops} scan flops in {arguments.netlist}, {spares} spare flops left out; written to {out}")
+    if used:
+        print(f"used spares: {len(used)} listed, {sum(1 for name in names if name in used)} of them flops")
     return 0
 
 

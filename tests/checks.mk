@@ -13,24 +13,31 @@ CLOCK_SPEF ?=
 CLOCK_SDC ?= constraints/func.sdc
 EXPECT_FAILURE = python3 scripts/expect_failure.py
 
+# Spares that an ECO wired in, one '<instance> <cluster> <distance_um> <role>' a line. The checks
+# then take them for logic and fail on any other spare that is wired.
+USED_SPARES ?=
+USED_SPARES_OPTION = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
+
 .PHONY: floorplan-check vt-check clock-check hold-cells spares-check checks checks-selftest \
-	floorplan-selftest floorplan-selftest-placed vt-selftest clock-selftest hold-cells-selftest spares-selftest
+	floorplan-selftest floorplan-selftest-placed vt-selftest clock-selftest hold-cells-selftest spares-selftest \
+	spares-list-selftest spares-dropped-selftest
 
 # real outputs
 floorplan-check: $(PLACE)
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(CHECK_LEF) --netlist $(NETLIST) \
-		--flow $(CHECK_FLOW) 2>&1 | tee $(CHECKS)/floorplan.log
+		--flow $(CHECK_FLOW) $(USED_SPARES_OPTION) 2>&1 | tee $(CHECKS)/floorplan.log
 
 vt-check: $(PLACE)
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_vt.py $(PLACED_DEF) 2>&1 | tee $(CHECKS)/vt.log
+	python3 scripts/check_vt.py $(PLACED_DEF) $(USED_SPARES_OPTION) 2>&1 | tee $(CHECKS)/vt.log
 
 # Spare cells by kind and cluster, their ties, open outputs and locks
 SPARES_DEF ?= $(PLACE:.odb=.def)
 spares-check: $(PLACE)
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_spares.py --def $(SPARES_DEF) --lef $(CHECK_LEF) 2>&1 | tee $(CHECKS)/spares.log
+	python3 scripts/check_spares.py --def $(SPARES_DEF) --lef $(CHECK_LEF) $(USED_SPARES_OPTION) 2>&1 \
+		| tee $(CHECKS)/spares.log
 
 # After the clock tree: one timing session a corner, then the limits over both
 clock-check:
@@ -40,7 +47,8 @@ clock-check:
 			REPORT=$(CHECKS)/clock_$$corner.rpt openroad -no_init -exit scripts/clock_report.tcl \
 			> $(CHECKS)/clock_$$corner.log 2>&1 || exit 1; \
 	done
-	python3 scripts/check_clock.py $(CHECKS)/clock_ss.rpt $(CHECKS)/clock_ff.rpt 2>&1 | tee $(CHECKS)/clock.log
+	python3 scripts/check_clock.py $(CHECKS)/clock_ss.rpt $(CHECKS)/clock_ff.rpt $(USED_SPARES_OPTION) 2>&1 \
+		| tee $(CHECKS)/clock.log
 
 # Hold delay cells of the routed block by the class of the worst hold path through each, at FF
 HOLD_DEF ?= $(FINAL:.odb=.def)
@@ -67,11 +75,28 @@ floorplan-selftest-placed: $(PLACE)
 		python3 scripts/check_floorplan.py --def $(CHECKS)/selftest/damaged.def --lef $(CHECK_LEF) --netlist $(NETLIST) \
 		--flow $(CHECK_FLOW)
 
-# a copy of the DEF without cluster 05, with one spare unlocked, one input untied and one output wired
+# a copy of the DEF without cluster 05, with one spare unlocked, one input untied and one output wired,
+# checked without a list of used spares
 spares-selftest: $(PLACE)
 	python3 tests/cases/damage_spares_def.py $(SPARES_DEF) $(CHECKS)/selftest/spares_damaged.def
 	$(EXPECT_FAILURE) --expect tests/cases/spares_damaged.expected --log $(CHECKS)/selftest/spares.log -- \
 		python3 scripts/check_spares.py --def $(CHECKS)/selftest/spares_damaged.def --lef $(CHECK_LEF)
+
+# The same damaged copy with a list of used spares: one listed spare is still tied, one is in the
+# missing cluster, and the wired spare_13_inv_0 is not listed
+spares-list-selftest: $(PLACE)
+	python3 tests/cases/damage_spares_def.py $(SPARES_DEF) $(CHECKS)/selftest/spares_list_damaged.def
+	$(EXPECT_FAILURE) --expect tests/cases/spares_list_bad.expected --log $(CHECKS)/selftest/spares_list.log -- \
+		python3 scripts/check_spares.py --def $(CHECKS)/selftest/spares_list_damaged.def --lef $(CHECK_LEF) \
+		--used-spares tests/cases/spares_list_bad.txt
+
+# The ECO's list without its first spare, which is wired and so must fail as unlisted
+spares-dropped-selftest: $(PLACE)
+	test -n "$(USED_SPARES)" || { echo "spares-dropped-selftest needs USED_SPARES"; exit 1; }
+	python3 tests/cases/drop_used_spare.py $(USED_SPARES) $(CHECKS)/selftest/spares_dropped.txt
+	$(EXPECT_FAILURE) --expect tests/cases/spares_dropped.expected --log $(CHECKS)/selftest/spares_dropped.log -- \
+		python3 scripts/check_spares.py --def $(SPARES_DEF) --lef $(CHECK_LEF) \
+		--used-spares $(CHECKS)/selftest/spares_dropped.txt
 
 vt-selftest:
 	$(EXPECT_FAILURE) --expect tests/cases/vt_bad.expected --log $(CHECKS)/selftest/vt.log -- \
