@@ -15,7 +15,8 @@ $(GATESIM_CELLS): $(NETLIST_SIM) scripts/gatesim_cells.py
 	python3 scripts/gatesim_cells.py --out $@ $(NETLIST_SIM)
 
 scan-sim: $(GATESIM_CELLS)
-	python3 scripts/scan_chain_params.py --record $(SCAN_RECORD) --netlist $(NETLIST_SIM) --out $(GATESIM)/scan/scan_chains.svh
+	python3 scripts/scan_chain_params.py --record $(SCAN_RECORD) --netlist $(NETLIST_SIM) --out $(GATESIM)/scan/scan_chains.svh \
+		$(USED_SPARES_OPTION)
 	$(GATESIM_SIM) --top scan_shift_tb -I $(GATESIM)/scan $(GATESIM_CELLS) $(GATESIM_MACROS) $(NETLIST_SIM) \
 		tb/scan_shift_tb.sv 2>&1 | tee $(GATESIM)/scan/scan.log
 	grep -q '^SCAN SHIFT PASS' $(GATESIM)/scan/scan.log
@@ -30,7 +31,7 @@ bist-sim: $(GATESIM_CELLS)
 scan-sim-selftest: $(GATESIM_CELLS)
 	python3 tests/cases/damage_scan_netlist.py --record $(SCAN_RECORD) $(NETLIST_SIM) $(GATESIM)/selftest/scan_damaged.v
 	python3 scripts/scan_chain_params.py --record $(SCAN_RECORD) --netlist $(GATESIM)/selftest/scan_damaged.v \
-		--out $(GATESIM)/selftest/scan/scan_chains.svh
+		--out $(GATESIM)/selftest/scan/scan_chains.svh $(USED_SPARES_OPTION)
 	python3 scripts/expect_failure.py --expect tests/cases/scan_sim_damaged.expected --log $(GATESIM)/selftest/scan.log -- \
 		$(GATESIM_SIM) --top scan_shift_tb -I $(GATESIM)/selftest/scan $(GATESIM_CELLS) $(GATESIM_MACROS) \
 		$(GATESIM)/selftest/scan_damaged.v tb/scan_shift_tb.sv
