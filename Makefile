@@ -102,7 +102,7 @@ SIGNOFF_CONFIG := signoff/europa_tag.toml
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
-.PHONY: bench mutants coverage early model-test ci signoff signoff-checks \
+.PHONY: bench mutants coverage early model-test ci signoff signoff-1.1 signoff-checks \
 	signoff-clock signoff-floorplan signoff-spares signoff-scan signoff-bist signoff-equivalence
 
 bench:
@@ -123,23 +123,35 @@ model-test:
 # The continuous-integration sequence, in order
 ci:
 	$(MAKE) bench
+	$(MAKE) eco-bench
 	$(MAKE) mutants
 	$(MAKE) coverage
 	$(MAKE) ci-flow
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
-	$(MAKE) floorplan-check vt-check floorplan-selftest-placed spares-check spares-selftest
+	$(MAKE) floorplan-check vt-check floorplan-selftest-placed spares-check spares-selftest spares-list-selftest
 	$(MAKE) pin-order-check pin-order-selftest
 	$(MAKE) checks-selftest
 	$(MAKE) xcheck xcheck-selftest
 	$(MAKE) scan-sim bist-sim scan-sim-selftest bist-sim-selftest NETLIST_SIM=$(PLACE:.odb=.v)
 	$(MAKE) model-test
 
-# Sign-off, outside CI: every stage from this checkout to GDS, the whole sign-off command, the
+# Sign-off of release 1.2, outside CI: release 1.1's layout from this checkout, the fill-order ECO
+# on it, the whole sign-off command on the ECO configuration, the ECO's hand-off views read back
+# against its results, then the project's own checks on the ECO layout. Every part runs even when
+# an earlier one fails, and the target fails if any did.
+signoff:
+	failed=; \
+	for part in gds eco-synth fill-order-final fill-order-signoff fill-order-views fill-order-checks; do \
+		$(MAKE) -k $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release 1.2 sign-off failed in:$$failed"; exit 1; fi
+
+# Sign-off of release 1.1: every stage from this checkout to GDS, the whole sign-off command, the
 # hand-off views read back against its results, then the project's own checks on the routed
 # block. Every part runs even when an earlier one fails, and the target fails if any did.
-signoff:
+signoff-1.1:
 	$(MAKE) gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \

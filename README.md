@@ -43,9 +43,9 @@ described in [runs/08_release.rst](runs/08_release.rst).
 What stays open is listed under "Known limits". The figures below name the commit and the run
 that produced them, and the run records are in [runs/](runs/README.rst).
 
-Every view is built by `make signoff` (or `make gds`, then `signoff run signoff/europa_tag.toml
---record`, then `make views`) into `build/flow/views/`: the GDS, the abstract LEF, Liberty at SS,
-FF and TT, the routed netlist, the SPEF, and the SDC of the modes `func`, `mbist` and `shift` at
+Every view of release 1.1 is built by `make signoff-1.1` (or `make gds`, then `signoff run
+signoff/europa_tag.toml --record`, then `make views`) into `build/flow/views/`: the GDS, the
+abstract LEF, Liberty at SS, FF and TT, the routed netlist, the SPEF, and the SDC of the modes `func`, `mbist` and `shift` at
 SS and FF, with a `MANIFEST`. The integration notes ([doc/integration.rst](doc/integration.rst))
 give the pin order, supplies, clocks, port budgets, resets, BIST and scan. The interface
 ([doc/interface.rst](doc/interface.rst)) gives the register map with each `MBIST_FAIL` bit's
@@ -111,7 +111,8 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs, in order: `signoff run signoff/europa_tag.toml --only lock,design,bench`, then the
+It runs, in order: `signoff run signoff/europa_tag.toml --only lock,design,bench`, the same
+groups of the fill-order ECO's configuration on the patched RTL (`make eco-bench`), then the
 mutants and coverage checks; the flow through placement (`make ci-flow place`), which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply; the equivalence proof of the placed, scan-stitched netlist against the RTL; `signoff run
@@ -120,9 +121,21 @@ simulation; the scan shift and BIST simulations of the placed netlist; the check
 pin order against the layout; and the reference model's tests. Each of the project's checks also
 runs on a bad input that must fail.
 
-`make signoff THREADS=8 SIGNOFF_JOBS=12` is the sign-off, outside CI (80 minutes in run 09).
-It builds every stage from the checkout to GDS, runs the whole sign-off command with `--record`,
-writes the hand-off views and reads them back against its results (each read-back also on a
+`make signoff THREADS=8 SIGNOFF_JOBS=12` is the sign-off of release 1.2, outside CI. It builds
+release 1.1's layout from the checkout to GDS, synthesizes the patched RTL (`make eco-synth`),
+applies the fill-order ECO to the layout (`make fill-order-final`), runs the whole sign-off command
+on `signoff/europa_tag_fill_order.toml` with `--record`, writes the ECO layout's hand-off views
+into `build/fill_order/views/` and reads them back (`make fill-order-views`), and then runs every
+project check on the ECO layout (`make fill-order-checks`). These are the checks that release 1.1's
+sign-off runs, with three differences. The spare-cell, floorplan, clock, Vt and scan checks read
+the ECO's list of used spares (`build/fill_order/final/spares_used.txt`), the equivalence proof
+and the four-state simulation take the patched RTL, and the floorplan, pin report and scan stitch
+record stay release 1.1's, since the ECO changes wiring only. Every part runs even when an
+earlier one fails, and the target fails if any did.
+
+`make signoff-1.1 THREADS=8 SIGNOFF_JOBS=12` is release 1.1's sign-off, as run 09 ran it
+(80 minutes). It builds every stage from the checkout to GDS, runs the whole sign-off command
+with `--record`, writes the hand-off views and reads them back against its results (each read-back also on a
 damaged view, `make views-selftest`), and then runs the clock check
 (insertion delay and skew to every flop and macro clock pin, one session a corner), the
 floorplan, pin-order, spare-cell, scan and Vt checks, the scan shift and BIST simulations of the
@@ -136,7 +149,10 @@ routed-picture` (one database a stage under `build/flow/`, redone when the conte
 changes), `make views` (GDS, abstract LEF, Liberty at SS, FF and TT, netlist, SPEF and the SDC
 of each mode at SS and FF, in `build/flow/views/`, each read back; it needs the sign-off
 command's output), `make pin-order` (rewrites the generated tables in `doc/generated/`),
-`make model` (the Murphi protocol models, outside CI) and `make checks-selftest`.
+`make model` (the Murphi protocol models, outside CI), `make checks-selftest`, and each check on
+the ECO layout alone (`make fill-order-clock`, `fill-order-floorplan`, `fill-order-spares`,
+`fill-order-scan`, `fill-order-bist`, `fill-order-equivalence`, `fill-order-hold-cells`,
+`fill-order-port-slack`, `fill-order-xcheck`, `fill-order-worst-paths`).
 
 Tools that the project needs: the `signoff` command (the project's sign-off), the synthesis,
 layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), Verilator,
