@@ -1,8 +1,11 @@
 # Equivalence of the last placed netlist against the RTL, in eqcheck
 # Included from the top Makefile after the stage variables are set.
 
-EQCHECK_DIR := build/eqcheck
-EQCHECK_STAGE ?= gplace
+# EQUIVALENCE_DIR and EQUIVALENCE_STAGE let other makefiles name the run folder and the stage
+EQUIVALENCE_DIR ?= build/eqcheck
+EQUIVALENCE_STAGE ?= gplace
+EQCHECK_DIR := $(EQUIVALENCE_DIR)
+EQCHECK_STAGE ?= $(EQUIVALENCE_STAGE)
 EQCHECK_DB := $(BUILD)/$(EQCHECK_STAGE)/$(TOP).odb
 EQCHECK_WALL ?= 180
 
