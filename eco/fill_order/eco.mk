@@ -85,7 +85,8 @@ fill-order-bist: fill-order-outputs
 
 # The routed netlist against the patched RTL
 fill-order-equivalence: fill-order-outputs eco-synth
-	$(MAKE) $(ECO_SETTINGS) equivalence EQCHECK_STAGE=final RTL="$(ECO_RTL)" EQCHECK_DIR=$(ECO_BUILD)/eqcheck
+	$(MAKE) $(ECO_SETTINGS) equivalence EQUIVALENCE_STAGE=final EQUIVALENCE_DIR=$(ECO_BUILD)/equivalence \
+		RTL="$(ECO_RTL)"
 
 fill-order-hold-cells: fill-order-outputs
 	$(MAKE) $(ECO_SETTINGS) hold-cells HOLD_DEF=$(ECO_DEF) HOLD_SPEF=$(ECO_FINAL)/$(TOP).spef
