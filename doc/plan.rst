@@ -857,8 +857,11 @@ the patched RTL from scratch, with release 1.1's script, maps much of the rest
 of the block anew (41,975 cells against 41,675), and sign-off's equivalence
 check left 397 registers undecided against it when its time ran out: the ECC
 syndrome and correction logic of both banks (``stage4_set``,
-``stage4_corrected``) and the write check bits of the macro rows. Against the
-ECO synthesis it proves all 9,158 registers in two minutes. The ECO synthesis
+``stage4_corrected``) and the write check bits of the macro rows. The same
+sweep, run alone without a time limit, ended after 55 minutes with part of the
+miter still unproved. A new synthesis that builds its operators as release
+1.1's did (the synthesis tool's choices file) left 394 undecided. Against the
+ECO synthesis the check proves all 9,158 registers in two minutes. The ECO synthesis
 is tied to the patched RTL three ways: the script compares it with the new
 synthesis at all 9,345 register, macro and output inputs on random patterns
 before writing it, sign-off's ``rtl`` check compares the final netlist with the
