@@ -615,7 +615,6 @@ package europa_tag_scoreboard_pkg;
       request.op = op;
       request.accepted_at = now;
       request.measured = measured;
-      request.response_seen_at = -1;
       busy = op <= 3 && sector_busy(address);
       requests[id] = request;
       outcome = evaluate(request, null, 1'b1);
@@ -680,20 +679,34 @@ package europa_tag_scoreboard_pkg;
         end
       end
       request.responded = 1'b1;
-      request.response_seen_at = now;
       resolve(request, SEEN_RESPONSE);
       retire(request);
     endfunction
 
-    // fix 3: no fill or drain read while a demand command generated earlier still waits
-    function void check_demand_order(bit [15:0] location, longint pass_sequence, longint presented_at, string what);
+    // the first cycle in which a response is offered on the mesh
+    function void response_offered(bit [23:0] data, longint offered_at);
+      int id;
+      id = int'(data[7:0]);
+      if (requests.exists(id) && requests[id].response_offered_at < 0) requests[id].response_offered_at = offered_at;
+    endfunction
+
+    // No fill or drain read while a demand command generated earlier still waits.
+    // A lookup that responds with a way generates its demand command with the
+    // response, which can wait in the response FIFO but never reaches the mesh
+    // sooner. So a response offered no later than the fill or drain read marks a
+    // demand command generated before that command was sent.
+    function void check_demand_order(bit [63:0] data, longint pass_sequence, longint presented_at);
+      string what;
+      what = data[2:0] == DC_FILL ? "fill" : "drain read";
       foreach (requests[id]) begin
         if (!requests[id].demand_expected || requests[id].demand_seen) continue;
-        if (requests[id].demand[31:16] == location && requests[id].demand_sequence < pass_sequence) begin
+        if (requests[id].demand[31:16] == data[31:16] && requests[id].demand_sequence < pass_sequence) begin
           error($sformatf("%s sent ahead of the earlier demand command of ID %0d to the same location", what, id));
-        end else if (requests[id].responded && requests[id].response_seen_at < presented_at) begin
-          error($sformatf("%s sent while the demand command of ID %0d, answered at cycle %0d, still waited",
-                          what, id, requests[id].response_seen_at));
+        end else if (requests[id].response_offered_at >= 0 && requests[id].response_offered_at <= presented_at) begin
+          error($sformatf("%s tag %0d (bank %0d set %0d way %0d sector %0d) offered at cycle %0d and accepted while the demand command of ID %0d (bank %0d set %0d way %0d sector %0d), whose response was offered at cycle %0d, was unsent",
+                          what, data[7:3], data[16], data[26:17], data[28:27], data[31:29], presented_at, id,
+                          requests[id].demand[16], requests[id].demand[26:17], requests[id].demand[28:27],
+                          requests[id].demand[31:29], requests[id].response_offered_at));
         end
       end
     endfunction
@@ -759,6 +772,7 @@ package europa_tag_scoreboard_pkg;
             error($sformatf("demand command: expected %s, seen %s", dc_text(requests[id].demand), dc_text(data)));
           end
           requests[id].demand_seen = 1'b1;
+          requests[id].demand_seen_at = now;
           retire(requests[id]);
         end
         DC_FILL: begin
@@ -785,7 +799,7 @@ package europa_tag_scoreboard_pkg;
                               key & 1, key >> 1, way, sector));
             end
           end
-          check_demand_order(data[31:16], entry.allocated_sequence, presented_at, "fill");
+          check_demand_order(data, entry.allocated_sequence, presented_at);
           entry.fill_sent = 1'b1;
           flight = new_flight(CHANNEL_DC, tag, FOR_FILL);
           flight.entry = entry;
@@ -842,7 +856,7 @@ package europa_tag_scoreboard_pkg;
               end
             end
           end
-          check_demand_order(data[31:16], slot.allocated_sequence, presented_at, "drain read");
+          check_demand_order(data, slot.allocated_sequence, presented_at);
           slot.read_sent[sector] = 1'b1;
           flight = new_flight(CHANNEL_DC, tag, FOR_DRAIN_READ);
           flight.slot = slot;

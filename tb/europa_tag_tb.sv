@@ -207,6 +207,8 @@ module automatic europa_tag_tb;
   int dc_ready_percent;
   int mc_ready_percent;
   bit dc_hold;
+  int dc_release_delay;
+  longint dc_release_at;
   int cpl_delay_min;
   int cpl_delay_max;
   bit hold_all;
@@ -583,6 +585,7 @@ module automatic europa_tag_tb;
         if (trace && dc_fire) $display("%0d dc %s", cycle, dc_text(dc_cmd_data));
         if (trace && mc_fire) $display("%0d mc %s", cycle, mc_text(mc_cmd_data));
         if (trace && req_fire) $display("%0d req id %0d addr %h op %0d", cycle, presented_id, mesh_req_addr, mesh_req_op);
+        if (mesh_rsp_valid && (!previous_rsp_valid || previous_rsp_ready)) sb.response_offered(mesh_rsp_data, cycle);
         if (rsp_fire) sb.response(mesh_rsp_data);
         if (dc_cmd_valid && (!previous_dc_valid || previous_dc_ready)) dc_presented_at = cycle;
         if (dc_fire) sb.dc_command(dc_cmd_data, dc_presented_at);
@@ -603,6 +606,10 @@ module automatic europa_tag_tb;
           outcome = sb.accept(presented_id, mesh_req_addr, int'(mesh_req_op), presented_measured);
           accepted_count++;
           last_accept_at = cycle;
+          if (dc_release_delay >= 0) begin
+            dc_release_at = cycle + dc_release_delay;
+            dc_release_delay = -1;
+          end
           if (window_open && cycle >= window_start && cycle < window_end) begin
             window_accepts++;
             if (outcome != OUT_HIT) window_misses++;
@@ -642,6 +649,10 @@ module automatic europa_tag_tb;
     if (bist_counting && mbist_done && bist_done_at == 0) bist_done_at = cycle;
 
     // drive: readies
+    if (dc_release_at > 0 && cycle >= dc_release_at) begin
+      dc_hold = 1'b0;
+      dc_release_at = 0;
+    end
     mesh_rsp_ready <= !rsp_hold && $urandom_range(99, 0) < rsp_ready_percent;
     dc_cmd_ready <= !dc_hold && $urandom_range(99, 0) < dc_ready_percent;
     mc_cmd_ready <= $urandom_range(99, 0) < mc_ready_percent;
@@ -1387,6 +1398,87 @@ module automatic europa_tag_tb;
     for (int way = 0; way < 4; way++) send(line(key & 1, key >> 1, tags[way], sector), op);
   endtask
 
+  function string list_text(longint values[$]);
+    string text;
+    text = "";
+    foreach (values[index]) text = {text, index > 0 ? ", " : "", $sformatf("%0d", values[index])};
+    return text;
+  endfunction
+
+  function tag_request request_of(bit [47:0] address, int op);
+    foreach (sb.requests[id]) begin
+      if (sector_address_of(sb.requests[id].address) == sector_address_of(address) && sb.requests[id].op == op) return sb.requests[id];
+    end
+    return null;
+  endfunction
+
+  // The demand command of a first hit holds the DRAM-cache port, which is not ready, while a
+  // fill gets ready behind it. The port opens a given number of cycles after a second hit is
+  // accepted, and over the sweep it opens in the very cycle in which the second hit generates
+  // its demand command. That command is then older than the fill and must go out first. With
+  // drain set, the miss evicts a line dirty in the sector it reads, so a drain read that the
+  // fill needs waits behind the port instead.
+  task automatic demand_meets_command(bit drain);
+    int hit_keys[$];
+    int key;
+    int bank;
+    int hit_bank;
+    bit [26:0] tags[4];
+    bit [47:0] miss;
+    bit [47:0] first_hit;
+    bit [47:0] second_hit;
+    tag_request first;
+    tag_request second;
+    string command;
+    longint met[$];
+    int waited;
+    command = drain ? "drain read" : "fill";
+    hit_keys.push_back(fresh_key(0));
+    hit_keys.push_back(fresh_key(1));
+    warm(hit_keys, 1, 2, 0);
+    for (int delay = 2; delay <= 9; delay++) begin
+      bank = delay % 2;
+      hit_bank = (delay / 2) % 2;
+      if (drain) begin
+        dirty_victim_set(bank, delay % 4, 8'b0000_0001, key, tags);
+        miss = line(bank, key >> 1, random_tag(), 0);
+      end else begin
+        miss = line(bank, fresh_key(bank) >> 1, random_tag(), delay % 8);
+      end
+      first_hit = line(hit_bank, hit_keys[hit_bank] >> 1, warm_tag(hit_keys[hit_bank], 0), 0);
+      second_hit = line(hit_bank, hit_keys[hit_bank] >> 1, warm_tag(hit_keys[hit_bank], 0), 1);
+
+      dc_hold = 1'b1;
+      send(first_hit, OP_READ);
+      wait_sent();
+      first = request_of(first_hit, OP_READ);
+      waited = 0;
+      while (!dc_cmd_valid) begin
+        @(posedge clk);
+        if (++waited > 100) stop_run("bench: the first hit's demand command was not offered");
+      end
+      send(miss, OP_READ);
+      wait_sent();
+      waited = 0;
+      while (entry_for(miss) == null || !entry_for(miss).read_done) begin
+        @(posedge clk);
+        if (++waited > 600) stop_run($sformatf("bench: the memory read of %h did not complete", miss));
+      end
+      wait_cycles(30);
+
+      dc_release_delay = delay;
+      send(second_hit, OP_READ);
+      wait_sent();
+      second = request_of(second_hit, OP_READ);
+      wait_quiet();
+      if (first.demand_seen_at + 1 == second.response_offered_at) met.push_back(delay);
+    end
+    check(met.size() > 0, $sformatf("bench: the DRAM-cache port never opened in the cycle of a hit's demand command with a %s ready",
+                                    command));
+    $display("misses: the DRAM-cache port opened in the cycle of a hit's demand command, with a %s ready, %s cycles after the hit",
+             command, list_text(met));
+  endtask
+
   task automatic run_misses();
     int key;
     int keys[$];
@@ -1696,6 +1788,9 @@ module automatic europa_tag_tb;
     release_all_holds();
     entry_cap = 6;
     wait_quiet();
+
+    demand_meets_command(1'b0);
+    demand_meets_command(1'b1);
     finish_run();
   endtask
 
@@ -3389,6 +3484,8 @@ module automatic europa_tag_tb;
     dc_ready_percent = 100;
     mc_ready_percent = 100;
     dc_hold = 1'b0;
+    dc_release_delay = -1;
+    dc_release_at = 0;
     cpl_delay_min = 1;
     cpl_delay_max = 12;
     hold_all = 1'b0;
