@@ -1052,11 +1052,15 @@ package europa_tag_scoreboard_pkg;
       if (slot.freed) retry_waiting(-1, ENTRY_WAIT_SLOT);
     endfunction
 
-    // waiters on a free way or a free slot repeat their lookups, oldest first
+    // Waiters on a free way or a free slot repeat their lookups, oldest first in each
+    // bank. Slot waiters of both banks repeat together, and bank 0 wins the last slot.
     function void retry_waiting(int key, int kind);
       tag_entry waiting[$];
-      foreach (entries[index]) begin
-        if (entries[index].kind == kind && (key < 0 || set_key_of(entries[index].request.address) == key)) waiting.push_back(entries[index]);
+      for (int bank = 0; bank < 2; bank++) begin
+        foreach (entries[index]) begin
+          if (entries[index].kind == kind && bank_of(entries[index].request.address) == bank
+              && (key < 0 || set_key_of(entries[index].request.address) == key)) waiting.push_back(entries[index]);
+        end
       end
       foreach (waiting[index]) begin
         if (waiting[index].kind == kind) relook(waiting[index]);

@@ -183,6 +183,9 @@ module automatic europa_tag_tb;
   bit presented_measured;
   int accepted_count;
   longint last_accept_at;
+  longint directed_not_before;
+  int write_trigger_delay;
+  longint write_done_at;
 
   // random pools
   int pool_keys[$];
@@ -209,6 +212,7 @@ module automatic europa_tag_tb;
   bit dc_hold;
   int dc_release_delay;
   longint dc_release_at;
+  longint last_drain_read_at;
   int cpl_delay_min;
   int cpl_delay_max;
   bit hold_all;
@@ -471,7 +475,7 @@ module automatic europa_tag_tb;
       return;
     end
     if (directed.size() > 0) begin
-      if (acceptable(directed[0].address, directed[0].op, 1'b0)) begin
+      if (write_trigger_delay < 0 && cycle >= directed_not_before && acceptable(directed[0].address, directed[0].op, 1'b0)) begin
         address = directed[0].address;
         op = directed[0].op;
         measured = directed[0].measured;
@@ -589,6 +593,7 @@ module automatic europa_tag_tb;
         if (rsp_fire) sb.response(mesh_rsp_data);
         if (dc_cmd_valid && (!previous_dc_valid || previous_dc_ready)) dc_presented_at = cycle;
         if (dc_fire) sb.dc_command(dc_cmd_data, dc_presented_at);
+        if (dc_fire && dc_cmd_data[2:0] == DC_DRAIN_READ) last_drain_read_at = cycle;
         if (mc_fire) sb.mc_command(mc_cmd_data);
 
         // mesh_req_ready after a reset: the clear and every old completion first
@@ -617,6 +622,13 @@ module automatic europa_tag_tb;
         end
         if (trace && (dc_cpl_fire || mc_cpl_fire)) $display("%0d cpl dc %0d %0d mc %0d %0d", cycle, dc_cpl_fire, dc_cpl_data[4:0], mc_cpl_fire, mc_cpl_data[4:0]);
         if (dc_cpl_fire) sb.completion(CHANNEL_DC, int'(dc_cpl_data[4:0]));
+        if (mc_cpl_fire && write_trigger_delay >= 0 && sb.mc_flight.exists(int'(mc_cpl_data[4:0]))) begin
+          if (sb.mc_flight[int'(mc_cpl_data[4:0])].purpose == FOR_MEMORY_WRITE && !sb.mc_flight[int'(mc_cpl_data[4:0])].stale) begin
+            write_done_at = cycle;
+            directed_not_before = cycle + write_trigger_delay;
+            write_trigger_delay = -1;
+          end
+        end
         if (mc_cpl_fire) sb.completion(CHANNEL_MC, int'(mc_cpl_data[4:0]));
       end
 
@@ -3397,6 +3409,154 @@ module automatic europa_tag_tb;
     wait_quiet();
   endtask
 
+  // A victim slot held by an evicted line whose miss has completed, with the memory write of
+  // the line's dirty sector 1 held. When that write completes, the slot frees and no pass of
+  // either bank starts with it.
+  task automatic hold_slot_by_eviction(int bank, output bit [47:0] held);
+    int key;
+    int way;
+    bit [26:0] tags[4];
+    bit [47:0] evicting;
+    way = $urandom_range(3, 0);
+    dirty_victim_set(bank, way, 8'b0000_0010, key, tags);
+    evicting = line(bank, key >> 1, random_tag(), 0);
+    held = line(bank, key >> 1, tags[way], 1);
+    hold(FOR_MEMORY_WRITE, held);
+    send(evicting, OP_READ);
+    wait_sent();
+    wait_answer(evicting, OP_READ, 600, "a miss whose victim keeps its slot");
+    wait_flights(FOR_MEMORY_WRITE, bank, 1, "the held memory write of an evicted line");
+  endtask
+
+  // one-sector victims of the bank, their memory writes held, take every slot still free
+  task automatic hold_free_slots(int bank, ref bit [47:0] holders[$]);
+    int count;
+    count = SLOT_COUNT - sb.busy_slots();
+    for (int index = 0; index < count; index++) begin
+      holders.push_back(line(bank, fresh_key(bank) >> 1, random_tag(), $urandom_range(7, 0)));
+      send(holders[$], OP_WRITE);
+    end
+    wait_answered();
+    foreach (holders[index]) begin
+      hold(FOR_MEMORY_WRITE, holders[index]);
+      send(holders[index], OP_INVALIDATE);
+    end
+    wait_sent();
+    wait_cycles(60);
+    check(sb.busy_slots() == SLOT_COUNT, $sformatf("bench: %0d victim slots busy, expected all", sb.busy_slots()));
+  endtask
+
+  // Misses of both banks that would evict a line dirty in the sector they read wait for a
+  // victim slot, and one slot frees. Their repeated lookups meet at stage 5 in one cycle and
+  // bank 0 takes the slot, also when bank 1's miss is the older. The memory writes of both
+  // victims are held, so bank 1's miss waits until the holds are let go, and then drains and
+  // responds as usual.
+  task automatic slot_race(bit bank1_first);
+    int keys[2];
+    int way;
+    bit [26:0] tags[4];
+    bit [47:0] misses[2];
+    bit [47:0] released;
+    bit [47:0] holders[$];
+    int waited;
+    for (int bank = 0; bank < 2; bank++) begin
+      way = $urandom_range(3, 0);
+      dirty_victim_set(bank, way, 8'b0000_0001, keys[bank], tags);
+      misses[bank] = line(bank, keys[bank] >> 1, random_tag(), 0);
+      hold(FOR_MEMORY_WRITE, line(bank, keys[bank] >> 1, tags[way], 0));
+    end
+    hold_slot_by_eviction(int'(bank1_first), released);
+    hold_free_slots(1, holders);
+
+    send(misses[int'(bank1_first)], OP_READ);
+    send(misses[1 - int'(bank1_first)], OP_READ);
+    wait_sent();
+    wait_cycles(40);
+    for (int bank = 0; bank < 2; bank++) begin
+      check(entry_for(misses[bank]) != null && entry_for(misses[bank]).kind == ENTRY_WAIT_SLOT,
+            $sformatf("bench: the miss of bank %0d does not wait for a victim slot", bank));
+    end
+
+    release_hold(FOR_MEMORY_WRITE, released);
+    waited = 0;
+    while (slot_of(keys[0]) == null || slot_of(keys[0]).read_sent == 0) begin
+      @(posedge clk);
+      if (++waited > 600) begin
+        sb.error("bank 0's victim was not drained after a victim slot freed");
+        break;
+      end
+    end
+    wait_cycles(60);
+    check(slot_of(keys[1]) == null && outstanding(misses[1], OP_READ),
+          "bank 1's miss went ahead with every victim slot busy after bank 0 took the free one");
+    release_all_holds();
+    wait_quiet();
+    if (bank1_first) $display("queues: bank 0 took the last free victim slot from an older bank 1 miss");
+    else $display("queues: bank 0 took the last free victim slot from a younger bank 1 miss");
+  endtask
+
+  // Bank 1's miss waits for a victim slot while bank 0's queue is full of held misses. One slot
+  // frees, and a new bank 0 miss that would also evict a dirty line is offered a given number of
+  // cycles after that memory write completes. Over the sweep it reaches stage 5 with bank 1's
+  // repeated lookup. Bank 0's pass is cancelled for want of an entry but keeps the slot from
+  // bank 1 in that cycle, so bank 1's miss waits and repeats its lookup once more, which shows as
+  // a later drain read of its victim. Both misses then complete.
+  task automatic slot_race_cancelled();
+    int keys[2];
+    bit [26:0] tags[4];
+    bit [47:0] misses[2];
+    bit [47:0] released;
+    bit [47:0] holders[$];
+    bit [47:0] full[$];
+    longint drained_after[$];
+    longint earliest;
+    longint latest;
+    int waited;
+    for (int delay = 0; delay <= 5; delay++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        dirty_victim_set(bank, $urandom_range(3, 0), 8'b0000_0001, keys[bank], tags);
+        misses[bank] = line(bank, keys[bank] >> 1, random_tag(), 0);
+      end
+      hold_slot_by_eviction(delay % 2, released);
+      holders.delete();
+      hold_free_slots(1, holders);
+      entry_cap = MQ_DEPTH + 4;
+      full.delete();
+      held_misses(0, MQ_DEPTH, full);
+      send(misses[1], OP_READ);
+      wait_sent();
+      wait_cycles(40);
+      check(entry_for(misses[1]) != null && entry_for(misses[1]).kind == ENTRY_WAIT_SLOT,
+            "bench: the miss of bank 1 does not wait for a victim slot");
+
+      write_trigger_delay = delay;
+      send(misses[0], OP_READ);
+      release_hold(FOR_MEMORY_WRITE, released);
+      wait_sent();
+      waited = 0;
+      while (slot_of(keys[1]) == null || slot_of(keys[1]).read_sent == 0) begin
+        @(posedge clk);
+        if (++waited > 600) stop_run("bank 1's victim was not drained after a victim slot freed");
+      end
+      drained_after.push_back(last_drain_read_at - write_done_at);
+      check(outstanding(misses[0], OP_READ), "bench: the bank 0 miss answered with its queue full");
+      release_misses(full);
+      release_all_holds();
+      wait_quiet();
+      entry_cap = 6;
+    end
+    earliest = drained_after[0];
+    latest = drained_after[0];
+    foreach (drained_after[index]) begin
+      if (drained_after[index] < earliest) earliest = drained_after[index];
+      if (drained_after[index] > latest) latest = drained_after[index];
+    end
+    check(latest - earliest >= 3, $sformatf("bank 1's miss never repeated its lookup after a cancelled bank 0 pass refused it the slot (drain reads %s cycles after the slot freed)",
+                                            list_text(drained_after)));
+    $display("queues: bank 1's victim drained %s cycles after the slot freed, with a bank 0 miss offered 0 to 5 cycles after it",
+             list_text(drained_after));
+  endtask
+
   task automatic run_queues();
     // victim slots of the directed cases: each bank's two needed-sector cases take two, and
     // the banks all four between them
@@ -3434,6 +3594,9 @@ module automatic europa_tag_tb;
       needed_behind(bank, $urandom_range(3, 0), 5, needed_slot[bank][1]);
       needed_after_fill(bank, $urandom_range(3, 0));
     end
+    slot_race(1'b1);
+    slot_race(1'b0);
+    slot_race_cancelled();
     queue_limits(1);
     queue_limits(0);
     finish_run();
@@ -3474,6 +3637,9 @@ module automatic europa_tag_tb;
     presented_measured = 1'b0;
     accepted_count = 0;
     last_accept_at = 0;
+    directed_not_before = 0;
+    write_trigger_delay = -1;
+    write_done_at = 0;
     pool_sectors = 4;
     next_bank = 0;
     window_open = 1'b0;
@@ -3486,6 +3652,7 @@ module automatic europa_tag_tb;
     dc_hold = 1'b0;
     dc_release_delay = -1;
     dc_release_at = 0;
+    last_drain_read_at = 0;
     cpl_delay_min = 1;
     cpl_delay_max = 12;
     hold_all = 1'b0;
