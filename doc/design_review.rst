@@ -298,6 +298,54 @@ written. Each is fixed in the Europa-TAG interface and the RTL.
      - ``test=queues`` (a fifth line while every way is fill pending),
        message model hole ``rule4-wake``
 
+Review of release 1.1
+---------------------
+
+A review of release 1.1's RTL against the Europa-TAG interface (sections
+Commands, Miss queue and Victim engine) found two more. The first is fixed in
+release 1.2 by a metal-only ECO on release 1.1's layout (the Europa-TAG plan,
+"Fill-order ECO"); the second needed only a sentence in the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The demand FIFO is empty, the ``dc`` command register is free and a
+       fill is ready. In the same cycle a hit at stage 5 generates a demand
+       command and its response. The channel's choice reads the registered
+       FIFO count, so the fill loads into ``dc_cmd`` at the next edge while the
+       demand enters the FIFO behind it, and the fill is accepted while the
+       demand still waits. Per-location order (S3) still holds, but the
+       DRAM-cache controller was told that demand commands never queue behind
+       a fill or drain read.
+     - serious
+     - In a cycle in which a demand enters the empty FIFO, no fill or drain
+       read is taken and the command register loads nothing valid
+       (``eco/fill_order/tag_cmd.patch``, release 1.2).
+     - every run: the scoreboard fails a fill or drain read accepted while
+       the demand command of a response offered no later is unsent;
+       ``test=misses`` sweeps the cycle in which a second hit's demand meets a
+       ready fill, and a ready drain read. On release 1.1 the check fails in 9
+       of the 12 bench runs.
+   * - E2
+     - Both banks need the last free victim slot in one cycle. The interface
+       did not say who gets it. The RTL gives it to bank 0, also when bank 0's
+       pass is then cancelled because its queue is full; bank 1's pass waits
+       and repeats its lookup.
+     - minor
+     - The interface states that outcome (section Victim engine). No logic
+       change.
+     - ``test=queues``: both banks' waiting misses meet at stage 5 with one
+       slot free, with bank 1's miss the older and the younger, and with bank
+       0's pass cancelled for want of an entry; bank 1's victim is drained
+       later and both misses complete.
+
 Budgets checked
 ---------------
 

@@ -11,6 +11,28 @@ are specified in the Europa-TAG interface, and the floorplan and clocking in
 the Europa-TAG plan. The figures below are those of the layout of commit
 ``cb925b6`` (release 1.1) and of its sign-off, run 09, unless a run is named.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with one metal-only change, made on its
+spare cells, that fixes an ordering fault on ``dc``. What a neighbour sees:
+
+* No pin, pin order, outline, supply or clock changes. The LEF abstract is
+  release 1.1's, and so are the base layers of the GDS; only wires of
+  thirteen nets on the signal layers differ.
+* One ordering fix on ``dc``. Release 1.1 could send a fill or drain read in
+  the cycle in which a demand command entered its empty queue, ahead of that
+  demand command. Release 1.2 sends the demand command first, as the
+  Europa-TAG interface (section Commands) always said. The DRAM-cache
+  controller may thus rely on demand commands never waiting behind a fill or
+  drain read. Nothing else on ``dc``, ``mc`` or the mesh changes.
+* When both banks need the last free victim slot in one cycle, bank 0 takes
+  it (section Victim engine). This was release 1.1's behaviour too; the
+  interface now states it.
+* The netlist, SPEF, Liberty views and SDC are written again from the ECO's
+  layout. Port timing differs from release 1.1's by the four spare gates on
+  the DRAM-cache command path (see "Port timing").
+
 Pin order
 ---------
 
