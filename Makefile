@@ -122,11 +122,11 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 # The continuous-integration sequence, in order
+# Release 1.1's bench shows its open rows; mutants and coverage are judged on release 1.2's RTL
 ci:
-	$(MAKE) bench
-	$(MAKE) eco-bench
-	$(MAKE) mutants
-	$(MAKE) coverage
+	$(MAKE) eco-rtl
+	$(MAKE) -j 2 -O bench eco-bench SIGNOFF_JOBS=6
+	$(MAKE) mutants coverage SIGNOFF_CONFIG=$(ECO_CONFIG)
 	$(MAKE) ci-flow
 	$(MAKE) place
 	$(MAKE) equivalence
