@@ -172,11 +172,13 @@ period, and the ``mesh_`` outputs are loaded with 10 fF. ``mbist_en``,
 ``scan_mode`` and ``scan_en`` are static and have no budget. Each reset input
 is bounded to one core period to the first flop of its synchronizer.
 
-In run 09 sign-off met these budgets with a worst setup slack of +142.0 ps at
-SS on an input (``mesh_rsp_ready``) and +192.1 ps on an output
-(``mc_cpl_ready``), and a worst hold slack of +11.2 ps at FF on an input
-(``s_axi_wdata[6]``) and +44.0 ps on an output (``mesh_rsp_data[2]``). The
-worst slack of each interface in every mode is in the run 09 record.
+In run 10 (release 1.2) sign-off met these budgets with a worst setup slack of
++142.7 ps at SS on an input (``dc_cmd_ready``, +153.7 ps in release 1.1, whose
+worst input was ``mesh_rsp_ready`` at +142.0 ps) and +191.1 ps on an output
+(``mc_cpl_ready``). The worst hold slack was +11.2 ps at FF on an input
+(``s_axi_wdata[6]``) and +44.1 ps on an output (``mesh_rsp_data[2]``). The
+worst slack of each interface in every mode is in the run 10 record; release
+1.1's is in the run 09 record.
 
 Slice selection
 ---------------

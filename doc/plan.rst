@@ -395,8 +395,9 @@ not fixed. The floorplan, clock, Vt and scan shift checks leave the spares out
 by that name and report how many they left out.
 
 A metal-only change that wires spares in lists them, one line a spare with its
-cluster, its distance in um and its role (``spare_07_nor2_1 07 4.3
-fill_order_select``), and lines that start with ``#`` are comments. Given the
+cluster, its distance in um from the logic that it serves and the net that it
+drives (``spare_14_nor2_1 14 9.5 eco_fill_order_hold``), and lines that start
+with ``#`` are comments. Given the
 list (``USED_SPARES``), the spare-cell check takes every listed spare as logic,
 which must have an input off its cluster's tie net or a connected output, and
 it fails on a listed spare that is not wired and on a wired spare that is not
@@ -865,8 +866,28 @@ ECO synthesis the check proves all 9,158 registers in two minutes. The ECO synth
 is tied to the patched RTL three ways: the script compares it with the new
 synthesis at all 9,345 register, macro and output inputs on random patterns
 before writing it, sign-off's ``rtl`` check compares the final netlist with the
-patched RTL, and ``make equivalence-routed`` proves the routed netlist against
-the patched RTL.
+patched RTL, and ``make fill-order-equivalence`` proves the routed netlist
+against the patched RTL.
+
+In run 10 (release 1.2) the stage took ``spare_14_nor2_1`` for hold (9.5 um
+from its logic), ``spare_11_nor2_1`` for load (15.0 um), ``spare_11_inv_1``
+for load_bar (7.4 um) and ``spare_14_mux_0`` for request (19.8 um), in the
+centre of the die, near the command logic. It rerouted 13 nets,
+with no router, antenna or wiring fault, in 17 s. Sign-off's frozen check
+found 0 changes in every kept item, and no cell added, removed, resized or
+moved.
+
+.. table:: Slack of the fill-order ECO in run 10 (ps, sign-off's extraction)
+
+   =======================================  =======  =======
+   Figure                                   Before   After
+   =======================================  =======  =======
+   setup at SS, func and mbist              +140.70  +140.68
+   setup at SS, shift                       +488.70  +489.74
+   hold at FF, every mode                   +11.07   +11.07
+   setup at SS through the moved pins       +213.81  +144.55
+   hold at FF through the moved pins        +27.27   +44.87
+   =======================================  =======  =======
 
 Power grid
 ----------

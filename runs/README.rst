@@ -129,6 +129,19 @@ tree up to run 03 and propagated after it. Cells exclude taps, fill and macros.
      - 47,036
      - 7,271
      - ``09_release_1_1.rst``
+   * - 10
+     - ``80d2cdb``
+     - release 1.2: the fill-order ECO in metal on release 1.1's layout; whole sign-off of the ECO
+       configuration, views read back and own checks (``make signoff``)
+     - 12
+     - +140.7
+     - 0
+     - +11.1
+     - release 1.1's (13 nets rerouted)
+     - 0
+     - 47,036
+     - 7,271
+     - ``10_release_1_2.rst``
 
 RTL freeze
 ----------
@@ -137,4 +150,6 @@ The RTL is frozen at commit ``950126e`` (miss-queue depth 12), from which runs 0
 built. Its synthesis gives 6,018.7 um2 of cells, and at 53% starting utilization the outline is
 248.400 x 177.390 um (44,063.7 um2), 1.400 times as wide as tall. From here on an RTL change
 needs a reason from a report, a review or a failing test, and its commit names it. Since run 07
-the floorplan sets this outline as numbers, so no later synthesis or ECO can move it.
+the floorplan sets this outline as numbers, so no later synthesis or ECO can move it. From
+release 1.1 on the base layers are frozen too: ``rtl/`` stays release 1.1's, and a change to
+the function is a patch under ``eco/`` made in metal on the spare cells (run 10).

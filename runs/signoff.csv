@@ -16,3 +16,20 @@ europa_tag,setup_slack_ns,0.140697
 europa_tag,synth_cells,41659
 europa_tag,timed_endpoints,60896
 europa_tag,wire_length_um,489498
+europa_tag_fill_order,bench_cycles,6902
+europa_tag_fill_order,bench_lookups_per_kcycle,1000
+europa_tag_fill_order,bench_mbist_cycles,2564
+europa_tag_fill_order,bench_uncontended_hit_latency_cycles,7
+europa_tag_fill_order,cell_area_um2,7271.38
+europa_tag_fill_order,core_area_um2,43148.6
+europa_tag_fill_order,die_area_um2,44063.7
+europa_tag_fill_order,excepted_endpoints,1360
+europa_tag_fill_order,exceptions,11
+europa_tag_fill_order,hold_slack_ns,0.011069
+europa_tag_fill_order,max_delays_ns,1.111
+europa_tag_fill_order,period_ns,1.111
+europa_tag_fill_order,power_mw,100.358
+europa_tag_fill_order,setup_slack_ns,0.140683
+europa_tag_fill_order,synth_cells,41663
+europa_tag_fill_order,timed_endpoints,60896
+europa_tag_fill_order,wire_length_um,489714
