@@ -276,8 +276,21 @@ Release 1.1's configuration
 ---------------------------
 
 With the new bench, release 1.1's configuration (``signoff/europa_tag.toml``) fails by design.
-A whole sign-off run of it was made on release 1.1's layout (the same build as run 09), with the
-open rows of ``signoff/pending``. Its result is given in the README.
+A whole sign-off run of it was made on release 1.1's layout, the same build as run 09, with the
+open rows of ``signoff/pending`` as they stood:
+
+::
+
+    SIGNOFF FAIL europa_tag (not signed off): 22 passed; failed: goals; open: bench, coverage,
+        mutants, gatesim, power, ir, record; not applicable: antenna, rebuilt, levels, faults
+    ERROR goals  error bench_lookups_per_kcycle: this run measured no figure bench_lookups_per_kcycle
+    OPEN  record fail measured: 3 recorded figures were not measured: bench_lookups_per_kcycle,
+                 bench_uncontended_hit_latency_cycles, power_mw
+
+The workload and latency runs stop at their first order error, so they print no throughput or
+latency figure, and the goals check has nothing to judge. A row for goals with the same reason
+was added. ``signoff run signoff/europa_tag.toml --only lock,design,bench,goals`` then gave
+SIGNOFF PARTIAL (exit 0) with bench and goals open.
 
 Not run or open
 ---------------

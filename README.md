@@ -24,7 +24,8 @@ SIGNOFF_JOBS=12` on a clean checkout of `80d2cdb`.
   checks folder in its message. `b0594a5` fixes the expected message, and run 10's build ran the
   self-test again and it passed.
 - From `80d2cdb` to `b0594a5` only documents, the CI sequence, release 1.1's open rows and that
-  expected message changed. Later commits change only documents and run records.
+  expected message changed. Later commits change only documents, run records and release 1.1's
+  open rows.
 
 The erratum of release 1.1 that it fixes: the Europa-TAG interface (section Commands) says that
 a fill or drain read goes out only when no demand command generated earlier is still waiting.
@@ -71,8 +72,16 @@ How each layout is built:
   (`make gds` alone builds its layout into `build/flow/`).
 
 With the new order check in the bench, release 1.1's own configuration fails by design. Its open
-rows in `signoff/pending` give the reason. The bench check fails, and so do the checks that run
-the bench: gate simulation, coverage, mutants, power, IR drop and the record.
+rows in `signoff/pending` give the reason for each check that fails: the bench, and the checks
+that run the bench or read its figures. Those are gate simulation, coverage, mutants, power, IR
+drop, the goals and the record.
+
+A whole sign-off of release 1.1's configuration was run on its layout (run 09's build) after
+release 1.2's run. It gave 22 passed and 7 open (bench, coverage, mutants, gatesim, power, ir,
+record), and it failed on goals. The goals check could not read the throughput and hit-latency
+figures from runs that now stop early. A row for goals was then added, and a run of lock, design,
+bench and goals shows it open (SIGNOFF PARTIAL, exit 0). The issue expected only the bench row;
+the same cause fails all eight checks.
 
 The record of run 10, with the table against run 09, the spares and the picture of them, is
 [runs/10_release_1_2.rst](runs/10_release_1_2.rst).
