@@ -80,8 +80,7 @@ A whole sign-off of release 1.1's configuration was run on its layout (run 09's 
 release 1.2's run. It gave 22 passed and 7 open (bench, coverage, mutants, gatesim, power, ir,
 record), and it failed on goals. The goals check could not read the throughput and hit-latency
 figures from runs that now stop early. A row for goals was then added, and a run of lock, design,
-bench and goals shows it open (SIGNOFF PARTIAL, exit 0). The issue expected only the bench row;
-the same cause fails all eight checks.
+bench and goals shows it open (SIGNOFF PARTIAL, exit 0). One cause thus fails eight checks.
 
 The record of run 10, with the table against run 09, the spares and the picture of them, is
 [runs/10_release_1_2.rst](runs/10_release_1_2.rst).
