@@ -142,6 +142,19 @@ tree up to run 03 and propagated after it. Cells exclude taps, fill and macros.
      - 47,036
      - 7,271
      - ``10_release_1_2.rst``
+   * - 11
+     - ``194c02c``
+     - release 1.2 repeated: clean checkout, empty build folder, new machine, no stop; whole
+       sign-off, views and own checks (``make signoff``), every figure equal to run 10's
+     - 12
+     - +140.7
+     - 0
+     - +11.1
+     - release 1.1's (13 nets rerouted)
+     - 0
+     - 47,036
+     - 7,271
+     - ``11_release_1_2_repeat.rst``
 
 RTL freeze
 ----------

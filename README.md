@@ -12,7 +12,10 @@ engine. It is one flat block, `europa_tag`, in ASAP7 at 900 MHz.
 
 Release 1.2 is release 1.1's layout with one change made in metal on its spare cells. It is the
 content of commit `b0594a5`. Its sign-off is run 10: `make -j 6 signoff THREADS=8
-SIGNOFF_JOBS=12` on a clean checkout of `80d2cdb`.
+SIGNOFF_JOBS=12` on a clean checkout of `80d2cdb`. Run 11 repeated it on a clean checkout of
+`194c02c`, with an empty build folder on a newly installed machine and no stop, in 52 minutes:
+SIGNOFF PASS with 29 passed, every recorded figure, the ECO report, the slack table and every
+project check as in run 10. The table below cites run 11.
 
 - The run rebuilt release 1.1 from the checkout, and its final DEF came out byte for byte the
   same as run 09's.
@@ -83,7 +86,8 @@ figures from runs that now stop early. A row for goals was then added, and a run
 bench and goals shows it open (SIGNOFF PARTIAL, exit 0). One cause thus fails eight checks.
 
 The record of run 10, with the table against run 09, the spares and the picture of them, is
-[runs/10_release_1_2.rst](runs/10_release_1_2.rst).
+[runs/10_release_1_2.rst](runs/10_release_1_2.rst); run 11's, with the hashes of both final
+DEFs, is [runs/11_release_1_2_repeat.rst](runs/11_release_1_2_repeat.rst).
 
 ![spares used by the fill-order ECO](runs/eco_spares.png)
 
@@ -134,32 +138,32 @@ macro.
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty, every mode | slack >= 0 at 1.111 ns | +140.7 ps (func, mbist), +489.7 ps (shift) | `80d2cdb`, run 10 (sign-off) |
-| hold at FF, 8 ps uncertainty, every mode | slack >= 0, repaired to 10 ps | +11.1 ps in every mode | `80d2cdb`, run 10 (sign-off) |
-| uncontended hit latency | <= 7 cycles | 7 (also with the miss queue full) | `80d2cdb`, run 10 (bench) |
-| sustained address-interleaved hits | >= 666 lookups per kcycle | 1000 | `80d2cdb`, run 10 (bench) |
-| single-bit tag errors | none reaches a response | none in `test=ecc` (every bit of a set) | `80d2cdb`, run 10 (bench) |
-| March C- on all 16 macros | <= 12,000 cycles | 2,564 on the RTL and on the routed netlist | `80d2cdb`, run 10 (bench, `make fill-order-bist`) |
-| BIST simulation of the routed netlist | passes | pass, fail mask 0, a read and a hit served after BIST mode | `80d2cdb`, run 10 (`make fill-order-bist`) |
-| clock insertion delay, every flop and macro clock pin | <= 350 ps | 263.9 ps SS, 178.9 ps FF | `80d2cdb`, run 10 (`make fill-order-clock`) |
-| clock skew, flops and macro pins | <= 80 ps | 70.5 ps SS, 50.3 ps FF (macros 31 to 40 ps ahead of their input flops at FF by design) | `80d2cdb`, run 10 (`make fill-order-clock`) |
-| SLVT share | <= 28% of cells | 2.9% of the logic cells | `80d2cdb`, run 10 (`make fill-order-floorplan`) |
-| outline | 1.4:1, long edges north and south, 53% start | 248.400 x 177.390 um (1.400), 44,063.7 um2, 53.0%, frozen with the RTL | `80d2cdb`, run 10 (`make fill-order-floorplan`, sign-off goal) |
-| pin edges and order | mesh north; dc, mc south; AXI, BIST, scan west; one group per interface, buses in bit order | as specified; the order in the integration notes is generated from the layout | `80d2cdb`, run 10 (`make fill-order-floorplan`) |
-| layers | signals M1 to M7, power M8 and M9 | as specified, no routing fault | `80d2cdb`, run 10 (sign-off routing) |
-| static IR drop | <= 3% per rail, 3 mW per macro | 2.15% VSS, 1.25% VDD (estimate: typical-only macro views) | `80d2cdb`, run 10 (sign-off ir) |
-| size | about 50,000 cells | 47,036 routed with 560 spare cells, 4 of them wired by the ECO (41,659 after synthesis, 367 hold cells), miss-queue depth 12 | `80d2cdb`, run 10 |
-| scan | 24 chains within 10 flops, ordered by placement | 24 chains of 381 to 382 flops, ordered again by clock leaf after the tree, one lockup latch; `scan_en` through 366 buffers | `80d2cdb`, run 10 (`make fill-order-floorplan`) |
-| scan shift at 100 MHz, routed netlist | every chain's length and inversion | all 24 as stitched, 9,158 flops | `80d2cdb`, run 10 (`make fill-order-scan`) |
-| equivalence of the routed netlist | proved | equivalent to the patched RTL (scan enable held at 0); sign-off equiv against the ECO synthesis | `80d2cdb`, run 10 (`make fill-order-equivalence`, sign-off equiv) |
-| hand-off views | read back | LEF, Liberty at SS and FF, each mode's SDC (slack equal to sign-off's within 1 ps) and GDS read back; each read-back fails on a damaged view | `80d2cdb`, run 10 (`make fill-order-views`) |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | `80d2cdb`, run 10 (sign-off coverage) |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30; control 20 of 20 | `80d2cdb`, run 10 (sign-off mutants) |
-| DRC and LVS | no class of error beyond a stock block's | pass (macros as black boxes, no fakeram GDS in the kit) | `80d2cdb`, run 10 (sign-off decks) |
-| spare cells | about 1% of the cells, a fixed mix in clusters over the logic, inputs tied | 560 (1.2%) in 35 clusters on a 24 um grid, all locked; 556 tied, the 4 that the ECO lists wired | `80d2cdb`, run 10 (`make fill-order-spares`) |
+| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty, every mode | slack >= 0 at 1.111 ns | +140.7 ps (func, mbist), +489.7 ps (shift) | `194c02c`, run 11 (sign-off) |
+| hold at FF, 8 ps uncertainty, every mode | slack >= 0, repaired to 10 ps | +11.1 ps in every mode | `194c02c`, run 11 (sign-off) |
+| uncontended hit latency | <= 7 cycles | 7 (also with the miss queue full) | `194c02c`, run 11 (bench) |
+| sustained address-interleaved hits | >= 666 lookups per kcycle | 1000 | `194c02c`, run 11 (bench) |
+| single-bit tag errors | none reaches a response | none in `test=ecc` (every bit of a set) | `194c02c`, run 11 (bench) |
+| March C- on all 16 macros | <= 12,000 cycles | 2,564 on the RTL and on the routed netlist | `194c02c`, run 11 (bench, `make fill-order-bist`) |
+| BIST simulation of the routed netlist | passes | pass, fail mask 0, a read and a hit served after BIST mode | `194c02c`, run 11 (`make fill-order-bist`) |
+| clock insertion delay, every flop and macro clock pin | <= 350 ps | 263.9 ps SS, 178.9 ps FF | `194c02c`, run 11 (`make fill-order-clock`) |
+| clock skew, flops and macro pins | <= 80 ps | 70.5 ps SS, 50.3 ps FF (macros 31 to 40 ps ahead of their input flops at FF by design) | `194c02c`, run 11 (`make fill-order-clock`) |
+| SLVT share | <= 28% of cells | 2.9% of the logic cells | `194c02c`, run 11 (`make fill-order-floorplan`) |
+| outline | 1.4:1, long edges north and south, 53% start | 248.400 x 177.390 um (1.400), 44,063.7 um2, 53.0%, frozen with the RTL | `194c02c`, run 11 (`make fill-order-floorplan`, sign-off goal) |
+| pin edges and order | mesh north; dc, mc south; AXI, BIST, scan west; one group per interface, buses in bit order | as specified; the order in the integration notes is generated from the layout | `194c02c`, run 11 (`make fill-order-floorplan`) |
+| layers | signals M1 to M7, power M8 and M9 | as specified, no routing fault | `194c02c`, run 11 (sign-off routing) |
+| static IR drop | <= 3% per rail, 3 mW per macro | 2.15% VSS, 1.25% VDD (estimate: typical-only macro views) | `194c02c`, run 11 (sign-off ir) |
+| size | about 50,000 cells | 47,036 routed with 560 spare cells, 4 of them wired by the ECO (41,659 after synthesis, 367 hold cells), miss-queue depth 12 | `194c02c`, run 11 |
+| scan | 24 chains within 10 flops, ordered by placement | 24 chains of 381 to 382 flops, ordered again by clock leaf after the tree, one lockup latch; `scan_en` through 366 buffers | `194c02c`, run 11 (`make fill-order-floorplan`) |
+| scan shift at 100 MHz, routed netlist | every chain's length and inversion | all 24 as stitched, 9,158 flops | `194c02c`, run 11 (`make fill-order-scan`) |
+| equivalence of the routed netlist | proved | equivalent to the patched RTL (scan enable held at 0); sign-off equiv against the ECO synthesis | `194c02c`, run 11 (`make fill-order-equivalence`, sign-off equiv) |
+| hand-off views | read back | LEF, Liberty at SS and FF, each mode's SDC (slack equal to sign-off's within 1 ps) and GDS read back; each read-back fails on a damaged view | `194c02c`, run 11 (`make fill-order-views`) |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | `194c02c`, run 11 (sign-off coverage) |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30; control 20 of 20 | `194c02c`, run 11 (sign-off mutants) |
+| DRC and LVS | no class of error beyond a stock block's | pass (macros as black boxes, no fakeram GDS in the kit) | `194c02c`, run 11 (sign-off decks) |
+| spare cells | about 1% of the cells, a fixed mix in clusters over the logic, inputs tied | 560 (1.2%) in 35 clusters on a 24 um grid, all locked; 556 tied, the 4 that the ECO lists wired | `194c02c`, run 11 (`make fill-order-spares`) |
 | hold ECO | on sign-off's extraction, changing only what an ECO may | 38 cells added, 10 resized, none moved, 88 nets rerouted; logic, clock tree, pins, pin order, outline and placement unchanged | `cb925b6`, run 09 (sign-off frozen) |
-| command order on `dc` (interface, Commands) | no fill or drain read ahead of a waiting demand command, one generated in the same cycle included | met by release 1.2 in all 12 bench runs, on the RTL and on the synthesized and final netlists; release 1.1 misses it in 9 of 12 | `80d2cdb`, run 10 (sign-off bench, gatesim) |
-| metal-only ECO | base layers, pins, pin order, outline, clock tree and placement of release 1.1 unchanged | 0 changes each; 0 cells added, removed, resized or moved, 13 nets rerouted, 4 spares wired | `80d2cdb`, run 10 (sign-off frozen) |
+| command order on `dc` (interface, Commands) | no fill or drain read ahead of a waiting demand command, one generated in the same cycle included | met by release 1.2 in all 12 bench runs, on the RTL and on the synthesized and final netlists; release 1.1 misses it in 9 of 12 | `194c02c`, run 11 (sign-off bench, gatesim); release 1.1's 9 of 12: `80d2cdb`, run 10's record (release 1.1's bench) |
+| metal-only ECO | base layers, pins, pin order, outline, clock tree and placement of release 1.1 unchanged | 0 changes each; 0 cells added, removed, resized or moved, 13 nets rerouted, 4 spares wired | `194c02c`, run 11 (sign-off frozen) |
 
 ## Known limits
 
@@ -206,6 +210,7 @@ macro.
   fill all four slots.
 - Run 10's make was stopped once during the ECO's timing sessions, which ran one at a time, and
   resumed with `-j 6` in the same build folder. Nothing built before the stop was made again.
+  Run 11 ran through without a stop and gave the same figures.
 
 ## Building and testing
 
@@ -224,7 +229,7 @@ simulation; the scan shift and BIST simulations of the placed netlist; the check
 pin order against the layout; and the reference model's tests. Each of the project's checks also
 runs on a bad input that must fail.
 
-`make -j 6 signoff THREADS=8 SIGNOFF_JOBS=12` is the sign-off of release 1.2, outside CI (run 10).
+`make -j 6 signoff THREADS=8 SIGNOFF_JOBS=12` is the sign-off of release 1.2, outside CI (runs 10 and 11).
 `-j 6` lets the timing sessions of the ECO, the views and the port slack run side by side; the
 layout depends on THREADS alone. It builds
 release 1.1's layout from the checkout to GDS, applies the fill-order ECO to the layout with its
