@@ -152,10 +152,14 @@ signoff:
 # Sign-off of release 1.1: every stage from this checkout to GDS, the whole sign-off command, the
 # hand-off views read back against its results, then the project's own checks on the routed
 # block. Every part runs even when an earlier one fails, and the target fails if any did.
+# Release 1.1's figures in runs/signoff.csv are run 09's and stay so: the command compares with
+# them rather than writing them again (no --record), since its bench now fails by design and
+# leaves the bench's and power's figures unmeasured. The record check then fails under its open
+# row; written with --record, it would pass and the row would stand over nothing.
 signoff-1.1:
 	$(MAKE) gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k views views-selftest signoff-checks || status=1; \
 	exit $$status
 

@@ -72,7 +72,8 @@ How each layout is built:
   `signoff/europa_tag_fill_order.toml` with `--record`, the views in `build/fill_order/views/`
   with their read-backs, and every project check on the ECO layout (`make fill-order-checks`).
 - **Release 1.1.** `make signoff-1.1 THREADS=8 SIGNOFF_JOBS=12` rebuilds and signs it off
-  (`make gds` alone builds its layout into `build/flow/`).
+  (`make gds` alone builds its layout into `build/flow/`). Its sign-off compares with run 09's
+  figures in `runs/signoff.csv` and does not write them again.
 
 With the new order check in the bench, release 1.1's own configuration fails by design. Its open
 rows in `signoff/pending` give the reason for each check that fails: the bench, and the checks
@@ -127,7 +128,7 @@ What stays open is listed under "Known limits". The figures below name the commi
 that produced them, and the run records are in [runs/](runs/README.rst).
 
 Every view of release 1.1 is built by `make signoff-1.1` (or `make gds`, then `signoff run
-signoff/europa_tag.toml --record`, then `make views`) into `build/flow/views/`: the GDS, the
+signoff/europa_tag.toml`, then `make views`) into `build/flow/views/`: the GDS, the
 abstract LEF, Liberty at SS, FF and TT, the routed netlist, the SPEF, and the SDC of the modes `func`, `mbist` and `shift` at
 SS and FF, with a `MANIFEST`. The integration notes ([doc/integration.rst](doc/integration.rst))
 give the pin order, supplies, clocks, port budgets, resets, BIST and scan. The interface
@@ -245,7 +246,7 @@ earlier one fails, and the target fails if any did.
 
 `make signoff-1.1 THREADS=8 SIGNOFF_JOBS=12` is release 1.1's sign-off, as run 09 ran it
 (80 minutes). It builds every stage from the checkout to GDS, runs the whole sign-off command
-with `--record`, writes the hand-off views and reads them back against its results (each read-back also on a
+(without `--record` since release 1.2: release 1.1's recorded figures stay run 09's), writes the hand-off views and reads them back against its results (each read-back also on a
 damaged view, `make views-selftest`), and then runs the clock check
 (insertion delay and skew to every flop and macro clock pin, one session a corner), the
 floorplan, pin-order, spare-cell, scan and Vt checks, the scan shift and BIST simulations of the
