@@ -53,4 +53,36 @@ The one figure that differs from run 10 is in a note, not a result. Sign-off's r
 444 of 29,387 compare points to random cycles, against 452 in run 10; the check passed both
 times.
 
-Not run here: release 1.1's own sign-off (``make signoff-1.1``).
+Release 1.1 on the same build
+-----------------------------
+
+``make signoff-1.1`` then ran at ``df92752`` on this build folder. Release 1.1's layout was
+already there. The views were written and read back, and every project check passed on
+release 1.1's layout: clock, floorplan, Vt, pin order, spares, scan shift, BIST, routed
+equivalence, hold cells (367), port slack and the four-state check, each self-test failing on
+its bad input. The sign-off command, which the target then ran with ``--record``, gave:
+
+::
+
+    SIGNOFF FAIL europa_tag (not signed off): 22 passed; failed: record; open: bench, coverage,
+        mutants, gatesim, power, ir, goals
+    FAIL  record       fail pending/*: nothing fails under the pending row europa_tag:record: remove the row
+
+With ``--record`` the figures are written rather than compared, so the record check passes, and
+a row that stands over nothing fails. The fault is in the target, not in the row: release 1.1's
+recorded figures are run 09's, and a sign-off of release 1.1 with a bench that fails by design
+should compare with them, not replace them. From ``6d92336`` the target runs the command without
+``--record``. ``signoff run signoff/europa_tag.toml -j 12`` on the same build then gave:
+
+::
+
+    SIGNOFF OPEN europa_tag (not signed off): 22 passed; open: bench, coverage, mutants, gatesim,
+        power, ir, goals, record; not applicable: antenna, rebuilt, levels, faults
+    OPEN  record       14 of 16 items passed
+          fail measured: 3 recorded figures were not measured: bench_lookups_per_kcycle,
+               bench_uncontended_hit_latency_cycles, power_mw [open: release 1.1 RTL: ...]
+          fail bench_cycles: 8904, recorded as 6856 (within 137) [open: release 1.1 RTL: ...]
+
+The exit status was 0. The eight open checks are exactly the rows of ``signoff/pending``. The
+setup (+140.7 ps) and hold (+11.07 ps) slacks, cells, areas and wire length lie within 2% of run
+09's recorded figures.

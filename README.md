@@ -83,8 +83,14 @@ drop, the goals and the record.
 A whole sign-off of release 1.1's configuration was run on its layout (run 09's build) after
 release 1.2's run. It gave 22 passed and 7 open (bench, coverage, mutants, gatesim, power, ir,
 record), and it failed on goals. The goals check could not read the throughput and hit-latency
-figures from runs that now stop early. A row for goals was then added, and a run of lock, design,
-bench and goals shows it open (SIGNOFF PARTIAL, exit 0). One cause thus fails eight checks.
+figures from runs that now stop early. A row for goals was then added. One cause thus fails
+eight checks. On run 11's build, `make signoff-1.1` at `df92752` passed every project check on
+release 1.1's layout, but its sign-off wrote the figures with `--record`, so the record check
+passed and the sign-off failed on that row alone. From `6d92336` the target compares with run
+09's figures instead. The whole sign-off command on that build then gave SIGNOFF OPEN: 22
+passed, open exactly bench, coverage, mutants, gatesim, power, ir, goals and record, exit 0
+(run 11's record). The record check's other 14 figures, setup, hold, cells, area and wire among
+them, lie within 2% of run 09's.
 
 The record of run 10, with the table against run 09, the spares and the picture of them, is
 [runs/10_release_1_2.rst](runs/10_release_1_2.rst); run 11's, with the hashes of both final
