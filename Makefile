@@ -9,6 +9,8 @@ BUILD ?= build/flow
 THREADS ?= 4
 MQ_DEPTH ?= 12
 SDC ?= constraints/europa_tag.sdc
+# the scripts that the constraints source
+SDC_DEPS := $(SDC) constraints/clocks.tcl constraints/ports.tcl
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 NETLIST := $(BUILD)/synth/$(TOP).v
@@ -26,6 +28,13 @@ GDS := $(BUILD)/final/$(TOP).gds
 
 export THREADS MQ_DEPTH
 export SDC_FILE := $(SDC)
+
+# The speed grade's clock periods, port delays and asynchronous bound in ps, read by the
+# constraint scripts; unset, they are the 900 MHz grade's. Those that are set join every
+# stage's settings, so a grade's build never takes another's stages.
+GRADE_VARIABLES := CORE_PERIOD_PS AXI_PERIOD_PS SHIFT_PERIOD_PS ASYNC_BOUND_PS MESH_DELAY_PS CHANNEL_DELAY_PS AXI_DELAY_PS
+export $(GRADE_VARIABLES)
+GRADE_SETTINGS := $(strip $(foreach variable,$(GRADE_VARIABLES),$(if $($(variable)),$(variable)=$($(variable)))))
 
 .PHONY: synth floorplan gplace place picture routed-picture cts groute route eco final gds ci-flow FORCE
 synth: $(NETLIST)
@@ -45,41 +54,41 @@ gds: $(GDS)
 # $(call stamp,FILES,SETTINGS) rewrites the stamp only when their hash changes
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1); echo '$(2)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 FLOW_SCRIPTS := flow/setup.tcl flow/scan.tcl
 
 $(BUILD)/stamps/synth: FORCE
-	$(call stamp,$(RTL) $(SDC) tools/synth.tcl,MQ_DEPTH=$(MQ_DEPTH))
+	$(call stamp,$(RTL) $(SDC_DEPS) tools/synth.tcl,MQ_DEPTH=$(MQ_DEPTH))
 
 $(BUILD)/stamps/floorplan: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC) $(FLOW_SCRIPTS) flow/floorplan.tcl,THREADS=$(THREADS))
+	$(call stamp,$(NETLIST) $(SDC_DEPS) $(FLOW_SCRIPTS) flow/floorplan.tcl,THREADS=$(THREADS))
 
 $(BUILD)/stamps/gplace: $(FLOORPLAN) FORCE
-	$(call stamp,$(FLOORPLAN:.odb=.def) $(SDC) $(FLOW_SCRIPTS) flow/place.tcl,THREADS=$(THREADS))
+	$(call stamp,$(FLOORPLAN:.odb=.def) $(SDC_DEPS) $(FLOW_SCRIPTS) flow/place.tcl,THREADS=$(THREADS))
 
 $(BUILD)/stamps/place: $(GPLACE) FORCE
-	$(call stamp,$(GPLACE:.odb=.def) $(SDC) $(FLOW_SCRIPTS) flow/place.tcl flow/spares.tcl,THREADS=$(THREADS))
+	$(call stamp,$(GPLACE:.odb=.def) $(SDC_DEPS) $(FLOW_SCRIPTS) flow/place.tcl flow/spares.tcl,THREADS=$(THREADS))
 
 $(BUILD)/stamps/picture: $(PLACE) FORCE
 	$(call stamp,$(PLACE:.odb=.def) flow/picture.tcl,)
 
 $(BUILD)/stamps/cts: $(PLACE) FORCE
-	$(call stamp,$(PLACE:.odb=.def) $(SDC) flow/setup.tcl flow/scan.tcl tools/pnr_hooks.tcl flow/clock.tcl,THREADS=$(THREADS))
+	$(call stamp,$(PLACE:.odb=.def) $(SDC_DEPS) flow/setup.tcl flow/scan.tcl tools/pnr_hooks.tcl flow/clock.tcl,THREADS=$(THREADS))
 
 $(BUILD)/stamps/groute: $(CTS) FORCE
-	$(call stamp,$(CTS:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/route.tcl,THREADS=$(THREADS))
+	$(call stamp,$(CTS:.odb=.def) $(SDC_DEPS) flow/setup.tcl tools/pnr_hooks.tcl flow/route.tcl,THREADS=$(THREADS))
 
 $(BUILD)/stamps/route: $(GROUTE) FORCE
-	$(call stamp,$(GROUTE:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/route.tcl,THREADS=$(THREADS))
+	$(call stamp,$(GROUTE:.odb=.def) $(SDC_DEPS) flow/setup.tcl tools/pnr_hooks.tcl flow/route.tcl,THREADS=$(THREADS))
 
 $(BUILD)/stamps/eco: $(ROUTE) FORCE
-	$(call stamp,$(ROUTE:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/eco.tcl flow/views.tcl,THREADS=$(THREADS))
+	$(call stamp,$(ROUTE:.odb=.def) $(SDC_DEPS) flow/setup.tcl tools/pnr_hooks.tcl flow/eco.tcl flow/views.tcl,THREADS=$(THREADS))
 
 $(BUILD)/stamps/final: $(ECO) FORCE
-	$(call stamp,$(ECO:.odb=.def) $(SDC) flow/setup.tcl tools/pnr_hooks.tcl flow/final.tcl,THREADS=$(THREADS))
+	$(call stamp,$(ECO:.odb=.def) $(SDC_DEPS) flow/setup.tcl tools/pnr_hooks.tcl flow/final.tcl,THREADS=$(THREADS))
 
 $(BUILD)/stamps/gds: $(FINAL) FORCE
 	$(call stamp,$(FINAL:.odb=.def) flow/gds.py,)

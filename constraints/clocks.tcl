@@ -6,13 +6,35 @@ if {$timing_mode ni {flow func mbist shift}} {
     error "timing_mode is '$timing_mode', not flow, func, mbist or shift"
 }
 
+# Settings of the speed grade, in ps, from variables of the same name: a sign-off mode sets them
+# as Tcl or environment variables, the flow as environment variables. Without them the figures
+# are the 900 MHz grade's.
+proc grade_setting {name default} {
+    if {[info exists ::$name]} {
+        set value [set ::$name]
+    } elseif {[info exists ::env($name)] && $::env($name) ne ""} {
+        set value $::env($name)
+    } else {
+        return $default
+    }
+    if {![string is double -strict $value] || $value <= 0} {
+        error "$name is '$value', not a positive number of ps"
+    }
+    return $value
+}
+set core_period_ps [grade_setting CORE_PERIOD_PS 1111]
+set axi_period_ps [grade_setting AXI_PERIOD_PS 2222]
+set shift_period_ps [grade_setting SHIFT_PERIOD_PS 10000]
+# the bound on the wire from an asynchronous input to its synchronizer: one core period
+set async_bound_ps [grade_setting ASYNC_BOUND_PS $core_period_ps]
+
 # periods
 if {$timing_mode eq "shift"} {
-    set core_period 10000
-    set axi_period 10000
+    set core_period $shift_period_ps
+    set axi_period $shift_period_ps
 } else {
-    set core_period 1111
-    set axi_period 2222
+    set core_period $core_period_ps
+    set axi_period $axi_period_ps
 }
 
 # core clock

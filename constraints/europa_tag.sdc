@@ -17,6 +17,6 @@ set_input_delay {*}$core_reference -min 0 $test_inputs
 set_input_delay {*}$core_reference 0 [get_ports mbist_en]
 # mbist_en passes a two-flop synchronizer into clk, so only the wire to its first
 # stage is bounded, to one core period.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports mbist_en]
+set_max_delay $async_bound_ps -ignore_clock_latency -from [get_ports mbist_en]
 # The synchronizer settles an edge that comes near the clock, so hold is not checked.
 set_false_path -hold -from [get_ports mbist_en]

@@ -41,9 +41,10 @@ if {$timing_mode eq "shift"} {
     set channel_budget $core_test_budget
     set axi_budget $axi_test_budget
 } else {
-    set mesh_budget 445
-    set channel_budget 555
-    set axi_budget 1110
+    # the neighbours' delays, their owners' figures: the same in every speed grade
+    set mesh_budget [grade_setting MESH_DELAY_PS 445]
+    set channel_budget [grade_setting CHANNEL_DELAY_PS 555]
+    set axi_budget [grade_setting AXI_DELAY_PS 1110]
 }
 
 # Delays count from the mean clock arrival at the registers once the tree is built.
@@ -91,6 +92,6 @@ set_input_delay {*}$axi_reference 0 [get_ports axi_rst_n]
 # Each reset passes a two-flop synchronizer, so only the wire to its first stage is
 # bounded, to one core period. In scan mode, which bypasses the synchronizers, the
 # same bound covers the whole reset tree.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $async_bound_ps -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # The synchronizers settle a reset edge that comes near the clock, so hold is not checked.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
