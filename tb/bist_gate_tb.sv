@@ -4,7 +4,14 @@
 module bist_gate_tb;
   import europa_tag_tb_pkg::*;
 
-  localparam real CORE_PERIOD = 1.111;
+  // core clock period in ns: +period_ns=P sets it, and the 900 MHz grade's 1.111 is the default
+  function automatic real core_period_arg();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.111;
+    if (period <= 0.0) $fatal(1, "+period_ns=%f is not a positive period", period);
+    return period;
+  endfunction
+  real CORE_PERIOD = core_period_arg();
   localparam int RESET_EDGES = 4;
   localparam int CLEAR_LIMIT_CYCLES = 1500;
   localparam int BIST_LIMIT_CYCLES = 12000;
@@ -18,8 +25,9 @@ module bist_gate_tb;
 
   europa_tag dut (.*);
 
-  // 900 MHz core clock; axi_clk rises with every second clk edge
+  // core clock, 900 MHz unless +period_ns sets another; axi_clk rises with every second clk edge
   initial begin
+    $display("core clock period %0.3f ns", CORE_PERIOD);
     clk = 1'b0;
     axi_clk = 1'b0;
     forever begin

@@ -66,15 +66,28 @@ module xcheck_tb;
 
   europa_tag dut (.*);
 
-  // 900 MHz core clock; axi_clk rises with every second clk edge
+  // core clock period in ns: +period_ns=P sets it, and the 900 MHz grade's 1.111 is the default
+  function automatic real core_period_arg();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.111;
+    if (period <= 0.0) $fatal(1, "+period_ns=%f is not a positive period", period);
+    return period;
+  endfunction
+  real core_period = core_period_arg();
+  // the low phase takes the odd picosecond, as 0.556 and 0.555 ns at 900 MHz
+  real low_phase = $ceil(core_period * 500.0) / 1000.0;
+  real high_phase = core_period - low_phase;
+
+  // core clock, 900 MHz unless +period_ns sets another; axi_clk rises with every second clk edge
   initial begin
+    $display("core clock period %0.3f ns", core_period);
     clk = 1'b0;
     axi_clk = 1'b0;
     forever begin
-      #0.556;
+      #low_phase;
       clk = 1'b1;
       axi_clk = ~axi_clk;
-      #0.555;
+      #high_phase;
       clk = 1'b0;
     end
   end
