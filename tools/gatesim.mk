@@ -7,6 +7,9 @@ GATESIM := build/gatesim/$(notdir $(patsubst %/,%,$(dir $(NETLIST_SIM))))
 GATESIM_CELLS := $(GATESIM)/cells.v
 GATESIM_MACROS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 BIST_BENCH := tb/europa_tag_tb_pkg.sv tb/bist_gate_tb.sv
+# the March C- bench's core period, for a speed grade other than 900 MHz (its default)
+BENCH_PERIOD_NS ?=
+BIST_PLUSARGS = $(if $(BENCH_PERIOD_NS),+period_ns=$(BENCH_PERIOD_NS))
 GATESIM_SIM = poppy sim --timescale 1ns/1ps -nospecify -I tb --seed 1 --threads 4 --build-threads 4
 
 .PHONY: scan-sim bist-sim scan-sim-selftest bist-sim-selftest
@@ -23,7 +26,7 @@ scan-sim: $(GATESIM_CELLS)
 
 bist-sim: $(GATESIM_CELLS)
 	@mkdir -p $(GATESIM)/bist
-	$(GATESIM_SIM) --top bist_gate_tb $(GATESIM_CELLS) $(GATESIM_MACROS) $(NETLIST_SIM) \
+	$(GATESIM_SIM) --top bist_gate_tb $(BIST_PLUSARGS) $(GATESIM_CELLS) $(GATESIM_MACROS) $(NETLIST_SIM) \
 		$(BIST_BENCH) 2>&1 | tee $(GATESIM)/bist/bist.log
 	grep -q '^BIST GATE PASS' $(GATESIM)/bist/bist.log
 
@@ -40,5 +43,5 @@ scan-sim-selftest: $(GATESIM_CELLS)
 bist-sim-selftest: $(GATESIM_CELLS)
 	python3 tests/cases/stuck_macro_netlist.py $(NETLIST_SIM) $(GATESIM)/selftest/bist_stuck.v
 	python3 scripts/expect_failure.py --expect tests/cases/bist_sim_stuck.expected --log $(GATESIM)/selftest/bist.log -- \
-		$(GATESIM_SIM) --top bist_gate_tb $(GATESIM_CELLS) $(GATESIM_MACROS) tests/cases/fakeram_256x64_stuck.sv \
+		$(GATESIM_SIM) --top bist_gate_tb $(BIST_PLUSARGS) $(GATESIM_CELLS) $(GATESIM_MACROS) tests/cases/fakeram_256x64_stuck.sv \
 		$(GATESIM)/selftest/bist_stuck.v $(BIST_BENCH)

@@ -3,7 +3,9 @@
 
 XCHECK := build/checks/xcheck
 XCHECK_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv $(XCHECK)/cells/ICGx1_ASAP7_75t_L.v
-XCHECK_SIM = poppy sim --timescale 1ns/1ps -I rtl --top xcheck_tb --seed 1
+# the bench's core period, for a speed grade other than 900 MHz (its default)
+BENCH_PERIOD_NS ?=
+XCHECK_SIM = poppy sim --timescale 1ns/1ps -I rtl --top xcheck_tb --seed 1 $(if $(BENCH_PERIOD_NS),+period_ns=$(BENCH_PERIOD_NS))
 
 .PHONY: xcheck xcheck-selftest xcheck-cells
 
