@@ -106,6 +106,7 @@ include tools/gatesim.mk
 include model/model.mk
 include eco/fill_order/eco.mk
 include tools/eco.mk
+include grades/1g/grade.mk
 
 # Sign-off command: the function checks on the RTL, and the early checks on the placed design
 SIGNOFF_CONFIG := signoff/europa_tag.toml
@@ -131,10 +132,11 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 # The continuous-integration sequence, in order
-# Release 1.1's bench shows its open rows; mutants and coverage are judged on release 1.2's RTL
+# Release 1.1's bench shows its open rows; mutants and coverage are judged on release 1.2's RTL;
+# the 1.0 GHz grade's lock, design and bench groups run beside release 1.1's and 1.2's
 ci:
-	$(MAKE) eco-rtl
-	$(MAKE) -j 2 -O bench eco-bench SIGNOFF_JOBS=6
+	$(MAKE) eco-rtl 1g-rtl
+	$(MAKE) -j 3 -O bench eco-bench 1g-bench SIGNOFF_JOBS=5
 	$(MAKE) mutants coverage SIGNOFF_CONFIG=$(ECO_CONFIG)
 	$(MAKE) ci-flow
 	$(MAKE) place
