@@ -879,15 +879,18 @@ moved.
 
 .. table:: Slack of the fill-order ECO in run 10 (ps, sign-off's extraction)
 
-   =======================================  =======  =======
-   Figure                                   Before   After
-   =======================================  =======  =======
-   setup at SS, func and mbist              +140.70  +140.68
-   setup at SS, shift                       +488.70  +489.74
-   hold at FF, every mode                   +11.07   +11.07
-   setup at SS through the moved pins       +213.81  +144.55
-   hold at FF through the moved pins        +27.27   +44.87
-   =======================================  =======  =======
+   ==============================================  =======  =======
+   Figure                                          Before   After
+   ==============================================  =======  =======
+   setup at SS, func and mbist                     +140.70  +140.68
+   setup at SS, shift                              +488.70  +489.74
+   hold at FF, every mode                          +11.07   +11.07
+   setup at SS through the reconnected cell pins   +213.81  +144.55
+   hold at FF through the reconnected cell pins    +27.27   +44.87
+   ==============================================  =======  =======
+
+The reconnected cell pins are the four instance pins that the ECO moves from their old nets to
+the new gates' outputs; none of the block's ports changes.
 
 Power grid
 ----------

@@ -139,8 +139,8 @@ Slack before and after, from ``make fill-order-slack``
 ------------------------------------------------------
 
 One openroad session a mode and corner, on openroad's extraction of each DEF, as sign-off times
-the block. "change" is the worst path through the four moved pins: before the ECO they hang on the
-old nets, after it on the gates' nets. In ps:
+the block. "change" is the worst path through the four instance pins that are reconnected to the
+new gates: before the ECO they hang on the old nets, after it on the gates' nets. In ps:
 
 .. table:: Slack before (release 1.1, run 09's layout) and after (run 10)
 

@@ -42,7 +42,8 @@ proc worst {paths} {
     return [expr {$worst eq "" ? "none" : [format %.2f $worst]}]
 }
 
-# The moved pins: before the change they hang on the old nets, after it on the gates' nets
+# The four instance pins reconnected to the new gates (not ports of the block): before the
+# change they hang on the old nets, after it on the gates' nets
 set out [open $::env(SLACK_RESULT) w]
 foreach side {max min} check {setup hold} {
     puts $out [format "block %s %s" $check [worst [find_timing_paths -path_delay $side -group_path_count 1]]]

@@ -25,8 +25,9 @@ read follows it. The command data loaded in that cycle is what release 1.1
 would have loaded, under a low valid bit. Hit latency and throughput are
 unchanged.
 
-In the layout, the change is four spare gates and four moved pins on release
-1.1's final database. Nothing is added, moved or resized:
+In the layout, the change is four spare gates on release 1.1's final
+database, and four instance pins are reconnected to the new gates. No cell is
+added, moved or resized, and no port of the block changes. The gates are:
 
 * ``hold``: NOR2 of the FIFO-not-empty and no-push nets, high in such a cycle;
 * ``load``: NOR2 of the register-busy net and ``hold``, which takes the place

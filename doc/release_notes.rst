@@ -1,0 +1,163 @@
+Europa-TAG release notes
+========================
+
+This document holds the release notes of each release of ``europa_tag``, newest first. Each
+release names the commit of its content and the runs that signed it off. The README's table of
+targets and results gives the current figures, and the run records are in ``runs/``.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with one change made in metal on its spare cells. It is the
+content of commit ``b0594a5``. Its sign-off is run 10: ``make -j 6 signoff THREADS=8
+SIGNOFF_JOBS=12`` on a clean checkout of ``80d2cdb``. Run 11 repeated it on a clean checkout of
+``194c02c``, with an empty build folder on a newly installed machine and no stop, in 52 minutes:
+SIGNOFF PASS with 29 passed, every recorded figure, the ECO report, the slack table and every
+project check as in run 10. The README's table of targets and results cites run 11.
+
+* The run rebuilt release 1.1 from the checkout, and its final DEF came out byte for byte the
+  same as run 09's.
+* It applied the ECO, and the sign-off command gave SIGNOFF PASS on
+  ``signoff/europa_tag_fill_order.toml`` (29 passed). The frozen check's ``base_layers``,
+  ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``placement`` items show 0 changes
+  each.
+* The hand-off views were read back against it, and every project check passed on the ECO layout
+  but one self-test. That self-test (the port slack on a missing SPEF) expected release 1.1's
+  checks folder in its message. ``b0594a5`` fixes the expected message, and run 10's build ran
+  the self-test again and it passed.
+* From ``80d2cdb`` to ``b0594a5`` only documents, the CI sequence, release 1.1's open rows and
+  that expected message changed. Later commits change only documents, run records and release
+  1.1's open rows.
+
+Run 10's make was stopped once during the ECO's timing sessions, which ran one at a time, and
+resumed with ``-j 6`` in the same build folder. Nothing built before the stop was made again.
+Run 11 ran through without a stop and gave the same figures.
+
+Erratum of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The Europa-TAG interface (section Commands) says that a fill or drain read goes out only when no
+demand command generated earlier is still waiting. Release 1.1 chose the next DRAM-cache command
+from the registered demand-FIFO count. So in the cycle in which a hit's demand command entered
+the empty FIFO, a ready fill or drain read could load into ``dc_cmd`` ahead of it. The bench's
+new order check fails release 1.1 in 9 of its 12 runs, for example:
+
+::
+
+    ERROR cycle 1080: fill tag 5 (bank 0 set 523 way 1 sector 0) offered at cycle 1080 and accepted
+    while the demand command of ID 38 (bank 0 set 1020 way 0 sector 0), whose response was offered
+    at cycle 1080, was unsent
+
+The fix
+~~~~~~~
+
+* **RTL.** ``eco/fill_order/tag_cmd.patch``, applied to a copy of ``rtl/`` under ``build/``
+  (``make eco-rtl``). In a cycle in which a demand enters the empty FIFO, no fill or drain read
+  is taken and the command register loads nothing valid. ``rtl/`` stays release 1.1's base-layer
+  RTL. Hit latency (7 cycles) and throughput (1000 lookups per kcycle) are unchanged.
+* **Netlist.** Four gates made of free spares, chosen by query as the nearest of their kind:
+
+  * ``spare_14_nor2_1``, 9.5 um from its logic;
+  * ``spare_11_nor2_1``, 15.0 um;
+  * ``spare_11_inv_1``, 7.4 um;
+  * ``spare_14_mux_0``, 19.8 um.
+
+  Four instance pins are reconnected to the new gates, and 13 nets are routed again. No cell is
+  added, moved or resized, and no port of the block changes. ``scripts/eco_points.py`` finds
+  the points in the routed netlist by register names and net functions, and
+  ``flow/eco_metal.tcl`` wires and routes them. The Europa-TAG plan (section "Fill-order ECO")
+  gives the patch and the netlist change.
+* **Timing.** Setup is +140.7 ps at SS and hold +11.1 ps at FF in func and mbist, and setup is
+  +489.7 ps in shift. The paths through the four reconnected instance pins have +144.6 ps of
+  setup and +44.9 ps of hold.
+* **Interface.** It now also states who gets the last free victim slot when both banks need it
+  in one cycle: bank 0. That is release 1.1's behaviour, written down, with no logic change.
+* **Neighbours.** They see no pin change and one ordering fix on ``dc`` (integration notes,
+  "Release 1.2").
+
+How each layout is built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Release 1.2.** ``make -j 6 signoff THREADS=8 SIGNOFF_JOBS=12`` does it all: release 1.1's
+  layout, the ECO (``make fill-order-final`` into ``build/fill_order/final/``), the sign-off of
+  ``signoff/europa_tag_fill_order.toml`` with ``--record``, the views in
+  ``build/fill_order/views/`` with their read-backs, and every project check on the ECO layout
+  (``make fill-order-checks``).
+* **Release 1.1.** ``make signoff-1.1 THREADS=8 SIGNOFF_JOBS=12`` rebuilds and signs it off
+  (``make gds`` alone builds its layout into ``build/flow/``). Its sign-off compares with run
+  09's figures in ``runs/signoff.csv`` and does not write them again.
+
+Release 1.1's configuration after the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the new order check in the bench, release 1.1's own configuration fails by design. Its open
+rows in ``signoff/pending`` give the reason for each check that fails: the bench, and the checks
+that run the bench or read its figures. Those are gate simulation, coverage, mutants, power, IR
+drop, the goals and the record.
+
+A whole sign-off of release 1.1's configuration was run on its layout (run 09's build) after
+release 1.2's run. It gave 22 passed and 7 open (bench, coverage, mutants, gatesim, power, ir,
+record), and it failed on goals. The goals check could not read the throughput and hit-latency
+figures from runs that now stop early. A row for goals was then added. One cause thus fails
+eight checks. On run 11's build, ``make signoff-1.1`` at ``df92752`` passed every project check
+on release 1.1's layout, but its sign-off wrote the figures with ``--record``, so the record
+check passed and the sign-off failed on that row alone. From ``6d92336`` the target compares
+with run 09's figures instead. The whole sign-off command on that build then gave SIGNOFF OPEN:
+22 passed, open exactly bench, coverage, mutants, gatesim, power, ir, goals and record, exit 0
+(run 11's record). The record check's other 14 figures, setup, hold, cells, area and wire among
+them, lie within 2% of run 09's.
+
+Records
+~~~~~~~
+
+Run 10's record (``runs/10_release_1_2.rst``) has the table against run 09, the spares and the
+picture of them. Run 11's record (``runs/11_release_1_2_repeat.rst``) has the hashes of both
+final DEFs.
+
+.. image:: ../runs/eco_spares.png
+   :alt: spares used by the fill-order ECO
+
+Release 1.1
+-----------
+
+Release 1.1 is the content of commit ``cb925b6``. ``make signoff`` on a clean checkout of it
+(run 09) rebuilt the block to GDS, and the sign-off command gave SIGNOFF PASS, its frozen check
+included. Every hand-off view was read back against it, and the project's own checks passed on
+the routed block: clock, floorplan, Vt, pin order, spare cells, scan shift, BIST, equivalence,
+hold cells, port slack and four-state. Later commits change only the README, the plan, the
+integration notes and the run records, which no build step or check reads. The RTL is still
+frozen at commit ``950126e`` and the outline with it.
+
+What changed from release 1.0:
+
+* The pin order is new. The floorplan script places every port by name: each interface is one
+  group, each bus runs in ascending bit order with its valid and ready beside it, and each group
+  faces the logic that it serves. The mesh stop, the DRAM-cache controller and the memory
+  controller must mirror the order given in the integration notes, which replaces release 1.0's.
+  ``make pin-order-check`` fails on a bus out of bit order and on interleaved groups.
+* The block carries 560 spare cells for metal-only changes, in 35 locked clusters on a 24 um
+  grid, each with NAND2, NOR2, inverters, buffers, AOI22, OAI22, AO22 (as the mux) and scan
+  flops, all inputs tied. ``make spares-check`` counts them in the routed DEF.
+* A hold ECO stage (``make eco``) follows routing. It repairs hold on the parasitics that
+  sign-off extracts, places the new cells without moving any other and routes them
+  incrementally. Sign-off's ``[frozen]`` check proves that it changed only what an ECO may (38
+  cells added, 10 resized, none moved, 88 nets rerouted). Hold at sign-off rose from +7.9 to
+  +11.1 ps.
+* The macro clock tree now leads the macros' input flops by as much as the 80 ps skew limit
+  allows, keeping 8 ps for the routed tree, in place of a fixed 30 ps lead. The hold cells fell
+  from 619 to 367.
+
+Every view of release 1.1 is built by ``make signoff-1.1`` (or ``make gds``, then ``signoff run
+signoff/europa_tag.toml``, then ``make views``) into ``build/flow/views/``: the GDS, the
+abstract LEF, Liberty at SS, FF and TT, the routed netlist, the SPEF, and the SDC of the modes
+``func``, ``mbist`` and ``shift`` at SS and FF, with a ``MANIFEST``.
+
+Run 09's record (``runs/09_release_1_1.rst``) has the port slack of each interface before and
+after the pin plan. What stays open is listed in the README under "Known limits".
+
+Release 1.0
+-----------
+
+Release 1.0 is the content of commit ``1c53957``. Run 08 rebuilt it from a clean checkout with
+``make signoff THREADS=8 SIGNOFF_JOBS=12``, and the sign-off command gave SIGNOFF PASS with 28
+passed. Its record is ``runs/08_release.rst``. Release 1.1 replaces its pin order.
