@@ -16,3 +16,35 @@ worst-paths-selftest:
 		python3 scripts/worst_paths.py tests/cases/worst_paths_bad --modes func
 
 checks-selftest: worst-paths-selftest
+
+# Worst setup path of each class at SS with its stages and routed wire length, in func and mbist,
+# timed as sign-off times the routed block; and the table on a damaged copy of the sessions
+PATH_WIRES_DEF ?= $(FINAL:.odb=.def)
+PATH_WIRES_SPEF ?= $(FINAL:.odb=.spef)
+PATH_WIRES_OUT ?= $(CHECKS)/path_wires
+PATH_WIRES_ENDPOINTS ?= 3000
+PATH_WIRES_MODES := func mbist
+.PHONY: path-wires path-wires-selftest
+path-wires: $(VIEW_SEQUENTIAL)
+	@mkdir -p $(PATH_WIRES_OUT)
+	for mode in $(PATH_WIRES_MODES); do \
+		WIRE_MODE=$$mode WIRE_DEF=$(PATH_WIRES_DEF) WIRE_SPEF=$(PATH_WIRES_SPEF) WIRE_LIBERTY=$(VIEW_LIBERTY) \
+			WIRE_ENDPOINTS=$(PATH_WIRES_ENDPOINTS) WIRE_RESULT=$(PATH_WIRES_OUT)/$$mode.txt \
+			$(OPENROAD) scripts/path_wires.tcl > $(PATH_WIRES_OUT)/$$mode.log 2>&1 \
+			|| { tail -20 $(PATH_WIRES_OUT)/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/path_wires.py $(PATH_WIRES_OUT) --def $(PATH_WIRES_DEF) --modes $(PATH_WIRES_MODES) \
+		--title " ($(PATH_WIRES_DEF))" \
+		--output $(PATH_WIRES_OUT)/path_wires.rst
+
+# the func session with one line cut short and one path to a register that the RTL does not have
+path-wires-selftest:
+	rm -rf $(CHECKS)/selftest/path_wires && mkdir -p $(CHECKS)/selftest/path_wires
+	test -f $(PATH_WIRES_OUT)/func.txt || { echo "path-wires-selftest needs make path-wires first"; exit 1; }
+	awk 'NR == 2 { NF = 5 } NR == 3 { $$4 = "u_nowhere.flop"; $$5 = "cell"; $$6 = "u_nowhere.flop"; $$7 = "cell"; $$8 = "D" } { print }' $(PATH_WIRES_OUT)/func.txt \
+		> $(CHECKS)/selftest/path_wires/func.txt
+	$(EXPECT_FAILURE) --expect tests/cases/path_wires_bad.expected --log $(CHECKS)/selftest/path_wires.log -- \
+		python3 scripts/path_wires.py $(CHECKS)/selftest/path_wires --def $(PATH_WIRES_DEF) --modes func
+	sed -i 2d $(CHECKS)/selftest/path_wires/func.txt
+	$(EXPECT_FAILURE) --expect tests/cases/path_wires_unclassed.expected --log $(CHECKS)/selftest/path_wires_unclassed.log -- \
+		python3 scripts/path_wires.py $(CHECKS)/selftest/path_wires --def $(PATH_WIRES_DEF) --modes func
