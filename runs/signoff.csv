@@ -16,6 +16,23 @@ europa_tag,setup_slack_ns,0.140697
 europa_tag,synth_cells,41659
 europa_tag,timed_endpoints,60896
 europa_tag,wire_length_um,489498
+europa_tag_1g,bench_cycles,6902
+europa_tag_1g,bench_lookups_per_kcycle,1000
+europa_tag_1g,bench_mbist_cycles,2564
+europa_tag_1g,bench_uncontended_hit_latency_cycles,7
+europa_tag_1g,cell_area_um2,7357.16
+europa_tag_1g,core_area_um2,43148.6
+europa_tag_1g,die_area_um2,44063.7
+europa_tag_1g,excepted_endpoints,1362
+europa_tag_1g,exceptions,11
+europa_tag_1g,hold_slack_ns,0.011072
+europa_tag_1g,max_delays_ns,1
+europa_tag_1g,period_ns,1
+europa_tag_1g,power_mw,111.471
+europa_tag_1g,setup_slack_ns,0.055296
+europa_tag_1g,synth_cells,41944
+europa_tag_1g,timed_endpoints,60897
+europa_tag_1g,wire_length_um,492174
 europa_tag_fill_order,bench_cycles,6902
 europa_tag_fill_order,bench_lookups_per_kcycle,1000
 europa_tag_fill_order,bench_mbist_cycles,2564

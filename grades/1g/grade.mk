@@ -47,8 +47,9 @@ $(GRADE_1G_BUILD)/stamps/rtl: $(ECO_BUILD)/stamps/rtl $(ECO_RTL) $(GRADE_1G_PATC
 GRADE_1G_NAME := europa_tag_1g
 GRADE_1G_SIGNOFF_OUT := build/signoff/$(GRADE_1G_NAME)
 GRADE_1G_CHECKS := build/checks/1g
-# the sign-off command writes the grade's figures into the record until they are committed
-GRADE_1G_RECORD := --record
+# The grade's figures are in the record (runs/signoff.csv) since its first sign-off, so the
+# command compares with them; GRADE_1G_RECORD=--record writes them again
+GRADE_1G_RECORD ?=
 GRADE_1G_SETTINGS = CHECKS=$(GRADE_1G_CHECKS) DOC_CHECKS=$(GRADE_1G_CHECKS) SIGNOFF_OUT=$(GRADE_1G_SIGNOFF_OUT) \
 	XCHECK=$(GRADE_1G_CHECKS)/xcheck PORT_OUT=$(GRADE_1G_CHECKS)/port_slack GATESIM=build/gatesim/1g \
 	EQUIVALENCE_DIR=$(GRADE_1G_BUILD)/equivalence VIEWS_SELFTEST=$(GRADE_1G_CHECKS)/selftest/views BENCH_PERIOD_NS=1.0
