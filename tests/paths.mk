@@ -18,14 +18,20 @@ worst-paths-selftest:
 checks-selftest: worst-paths-selftest
 
 # Worst setup path of each class at SS with its stages and routed wire length, in func and mbist,
-# timed as sign-off times the routed block; and the table on a damaged copy of the sessions
+# timed as sign-off times the routed block: on openroad's extraction of the routed DEF, as the
+# port slack is; and the table on a damaged copy of the sessions
 PATH_WIRES_DEF ?= $(FINAL:.odb=.def)
-PATH_WIRES_SPEF ?= $(FINAL:.odb=.spef)
 PATH_WIRES_OUT ?= $(CHECKS)/path_wires
+PATH_WIRES_SPEF = $(PATH_WIRES_OUT)/$(TOP).spef
 PATH_WIRES_ENDPOINTS ?= 3000
 PATH_WIRES_MODES := func mbist
 .PHONY: path-wires path-wires-selftest
-path-wires: $(VIEW_SEQUENTIAL)
+$(PATH_WIRES_SPEF): $(PATH_WIRES_DEF) flow/views.tcl
+	@mkdir -p $(@D)
+	DEF_IN=$(PATH_WIRES_DEF) VIEW=spef VIEW_DIR=$(@D) $(OPENROAD) flow/views.tcl > $(@D)/spef.log 2>&1 \
+		|| { tail -20 $(@D)/spef.log; exit 1; }
+
+path-wires: $(VIEW_SEQUENTIAL) $(PATH_WIRES_SPEF)
 	@mkdir -p $(PATH_WIRES_OUT)
 	for mode in $(PATH_WIRES_MODES); do \
 		WIRE_MODE=$$mode WIRE_DEF=$(PATH_WIRES_DEF) WIRE_SPEF=$(PATH_WIRES_SPEF) WIRE_LIBERTY=$(VIEW_LIBERTY) \
