@@ -52,10 +52,11 @@ gds: $(GDS)
 
 # A stage reruns when the content of its inputs or its settings change, not their dates:
 # $(call stamp,FILES,SETTINGS) rewrites the stamp only when their hash changes
+# Parallel makes may check the same stamp at once, so each writes a file of its own and renames it.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 FLOW_SCRIPTS := flow/setup.tcl flow/scan.tcl

@@ -31,22 +31,23 @@ $(PATH_WIRES_SPEF): $(PATH_WIRES_DEF) flow/views.tcl
 	DEF_IN=$(PATH_WIRES_DEF) VIEW=spef VIEW_DIR=$(@D) $(OPENROAD) flow/views.tcl > $(@D)/spef.log 2>&1 \
 		|| { tail -20 $(@D)/spef.log; exit 1; }
 
-path-wires: $(VIEW_SEQUENTIAL) $(PATH_WIRES_SPEF)
-	@mkdir -p $(PATH_WIRES_OUT)
-	for mode in $(PATH_WIRES_MODES); do \
-		WIRE_MODE=$$mode WIRE_DEF=$(PATH_WIRES_DEF) WIRE_SPEF=$(PATH_WIRES_SPEF) WIRE_LIBERTY=$(VIEW_LIBERTY) \
-			WIRE_ENDPOINTS=$(PATH_WIRES_ENDPOINTS) WIRE_RESULT=$(PATH_WIRES_OUT)/$$mode.txt \
-			$(OPENROAD) scripts/path_wires.tcl > $(PATH_WIRES_OUT)/$$mode.log 2>&1 \
-			|| { tail -20 $(PATH_WIRES_OUT)/$$mode.log; exit 1; }; \
-	done
+# one session a mode, so that they can run side by side
+PATH_WIRES_SESSIONS := $(foreach mode,$(PATH_WIRES_MODES),$(PATH_WIRES_OUT)/$(mode).txt)
+$(PATH_WIRES_OUT)/%.txt: $(VIEW_SEQUENTIAL) $(PATH_WIRES_SPEF) scripts/path_wires.tcl scripts/readback_kit.tcl \
+		constraints/clocks.tcl constraints/ports.tcl constraints/%.sdc
+	WIRE_MODE=$* WIRE_DEF=$(PATH_WIRES_DEF) WIRE_SPEF=$(PATH_WIRES_SPEF) WIRE_LIBERTY=$(VIEW_LIBERTY) \
+		WIRE_ENDPOINTS=$(PATH_WIRES_ENDPOINTS) WIRE_RESULT=$@.new \
+		$(OPENROAD) scripts/path_wires.tcl > $(PATH_WIRES_OUT)/$*.log 2>&1 || { tail -20 $(PATH_WIRES_OUT)/$*.log; exit 1; }
+	mv $@.new $@
+
+path-wires: $(PATH_WIRES_SESSIONS)
 	python3 scripts/path_wires.py $(PATH_WIRES_OUT) --def $(PATH_WIRES_DEF) --modes $(PATH_WIRES_MODES) \
 		--title " ($(PATH_WIRES_DEF))" \
 		--output $(PATH_WIRES_OUT)/path_wires.rst
 
 # the func session with one line cut short and one path to a register that the RTL does not have
-path-wires-selftest:
+path-wires-selftest: $(PATH_WIRES_OUT)/func.txt
 	rm -rf $(CHECKS)/selftest/path_wires && mkdir -p $(CHECKS)/selftest/path_wires
-	test -f $(PATH_WIRES_OUT)/func.txt || { echo "path-wires-selftest needs make path-wires first"; exit 1; }
 	awk 'NR == 2 { NF = 5 } NR == 3 { $$4 = "u_nowhere.flop"; $$5 = "cell"; $$6 = "u_nowhere.flop"; $$7 = "cell"; $$8 = "D" } { print }' $(PATH_WIRES_OUT)/func.txt \
 		> $(CHECKS)/selftest/path_wires/func.txt
 	$(EXPECT_FAILURE) --expect tests/cases/path_wires_bad.expected --log $(CHECKS)/selftest/path_wires.log -- \
