@@ -77,13 +77,20 @@ signoff-1g:
 	$(GRADE_1G_MAKE) -k $(GRADE_1G_SETTINGS) signoff-checks path-wires path-wires-selftest
 
 # Every port's layer, shape, location and orientation against release 1.2's final layout, and the
-# same comparison on a copy with mesh_req_valid moved and s_axi_awvalid on another layer
-1g-pin-positions: fill-order-final
+# same comparison on a copy with mesh_req_valid moved and s_axi_awvalid on another layer. Release
+# 1.2's layout is built first if needed, at the 8 threads of its sign-off runs, since at another
+# count its stages would be redone to another layout.
+RELEASE_THREADS := 8
+.PHONY: 1g-release-layout
+1g-release-layout:
+	$(MAKE) THREADS=$(RELEASE_THREADS) fill-order-final
+
+1g-pin-positions: 1g-release-layout
 	@mkdir -p $(GRADE_1G_CHECKS)
 	python3 scripts/compare_pins.py --reference $(ECO_DEF) --def $(GRADE_1G_FINAL_DEF) 2>&1 \
 		| tee $(GRADE_1G_CHECKS)/pin_positions.log
 
-1g-pin-positions-selftest: fill-order-final
+1g-pin-positions-selftest: 1g-release-layout
 	@mkdir -p $(GRADE_1G_CHECKS)/selftest
 	python3 tests/cases/move_pin.py $(GRADE_1G_BUILD)/floorplan/pins.rpt $(GRADE_1G_FINAL_DEF) \
 		$(GRADE_1G_CHECKS)/selftest/pins_moved.rpt $(GRADE_1G_CHECKS)/selftest/pins_moved.def
