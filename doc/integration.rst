@@ -114,6 +114,13 @@ edge-aligned with every second ``clk`` edge at the block's pins, and the
 AXI4-Lite master must run on that same ``axi_clk``. In scan shift both run at
 100 MHz in phase.
 
+The 1.0 GHz grade (release 1.3) runs ``clk`` at 1.0 GHz and ``axi_clk`` at
+500 MHz, with the same alignment. It has the same outline, pins, pin order,
+port budgets, modes, test structures and function as release 1.2, so a
+neighbour sees only the faster clock. Its insertion is 259.9 ps at SS and
+174.8 ps at FF, within the same 350 ps (run 13). Its views are built in
+``build/1g/views/`` as ``make signoff-1g`` writes them.
+
 The mesh stop and the two controllers are balanced to 350 ps of insertion at
 their port registers, and the block's own insertion to every flop and macro
 clock pin is at most 350 ps. The block's trees were measured on the routed

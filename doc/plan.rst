@@ -1054,6 +1054,12 @@ Mode        Clocks                                    Held by case analysis
 ``shift``   ``clk`` and ``axi_clk`` 10 ns, in phase   ``scan_mode`` 1, ``scan_en`` 1, ``mbist_en`` 0
 ==========  ========================================  ==============================================
 
+In the 1.0 GHz grade (``signoff/europa_tag_1g.toml``) ``func`` and ``mbist``
+time ``clk`` at 1.000 ns and ``axi_clk`` at 2.000 ns; ``shift`` stays 10 ns.
+Each mode sets ``CORE_PERIOD_PS`` and ``AXI_PERIOD_PS``, which the constraint
+scripts read, and the port delays keep their defaults, the neighbours'
+figures.
+
 The flow repairs setup and hold against one SDC in which ``scan_mode``,
 ``scan_en`` and ``mbist_en`` are free, so that shift paths get hold repair and
 gated registers stay timed. The sign-off modes then hold them as above.

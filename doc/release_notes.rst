@@ -5,6 +5,39 @@ This document holds the release notes of each release of ``europa_tag``, newest 
 release names the commit of its content and the runs that signed it off. The README's table of
 targets and results gives the current figures, and the run records are in ``runs/``.
 
+Release 1.3: the 1.0 GHz grade
+------------------------------
+
+Release 1.3 is a second speed grade of ``europa_tag``: release 1.2's function built through
+every stage at a 1.000 ns core clock and a 2.000 ns AXI4-Lite clock, on the same outline, pins,
+pin order and macro placement, so that it takes the 900 MHz grade's place on the chip. It is
+signed off against its own locked limits by ``signoff/europa_tag_1g.toml``. The neighbours' port
+delays are unchanged (445, 555 and 1,110 ps), so a mesh-stop path has 555 ps inside the block
+instead of 666. ``grades/1g/README.rst`` says how it is built.
+
+* The constraint scripts take the periods, the port delays and the asynchronous bound from
+  variables whose defaults are the 900 MHz figures; each of the grade's sign-off modes sets
+  ``CORE_PERIOD_PS = 1000`` and ``AXI_PERIOD_PS = 2000``. Release 1.1's final DEF still comes
+  out byte for byte as run 09's, and release 1.2's as run 11's (run 13).
+* The gate-level March C- bench and the four-state bench take ``+period_ns``, 1.111 by default;
+  the grade runs them at 1.0.
+* The grade's RTL is release 1.2's. The first build met every target, so no timing patch, no
+  new macro placement and no Vt change was made. SLVT stays at 2.9% of the cells.
+* Sign-off: run 12, on the first build, gave SIGNOFF PASS with 28 passed and recorded the
+  grade's figures. In run 13, on a clean checkout of ``980eb36`` with an empty build folder,
+  ``make -j 6 signoff-1g SIGNOFF_JOBS=12`` built the same layout byte for byte and gave SIGNOFF
+  PASS with 29 passed, the record among them. Three of its check parts failed through faults in
+  the make files (a stamp race under ``-j``, a self-test ahead of its sessions, release 1.2's
+  layout asked for at 4 threads). After the fixes (``0730e2d``, ``120826f``) the same target at
+  ``120826f`` gave SIGNOFF PASS again, read the views back, passed every project check on the
+  grade's layout and compared every port equal to release 1.2's final DEF. Setup is +55.3 ps at
+  SS and hold +11.1 ps at FF.
+* New checks: ``make path-wires`` (the worst path of each class with its stages and wire length)
+  and ``make 1g-pin-positions`` (every port against release 1.2's final layout), each with a
+  bad input that must fail.
+* The README now opens with the targets table, with a column for each grade; the release
+  narratives moved here.
+
 Release 1.2
 -----------
 

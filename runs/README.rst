@@ -155,6 +155,33 @@ tree up to run 03 and propagated after it. Cells exclude taps, fill and macros.
      - 47,036
      - 7,271
      - ``11_release_1_2_repeat.rst``
+   * - 12
+     - ``2eb5eb1`` (layout and sign-off), ``980eb36`` (views and checks)
+     - 1.0 GHz grade, first build: every stage, whole sign-off with ``--record``, views and own
+       checks
+     - 12
+     - +55.3
+     - 0
+     - +11.1
+     - 3 tracks (none short)
+     - 0
+     - 47,318
+     - 7,357
+     - ``12_grade_1g.rst``
+   * - 13
+     - ``980eb36``
+     - clean checkout, empty build folder: release 1.2 (``make -j 6 signoff``, every figure and both
+       final DEFs as run 11's), then the 1.0 GHz grade (``make -j 6 signoff-1g``, the layout byte
+       for byte run 12's, the record compared)
+     - 12
+     - +55.3 (1.0 GHz), +140.7 (900 MHz)
+     - 0
+     - +11.1
+     - 3 tracks (none short)
+     - 0
+     - 47,318 (1.0 GHz)
+     - 7,357
+     - ``13_grades_repeat.rst``
 
 RTL freeze
 ----------
@@ -165,4 +192,6 @@ built. Its synthesis gives 6,018.7 um2 of cells, and at 53% starting utilization
 needs a reason from a report, a review or a failing test, and its commit names it. Since run 07
 the floorplan sets this outline as numbers, so no later synthesis or ECO can move it. From
 release 1.1 on the base layers are frozen too: ``rtl/`` stays release 1.1's, and a change to
-the function is a patch under ``eco/`` made in metal on the spare cells (run 10).
+the function is a patch under ``eco/`` made in metal on the spare cells (run 10). The 1.0 GHz
+grade (runs 12 and 13) is a layout of its own, built through every stage from release 1.2's RTL
+in ``build/1g/``; it changes neither ``rtl/`` nor release 1.1's or 1.2's layout.

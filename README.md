@@ -4,9 +4,12 @@ Europa-TAG is the sectored DRAM-cache tag and miss-queue slice of a server proce
 the tags of 8 MB of the in-package DRAM cache as 2,048 sets of four sectored ways in 16 SRAM
 macros, answers hits from the mesh stop within 7 cycles, and turns misses into commands to the
 DRAM-cache controller and the memory controller through two miss queues and a shared victim
-engine. It is one flat block, `europa_tag`, in ASAP7 at 900 MHz.
+engine. It is one flat block, `europa_tag`, in ASAP7, in two speed grades on the same outline and
+pins: 900 MHz (release 1.2) and 1.0 GHz (release 1.3).
 
 ![routed europa_tag](runs/routed.png)
+
+The 1.0 GHz grade's layout is [runs/routed_1g.png](runs/routed_1g.png).
 
 ## Targets and results
 
@@ -15,41 +18,50 @@ Each figure names the commit and run that produced it and, in parentheses, the c
 
 | target | specification | 900 MHz grade (release 1.2) | 1.0 GHz grade (release 1.3) |
 | --- | --- | --- | --- |
-| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty, every mode | slack >= 0 at 1.111 ns (1.000 ns at 1.0 GHz) | +140.7 ps (func, mbist), +489.7 ps (shift)<br>`194c02c`, run 11 (sign-off) | pending |
-| hold at FF, 8 ps uncertainty, every mode | slack >= 0, repaired to 10 ps | +11.1 ps in every mode<br>`194c02c`, run 11 (sign-off) | pending |
-| uncontended hit latency | <= 7 cycles | 7 (also with the miss queue full)<br>`194c02c`, run 11 (bench) | pending |
-| sustained address-interleaved hits | >= 666 lookups per kcycle | 1000<br>`194c02c`, run 11 (bench) | pending |
-| single-bit tag errors | none reaches a response | none in `test=ecc` (every bit of a set)<br>`194c02c`, run 11 (bench) | pending |
-| March C- on all 16 macros | <= 12,000 cycles | 2,564 on the RTL and on the routed netlist<br>`194c02c`, run 11 (bench, `make fill-order-bist`) | pending |
-| BIST simulation of the routed netlist | passes | pass, fail mask 0, a read and a hit served after BIST mode<br>`194c02c`, run 11 (`make fill-order-bist`) | pending |
-| clock insertion delay, every flop and macro clock pin | <= 350 ps | 263.9 ps SS, 178.9 ps FF<br>`194c02c`, run 11 (`make fill-order-clock`) | pending |
-| clock skew, flops and macro pins | <= 80 ps | 70.5 ps SS, 50.3 ps FF (macros 31 to 40 ps ahead of their input flops at FF by design)<br>`194c02c`, run 11 (`make fill-order-clock`) | pending |
-| SLVT share | <= 28% of cells | 2.9% of the logic cells<br>`194c02c`, run 11 (`make fill-order-floorplan`) | pending |
-| outline | 1.4:1, long edges north and south, 53% start | 248.400 x 177.390 um (1.400), 44,063.7 um2, 53.0%, frozen with the RTL<br>`194c02c`, run 11 (`make fill-order-floorplan`, sign-off goal) | pending |
-| pin edges and order | mesh north; dc, mc south; AXI, BIST, scan west; one group per interface, buses in bit order | as specified; the order in the integration notes is generated from the layout<br>`194c02c`, run 11 (`make fill-order-floorplan`) | pending |
-| layers | signals M1 to M7, power M8 and M9 | as specified, no routing fault<br>`194c02c`, run 11 (sign-off routing) | pending |
-| static IR drop | <= 3% per rail, 3 mW per macro (3.34 mW at 1.0 GHz) | 2.15% VSS, 1.25% VDD (estimate: typical-only macro views)<br>`194c02c`, run 11 (sign-off ir) | pending |
-| size | about 50,000 cells | 47,036 routed with 560 spare cells, 4 of them wired by the ECO (41,659 after synthesis, 367 hold cells), miss-queue depth 12<br>`194c02c`, run 11 | pending |
-| scan | 24 chains within 10 flops, ordered by placement | 24 chains of 381 to 382 flops, ordered again by clock leaf after the tree, one lockup latch; `scan_en` through 366 buffers<br>`194c02c`, run 11 (`make fill-order-floorplan`) | pending |
-| scan shift at 100 MHz, routed netlist | every chain's length and inversion | all 24 as stitched, 9,158 flops<br>`194c02c`, run 11 (`make fill-order-scan`) | pending |
-| equivalence of the routed netlist | proved | equivalent to the patched RTL (scan enable held at 0); sign-off equiv against the ECO synthesis<br>`194c02c`, run 11 (`make fill-order-equivalence`, sign-off equiv) | pending |
-| hand-off views | read back | LEF, Liberty at SS and FF, each mode's SDC (slack equal to sign-off's within 1 ps) and GDS read back; each read-back fails on a damaged view<br>`194c02c`, run 11 (`make fill-order-views`) | pending |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches<br>`194c02c`, run 11 (sign-off coverage) | pending |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30; control 20 of 20<br>`194c02c`, run 11 (sign-off mutants) | pending |
-| DRC and LVS | no class of error beyond a stock block's | pass (macros as black boxes, no fakeram GDS in the kit)<br>`194c02c`, run 11 (sign-off decks) | pending |
-| spare cells | about 1% of the cells, a fixed mix in clusters over the logic, inputs tied | 560 (1.2%) in 35 clusters on a 24 um grid, all locked; 556 tied, the 4 that the ECO lists wired<br>`194c02c`, run 11 (`make fill-order-spares`) | pending |
-| hold ECO | on sign-off's extraction, changing only what an ECO may | 38 cells added, 10 resized, none moved, 88 nets rerouted; logic, clock tree, pins, pin order, outline and placement unchanged<br>`cb925b6`, run 09 (sign-off frozen) | pending |
-| command order on `dc` (interface, Commands) | no fill or drain read ahead of a waiting demand command, one generated in the same cycle included | met by release 1.2 in all 12 bench runs, on the RTL and on the synthesized and final netlists<br>`194c02c`, run 11 (sign-off bench, gatesim)<br>release 1.1 misses it in 9 of 12<br>`80d2cdb`, run 10's record (release 1.1's bench) | pending |
-| metal-only ECO | base layers, pins, pin order, outline, clock tree and placement of release 1.1 unchanged | 0 changes each; 0 cells added, removed, resized or moved, 13 nets rerouted, 4 spares wired<br>`194c02c`, run 11 (sign-off frozen) | pending |
+| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty, every mode | slack >= 0 at 1.111 ns (1.000 ns at 1.0 GHz) | +140.7 ps (func, mbist), +489.7 ps (shift)<br>`194c02c`, run 11 (sign-off) | +55.3 ps (func, mbist), +367.7 ps (shift)<br>`120826f`, run 13 (sign-off) |
+| hold at FF, 8 ps uncertainty, every mode | slack >= 0, repaired to 10 ps | +11.1 ps in every mode<br>`194c02c`, run 11 (sign-off) | +11.1 ps in every mode<br>`120826f`, run 13 (sign-off) |
+| port budgets | 445 ps on `mesh_*`, 555 ps on `dc_*` and `mc_*`, 1,110 ps on `s_axi_*`, the neighbours' figures in both grades | worst +142.7 ps (`dc_cmd_ready`), every interface in [run 12's record](runs/12_grade_1g.rst)<br>`980eb36`, run 13 (`make fill-order-port-slack`) | worst +55.3 ps (`mesh_rsp_ready`, 555 ps inside the block), every interface in [run 12's record](runs/12_grade_1g.rst)<br>`120826f`, run 13 (`make 1g-checks`) |
+| uncontended hit latency | <= 7 cycles | 7 (also with the miss queue full)<br>`194c02c`, run 11 (bench) | 7<br>`120826f`, run 13 (bench) |
+| sustained address-interleaved hits | >= 666 lookups per kcycle | 1000<br>`194c02c`, run 11 (bench) | 1000<br>`120826f`, run 13 (bench) |
+| single-bit tag errors | none reaches a response | none in `test=ecc` (every bit of a set)<br>`194c02c`, run 11 (bench) | none in `test=ecc` (every bit of a set)<br>`120826f`, run 13 (bench) |
+| March C- on all 16 macros | <= 12,000 cycles | 2,564 on the RTL and on the routed netlist<br>`194c02c`, run 11 (bench, `make fill-order-bist`) | 2,564 on the RTL and on the routed netlist at 1.0 ns<br>`120826f`, run 13 (bench, `make 1g-checks`) |
+| BIST simulation of the routed netlist | passes | pass, fail mask 0, a read and a hit served after BIST mode<br>`194c02c`, run 11 (`make fill-order-bist`) | pass at 1.0 ns, fail mask 0, a read and a hit served after BIST mode<br>`120826f`, run 13 (`make 1g-checks`) |
+| clock insertion delay, every flop and macro clock pin | <= 350 ps | 263.9 ps SS, 178.9 ps FF<br>`194c02c`, run 11 (`make fill-order-clock`) | 259.9 ps SS, 174.8 ps FF<br>`120826f`, run 13 (`make 1g-checks`) |
+| clock skew, flops and macro pins | <= 80 ps | 70.5 ps SS, 50.3 ps FF (macros 31 to 40 ps ahead of their input flops at FF by design)<br>`194c02c`, run 11 (`make fill-order-clock`) | 69.4 ps SS, 51.0 ps FF<br>`120826f`, run 13 (`make 1g-checks`) |
+| SLVT share | <= 28% of cells | 2.9% of the logic cells<br>`194c02c`, run 11 (`make fill-order-floorplan`) | 2.9% of the logic cells (1,356 of 46,758); not needed as a lever<br>`120826f`, run 13 (`make 1g-checks`) |
+| outline | 1.4:1, long edges north and south, 53% start | 248.400 x 177.390 um (1.400), 44,063.7 um2, 53.0%, frozen with the RTL<br>`194c02c`, run 11 (`make fill-order-floorplan`, sign-off goal) | 248.400 x 177.390 um, 44,063.7 um2, the 900 MHz grade's<br>`120826f`, run 13 (sign-off goal, `make 1g-checks`) |
+| pin edges and order | mesh north; dc, mc south; AXI, BIST, scan west; one group per interface, buses in bit order | as specified; the order in the integration notes is generated from the layout<br>`194c02c`, run 11 (`make fill-order-floorplan`) | as the 900 MHz grade: every port's layer, shape, position and orientation equal to release 1.2's final DEF<br>`120826f`, run 13 (`make 1g-pin-positions`, `make 1g-checks`) |
+| layers | signals M1 to M7, power M8 and M9 | as specified, no routing fault<br>`194c02c`, run 11 (sign-off routing) | as specified, no routing fault<br>`120826f`, run 13 (sign-off routing) |
+| static IR drop | <= 3% per rail, 3 mW per macro (3.34 mW at 1.0 GHz) | 2.15% VSS, 1.25% VDD (estimate: typical-only macro views)<br>`194c02c`, run 11 (sign-off ir) | 2.39% VSS, 1.39% VDD at 3.34 mW a macro (estimate)<br>`120826f`, run 13 (sign-off ir) |
+| power at TT on the workload | recorded (estimate: typical-only macro views) | 100.4 mW, of it 2.18 mW leakage<br>`194c02c`, run 11 (sign-off power); the leakage from run 13's sign-off of the same layout (`980eb36`) | 111.5 mW, of it 2.18 mW leakage<br>`120826f`, run 13 (sign-off power) |
+| size | about 50,000 cells | 47,036 routed with 560 spare cells, 4 of them wired by the ECO (41,659 after synthesis, 367 hold cells), miss-queue depth 12<br>`194c02c`, run 11 | 47,318 routed with 560 spare cells (41,944 after synthesis, 381 hold cells)<br>`120826f`, run 13 |
+| scan | 24 chains within 10 flops, ordered by placement | 24 chains of 381 to 382 flops, ordered again by clock leaf after the tree, one lockup latch; `scan_en` through 366 buffers<br>`194c02c`, run 11 (`make fill-order-floorplan`) | 24 chains of 381 to 382 flops, one lockup latch; `scan_en` through 448 buffers and inverters<br>`120826f`, run 13 (`make 1g-checks`) |
+| scan shift at 100 MHz, routed netlist | every chain's length and inversion | all 24 as stitched, 9,158 flops<br>`194c02c`, run 11 (`make fill-order-scan`) | all 24 as stitched, 9,158 flops<br>`120826f`, run 13 (`make 1g-checks`) |
+| equivalence of the routed netlist | proved | equivalent to the patched RTL (scan enable held at 0); sign-off equiv against the ECO synthesis<br>`194c02c`, run 11 (`make fill-order-equivalence`, sign-off equiv) | equivalent to the grade's RTL (release 1.2's), scan enable held at 0; sign-off equiv against its synthesis<br>`120826f`, run 13 (`make 1g-checks`, sign-off equiv) |
+| hand-off views | read back | LEF, Liberty at SS and FF, each mode's SDC (slack equal to sign-off's within 1 ps) and GDS read back; each read-back fails on a damaged view<br>`194c02c`, run 11 (`make fill-order-views`) | written with the grade's clocks and read back as for release 1.2 (slack equal to sign-off's)<br>`120826f`, run 13 (`make 1g-views`) |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches<br>`194c02c`, run 11 (sign-off coverage) | 99.6% of lines, 98.6% of branches<br>`120826f`, run 13 (sign-off coverage) |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30; control 20 of 20<br>`194c02c`, run 11 (sign-off mutants) | 30 of 30; control 20 of 20<br>`120826f`, run 13 (sign-off mutants) |
+| DRC and LVS | no class of error beyond a stock block's | pass (macros as black boxes, no fakeram GDS in the kit)<br>`194c02c`, run 11 (sign-off decks) | pass (macros as black boxes)<br>`120826f`, run 13 (sign-off decks) |
+| spare cells | about 1% of the cells, a fixed mix in clusters over the logic, inputs tied | 560 (1.2%) in 35 clusters on a 24 um grid, all locked; 556 tied, the 4 that the ECO lists wired<br>`194c02c`, run 11 (`make fill-order-spares`) | 560 (1.18%) in 35 clusters on a 24 um grid, all tied<br>`120826f`, run 13 (`make 1g-checks`) |
+| hold ECO | on sign-off's extraction, changing only what an ECO may | 38 cells added, 10 resized, none moved, 88 nets rerouted; logic, clock tree, pins, pin order, outline and placement unchanged<br>`cb925b6`, run 09 (sign-off frozen) | 38 cells added, 7 resized, none moved, 84 nets rerouted<br>`120826f`, run 13 (the ECO stage's report) |
+| command order on `dc` (interface, Commands) | no fill or drain read ahead of a waiting demand command, one generated in the same cycle included | met by release 1.2 in all 12 bench runs, on the RTL and on the synthesized and final netlists<br>`194c02c`, run 11 (sign-off bench, gatesim)<br>release 1.1 misses it in 9 of 12<br>`80d2cdb`, run 10's record (release 1.1's bench) | met in all 12 bench runs, on the RTL and on the synthesized and final netlists<br>`120826f`, run 13 (sign-off bench, gatesim) |
+| metal-only ECO | base layers, pins, pin order, outline, clock tree and placement of release 1.1 unchanged | 0 changes each; 0 cells added, removed, resized or moved, 13 nets rerouted, 4 spares wired<br>`194c02c`, run 11 (sign-off frozen) | not applicable: the grade is built through every stage, with the fill-order change in its RTL |
 
 ## Releases
 
 Newest first. The [release notes](doc/release_notes.rst) give each release's changes and
 sign-off in full.
 
-- **1.3, the 1.0 GHz grade: in progress, figures pending.** Release 1.2's function at a 1.000 ns
-  core clock on the same outline and pins, configured in `signoff/europa_tag_1g.toml` and built
-  with `make signoff-1g` in `build/1g/`.
+- **1.3, the 1.0 GHz grade.** Release 1.2's function at a 1.000 ns core clock (`axi_clk` 2.000
+  ns) on the same outline, pins and macro placement, built through every stage in `build/1g/`
+  with no RTL change and signed off against its own limits (`signoff/europa_tag_1g.toml`).
+  Its first build gave SIGNOFF PASS with 28 passed in run 12. In run 13, on a clean checkout of
+  `980eb36` with an empty build folder, it was built again byte for byte and gave SIGNOFF PASS with
+  29 passed, the record check among them; after two fixes to the make files of the checks, `make
+  -j 6 signoff-1g` at `120826f` in the same folder gave SIGNOFF PASS again with every project check
+  passing. The table cites that run. Its limits are
+  listed below; [grades/1g/README.rst](grades/1g/README.rst) says how it is built and
+  [run 12's record](runs/12_grade_1g.rst) compares it with release 1.2.
 - **1.2**, the content of `b0594a5`. It closes release 1.1's erratum on the `dc` command order
   with a metal-only ECO on four spare cells, and gave SIGNOFF PASS with 29 passed in run 10
   (`80d2cdb`) and in run 11 (`194c02c`), which the table cites. Its limits are listed below.
@@ -64,12 +76,20 @@ sign-off in full.
 
 `signoff/pending` holds release 1.1's eight open rows (bench, gatesim, coverage, mutants, power,
 ir, goals, record). They share one cause. The bench's order check fails 9 of release 1.1's 12
-runs, and the other checks run the bench or compare its figures. Release 1.2 has no open row.
+runs, and the other checks run the bench or compare its figures. Releases 1.2 and 1.3 have no
+open row.
 
 ## Known limits
 
 - The macros have typical-only timing and power views, so the slack through them, the power
-  (100.4 mW, runs 09 and 10) and the IR drop (2.15%) are estimates.
+  (100.4 mW, runs 09 and 10; 111.5 mW at 1.0 GHz, run 13) and the IR drop (2.15%; 2.39% at
+  1.0 GHz) are estimates.
+- The 1.0 GHz grade's setup margin is 55.3 ps, on the mesh-stop input `mesh_rsp_ready` into the
+  ingress FIFO count; the next classes (command FIFO count, correction, forwarding) lie within
+  15.2 ps of it. No SLVT beyond the repair's own (2.9%) and no RTL change was used, so both
+  levers remain for a faster grade.
+- The 1.0 GHz grade's hold cells (381) were classed but, as for release 1.2, the scan class (146)
+  was not analysed further.
 - The hold ECO repairs to 11 ps, 1 ps over the flow's 10 ps margin, because on the same SPEF the
   router's timer reads the macro clock up to 0.7 ps earlier than sign-off's. That offset was
   measured on release 1.0's layout only, so another layout could sign off a little under 10 ps.
@@ -112,7 +132,7 @@ The test command, which `.ci/run` calls, is
 
 It runs, in order: `signoff run signoff/europa_tag.toml --only lock,design,bench` (release 1.1,
 whose bench fails on its open row) beside the same groups of the fill-order ECO's configuration
-on the patched RTL (`make eco-bench`), then the mutants and coverage checks on the ECO's
+on the patched RTL (`make eco-bench`) and of the 1.0 GHz grade's (`make 1g-bench`), then the mutants and coverage checks on the ECO's
 configuration; the flow through placement (`make ci-flow place`), which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply; the equivalence proof of the placed, scan-stitched netlist against the RTL; `signoff run
@@ -142,7 +162,14 @@ proof and the four-state simulation take the patched RTL, and the floorplan, pin
 stitch record stay release 1.1's, since the ECO changes wiring only. `-j 6` lets the timing
 sessions of the ECO, the views and the port slack run side by side; the layout depends on
 THREADS alone. Every part runs even when an earlier one fails, and the target fails if any did.
-`make signoff-1g` is release 1.3's sign-off in `build/1g/`.
+`make -j 6 signoff-1g SIGNOFF_JOBS=12` is release 1.3's sign-off (runs 12 and 13). It builds the
+grade from the checkout in `build/1g/` at 8 threads (`make 1g-gds`; any stage alone as `make
+1g-STAGE`), runs the whole sign-off command on `signoff/europa_tag_1g.toml`, comparing with the
+recorded figures, writes and reads back the views in `build/1g/views/` with the grade's clocks,
+runs every project check on the grade's layout (`make 1g-checks`, in `build/checks/1g/`, the
+March C- and four-state runs at 1.0 ns) with the worst path of each class and its wire length
+(`make path-wires`), and compares every port with release 1.2's final layout (`make
+1g-pin-positions`, which builds release 1.2 first if needed).
 
 The hand-off views are the GDS, the abstract LEF, Liberty at SS, FF and TT, the routed netlist,
 the SPEF, and the SDC of the modes `func`, `mbist` and `shift` at SS and FF, with a `MANIFEST`.
@@ -175,7 +202,7 @@ protocol models. `build/` may be a link to a cache folder; CI starts from an emp
 | `constraints/` | SDC for the modes `func`, `mbist` and `shift`, and the flow's SDC |
 | `flow/` | the layout stages in OpenROAD's commands |
 | `eco/` | the fill-order ECO of release 1.2: its RTL patch, file list, make include and description |
-| `grades/` | the 1.0 GHz grade of release 1.3: its file list and make include |
+| `grades/` | the 1.0 GHz grade of release 1.3: its file list, make include and description |
 | `tools/` | tool command lines, the synthesis script and tool versions |
 | `scripts/`, `tests/` | the project's own checks and their bad inputs |
 | `signoff/` | the sign-off configurations, the locked limits and the open rows |
