@@ -217,7 +217,7 @@ From ``make fill-order-views fill-order-checks``:
     PIN ORDER CHECK PASS: 420 pins and 16 macros as committed
     SCAN SHIFT PASS: 24 chains, 9158 scan flops, every chain's length and inversion as stitched
     BIST GATE PASS: March C- on all 16 macros in 2564 core cycles (limit 12000), fail mask 0
-    eqcheck Verdict: EQUIVALENT (exit 0), routed netlist against the patched RTL,
+    equivalence verdict: EQUIVALENT (exit 0), routed netlist against the patched RTL,
                      scan_en=0, scan_mode=0
     XCHECK PASS: 13 control outputs known in all 3044 cycles from 12 cycles into reset
     hold cells: 367 (scan 157, port 63, macro input 66, flop to flop 81)
@@ -298,7 +298,7 @@ Not run or open
 - Chip-level flat timing of the views and the Murphi models were not run.
 - The equivalence reference is the ECO synthesis. A synthesis of the patched RTL from scratch
   could not be decided by sign-off's equivalence (see above). It is tied to the patched RTL by a
-  random comparison with that synthesis, by sign-off's rtl check, and by eqcheck's proof of the
+  random comparison with that synthesis, by sign-off's rtl check, and by the equivalence checker's proof of the
   routed netlist.
 - The picture's rings are drawn by ``scripts/mark_picture.py`` from the cells' places in the DEF,
   on openroad's picture of the window. The placer's own highlight does not work without its GUI.

@@ -227,7 +227,7 @@ From ``make 1g-views 1g-checks``, with the compare of the ports run alone:
     SCAN SHIFT PASS: 24 chains, 9158 scan flops, every chain's length and inversion as stitched
     BIST GATE PASS: March C- on all 16 macros in 2564 core cycles (limit 12000), fail mask 0, a
                     read and a hit served after BIST mode (core clock period 1.000 ns)
-    eqcheck Verdict: EQUIVALENT (exit 0), the routed netlist against the grade's RTL, scan_en=0,
+    equivalence verdict: EQUIVALENT (exit 0), the routed netlist against the grade's RTL, scan_en=0,
                      scan_mode=0
     hold cells: 381 (scan 146, port 69, macro input 43, flop to flop 123)
     PORT SLACK PASS: 19 port groups in 3 modes

@@ -78,7 +78,7 @@ Results of step 4:
     FLOORPLAN CHECK PASS    VT CHECK PASS (SLVT 2.90%)    SPARES CHECK PASS
     PIN ORDER CHECK PASS: 420 pins and 16 macros as committed
     SCAN SHIFT PASS: 24 chains, 9158 scan flops    BIST GATE PASS: 2564 core cycles, fail mask 0
-    eqcheck Verdict: EQUIVALENT (exit 0), the routed netlist against the grade's RTL
+    equivalence verdict: EQUIVALENT (exit 0), the routed netlist against the grade's RTL
     hold cells: 381    PORT SLACK PASS: 19 port groups in 3 modes    XCHECK PASS
     WORST PATHS: 6 excerpts of 5 paths    PATH WIRES PASS
     PASS pin positions: 422 ports (420 signal ports on M4, M5), every layer, shape, location and
