@@ -298,7 +298,7 @@ Not run or open
 - Chip-level flat timing of the views and the Murphi models were not run.
 - The equivalence reference is the ECO synthesis. A synthesis of the patched RTL from scratch
   could not be decided by sign-off's equivalence (see above). It is tied to the patched RTL by a
-  random comparison with that synthesis, by sign-off's rtl check, and by the equivalence checker's proof of the
-  routed netlist.
+  random comparison with that synthesis, by sign-off's rtl check, and by the equivalence
+  checker's proof of the routed netlist.
 - The picture's rings are drawn by ``scripts/mark_picture.py`` from the cells' places in the DEF,
   on openroad's picture of the window. The placer's own highlight does not work without its GUI.
