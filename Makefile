@@ -30,9 +30,11 @@ export THREADS MQ_DEPTH
 export SDC_FILE := $(SDC)
 
 # The speed grade's clock periods, port delays and asynchronous bound in ps, read by the
-# constraint scripts; unset, they are the 900 MHz grade's. Those that are set join every
-# stage's settings, so a grade's build never takes another's stages.
-GRADE_VARIABLES := CORE_PERIOD_PS AXI_PERIOD_PS SHIFT_PERIOD_PS ASYNC_BOUND_PS MESH_DELAY_PS CHANNEL_DELAY_PS AXI_DELAY_PS
+# constraint scripts; unset, they are the 900 MHz grade's. MACRO_CLOCK_GATES, read by the clock
+# stage, is the low-power variant's: the macros stay on their own clock gates. Those that are set
+# join every stage's settings, so a grade's build never takes another's stages.
+GRADE_VARIABLES := CORE_PERIOD_PS AXI_PERIOD_PS SHIFT_PERIOD_PS ASYNC_BOUND_PS MESH_DELAY_PS CHANNEL_DELAY_PS AXI_DELAY_PS \
+	MACRO_CLOCK_GATES
 export $(GRADE_VARIABLES)
 GRADE_SETTINGS := $(strip $(foreach variable,$(GRADE_VARIABLES),$(if $($(variable)),$(variable)=$($(variable)))))
 
@@ -108,6 +110,7 @@ include model/model.mk
 include eco/fill_order/eco.mk
 include tools/eco.mk
 include grades/1g/grade.mk
+include grades/1g_lp/variant.mk
 
 # Sign-off command: the function checks on the RTL, and the early checks on the placed design
 SIGNOFF_CONFIG := signoff/europa_tag.toml

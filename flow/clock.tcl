@@ -56,15 +56,55 @@ proc pin_centre {iterm} {
     list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# With MACRO_CLOCK_GATES set, each macro is clocked through a clock gate of its own that drives
+# its clock pin alone. The gates' clock pins then take the macro pins' place on the macro tree,
+# and the macro pins stay on their gates.
+set gated_macros [expr {[info exists ::env(MACRO_CLOCK_GATES)] && $::env(MACRO_CLOCK_GATES)}]
+
+# The clock gate that drives a macro's clock pin and nothing else
+proc macro_clock_gate {pin} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        error "[[$pin getInst] getName]: clock pin unconnected"
+    }
+    set gates {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $pin} continue
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates [$iterm getInst]
+        } else {
+            incr others
+        }
+    }
+    if {[llength $gates] != 1 || $others != 0 || [llength [$net getBTerms]] != 0} {
+        error "[[$pin getInst] getName]: clock net [$net getName] is not one clock gate's output to this pin alone"
+    }
+    lindex $gates 0
+}
+
 # Macro clock pins off the tree while it is built. Left on, they get a branch of their own that
-# the tree builder clocks far ahead of their flops.
+# the tree builder clocks far ahead of their flops. With the gates, the gates' clock pins come
+# off instead, and each gate moves beside its macro's clock pin.
 set macro_clock_pins {}
+set macro_tree_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set pin [$inst findITerm clk]
         lappend macro_clock_pins $pin
+        if {$gated_macros} {
+            set gate [macro_clock_gate $pin]
+            lappend macro_gates $gate
+            set pin [$gate findITerm CLK]
+        }
+        lappend macro_tree_pins $pin
         $pin disconnect
     }
+}
+foreach gate $macro_gates pin $macro_clock_pins {
+    lassign [pin_centre $pin] pin_x pin_y
+    place_on_row $gate $pin_x $pin_y
 }
 
 # Trunk. One buffer below the clk pin and one at the die's centre, joined by M7 and M6.
@@ -94,7 +134,7 @@ route_on_layers M6-M7 $trunk_nets
 # tree builder builds below the trunk and leaves it as placed.
 set gated_nets {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $macro_gates $inst] < 0} {
         lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
@@ -148,7 +188,7 @@ place_on_row $macro_root [expr {$centre_x + 3.0}] $centre_y
 set macro_net [odb::dbNet_create $block macro_clock]
 [$macro_root findITerm A] connect $tap_net
 [$macro_root findITerm Y] connect $macro_net
-foreach pin $macro_clock_pins {
+foreach pin $macro_tree_pins {
     $pin connect $macro_net
 }
 global_connect
@@ -192,7 +232,11 @@ proc slow_skew {} {
     expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
 }
 
-set clock_cells [list $trunk_north $trunk_centre $macro_root]
+set clock_cells [list $trunk_north $trunk_centre $macro_root {*}$macro_gates]
+if {$gated_macros} {
+    set_dont_touch [lmap gate $macro_gates {$gate getName}]
+    puts "macro clock gates: [llength $macro_gates] on the macro tree, each beside its macro's clock pin"
+}
 puts "macro clock tree: skew [format %.1f [slow_skew]] ps at SS, mean lead [format %.1f [macro_lead ff]] ps at FF"
 
 # A delay buffer moves the macros by about 20 ps at SS, too coarse a step on its own, so the
