@@ -59,7 +59,7 @@ proc pin_centre {iterm} {
 # With MACRO_CLOCK_GATES set, each macro is clocked through a clock gate of its own that drives
 # its clock pin alone. The gates' clock pins then take the macro pins' place on the macro tree,
 # and the macro pins stay on their gates.
-set gated_macros [expr {[info exists ::env(MACRO_CLOCK_GATES)] && $::env(MACRO_CLOCK_GATES)}]
+set gated_macros [expr {[info exists ::env(MACRO_CLOCK_GATES)] && [string is true -strict $::env(MACRO_CLOCK_GATES)]}]
 
 # The clock gate that drives a macro's clock pin and nothing else
 proc macro_clock_gate {pin} {
