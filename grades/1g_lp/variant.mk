@@ -72,8 +72,15 @@ signoff-1g-lp:
 # the grade's checks (clock, floorplan, Vt, pin order, spares, scan shift and March C- on the
 # routed netlist, equivalence with the variant's RTL, hold cells, port slack, four-state, worst
 # paths, path wires), and the macro clock activity of the workload on the routed netlist
-1g-lp-checks: 1g-lp-rtl
-	$(LP_MAKE) -k $(LP_SETTINGS) signoff-checks path-wires path-wires-selftest
+1g-lp-checks: 1g-lp-rtl 1g-lp-ungated-layout
+	$(LP_MAKE) -k $(LP_SETTINGS) signoff-checks path-wires path-wires-selftest macro-activity macro-activity-selftest \
+		UNGATED_NETLIST=$(GRADE_1G_BUILD)/final/$(TOP).v
+
+# The activity check's self-test runs on the grade's routed netlist, whose macros are clocked in
+# every cycle; it is built first if needed
+.PHONY: 1g-lp-ungated-layout
+1g-lp-ungated-layout:
+	$(MAKE) 1g-final
 
 # Every port against release 1.2's final layout, as for the grade
 1g-lp-pin-positions: 1g-release-layout
