@@ -105,6 +105,7 @@ include tests/paths.mk
 include tests/docs.mk
 include tests/views.mk
 include tests/ports.mk
+include tests/power.mk
 include tools/gatesim.mk
 include tools/macro_activity.mk
 include model/model.mk
