@@ -102,9 +102,11 @@ foreach inst [$block getInsts] {
         $pin disconnect
     }
 }
-foreach gate $macro_gates pin $macro_clock_pins {
-    lassign [pin_centre $pin] pin_x pin_y
-    place_on_row $gate $pin_x $pin_y
+if {$gated_macros} {
+    foreach gate $macro_gates pin $macro_clock_pins {
+        lassign [pin_centre $pin] pin_x pin_y
+        place_on_row $gate $pin_x $pin_y
+    }
 }
 
 # Trunk. One buffer below the clk pin and one at the die's centre, joined by M7 and M6.
