@@ -139,10 +139,11 @@ model-test:
 
 # The continuous-integration sequence, in order
 # Release 1.1's bench shows its open rows; mutants and coverage are judged on release 1.2's RTL;
-# the 1.0 GHz grade's lock, design and bench groups run beside release 1.1's and 1.2's
+# the lock, design and bench groups of the 1.0 GHz grade and its low-power variant run beside
+# release 1.1's and 1.2's
 ci:
-	$(MAKE) eco-rtl 1g-rtl
-	$(MAKE) -j 3 -O bench eco-bench 1g-bench SIGNOFF_JOBS=5
+	$(MAKE) eco-rtl 1g-rtl 1g-lp-rtl
+	$(MAKE) -j 4 -O bench eco-bench 1g-bench 1g-lp-bench SIGNOFF_JOBS=4
 	$(MAKE) mutants coverage SIGNOFF_CONFIG=$(ECO_CONFIG)
 	$(MAKE) ci-flow
 	$(MAKE) place
