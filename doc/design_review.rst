@@ -346,6 +346,62 @@ release 1.2 by a metal-only ECO on release 1.1's layout (the Europa-TAG plan,
        0's pass cancelled for want of an entry; bank 1's victim is drained
        later and both misses complete.
 
+Review of the low-power variant's plan
+--------------------------------------
+
+The plan of release 1.4, the 1.0 GHz grade with a clock gate on each macro,
+was reviewed before it was built. Four findings, each covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clock stage takes every macro clock pin off the tree and
+       reconnects it to the macro tree. With the RTL change alone the gates
+       would drive nothing, and every macro would still be clocked in every
+       cycle.
+     - serious
+     - The variant passes ``MACRO_CLOCK_GATES=1`` to the clock stage, which
+       then leaves each macro pin on its gate and puts the gates' clock pins
+       on the macro tree in its place. Unset, the stage runs as before.
+     - ``make macro-activity`` on the routed netlist (every macro's edges
+       equal its accesses, and its self-test fails on the 1.0 GHz grade's
+       netlist); the routed netlist's equivalence with the variant's RTL;
+       the grade's and release 1.1's final DEFs rebuilt byte for byte.
+   * - P2
+     - One gate per row would drive two 25 fF pins and about 43 um of wire,
+       about 58 fF, above the smallest gate's 46 fF limit. The largest gate
+       that the flow allows still misses the clock slew limit there, and a
+       buffer below it costs 15 to 21 ps of lead, so about a thousand hold
+       cells at the macro inputs.
+     - serious
+     - One gate a macro, placed beside its clock pin. The clock-gate wrapper
+       gains a size choice, and the macro gates are ICGx5, about 47 ps of
+       slew at TT into 28 fF.
+     - sign-off clocks and electrical checks; ``make clock-check`` (insertion
+       and skew over the macro pins, through the gates); the macro lead and
+       the hold cells by class in the variant's run record.
+   * - P3
+     - A target outside the limits would let a 90 mW layout, or release
+       1.3's own, pass the variant's sign-off.
+     - serious
+     - The locked limits of the variant add a ``power_mw`` goal of at most
+       83.6 mW.
+     - sign-off goals on ``signoff/europa_tag_1g_lp.toml``.
+   * - P4
+     - 53.44 mW of the power figure is the limits' fixed macro power, which
+       no design change moves.
+     - minor
+     - The breakdown gives it a row of its own, and the saving is stated
+       against the design's own 58.03 mW too.
+     - ``make power-breakdown`` and the variant's run record.
+
 Budgets checked
 ---------------
 
