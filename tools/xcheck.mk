@@ -2,7 +2,10 @@
 # Included from the top Makefile after RTL is set.
 
 XCHECK := build/checks/xcheck
-XCHECK_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv $(XCHECK)/cells/ICGx1_ASAP7_75t_L.v
+# the larger clock gates that the wrapper's size choice can pick behave as the smallest one
+XCHECK_GATE_SIZES := 2 3 4 5
+XCHECK_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv $(XCHECK)/cells/ICGx1_ASAP7_75t_L.v \
+	$(XCHECK)/cells/ICG_sizes.v
 # the bench's core period, for a speed grade other than 900 MHz (its default)
 BENCH_PERIOD_NS ?=
 XCHECK_SIM = poppy sim --timescale 1ns/1ps -I rtl --top xcheck_tb --seed 1 $(if $(BENCH_PERIOD_NS),+period_ns=$(BENCH_PERIOD_NS))
@@ -11,6 +14,11 @@ XCHECK_SIM = poppy sim --timescale 1ns/1ps -I rtl --top xcheck_tb --seed 1 $(if 
 
 xcheck-cells:
 	sh tb/models/make_cell_models.sh $(XCHECK)/cells
+	for size in $(XCHECK_GATE_SIZES); do \
+		sed -n '/^module ICGx1_ASAP7_75t_L /,/^endmodule/p' $(XCHECK)/cells/ICGx1_ASAP7_75t_L.v \
+			| sed "s/ICGx1_ASAP7_75t_L/ICGx$${size}_ASAP7_75t_L/"; \
+	done > $(XCHECK)/cells/ICG_sizes.v
+	grep -c '^module ICGx[2-5]_ASAP7_75t_L ' $(XCHECK)/cells/ICG_sizes.v | grep -qx 4
 
 xcheck: xcheck-cells
 	$(XCHECK_SIM) $(RTL) $(XCHECK_MODELS) tb/xcheck_tb.sv 2>&1 | tee $(XCHECK)/xcheck.log
