@@ -626,6 +626,39 @@ of them, and measured ``axi_clk`` at 247.6 to 250.7 ps at SS and 150.7 to
 153.4 ps at FF. Run 09 needed 12, and measured 257.8 to 259.6 ps at SS and
 155.8 to 157.1 ps at FF. In shift mode both clocks run at 10 ns in phase.
 
+Macro clock gates (low-power variant)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's macro view charges 1.345 pJ on every clock edge, with the chip
+enable high or low, so at 1.0 GHz an ungated macro draws 2.69 mW of clock
+power in every cycle. The low-power variant of the 1.0 GHz grade (release 1.4)
+therefore puts a clock gate in front of each macro, opened by the chip enable
+that the row gives its macros: the row's chip-enable input flop in functional
+mode and the collar's in BIST, both local flop outputs with most of a cycle to
+spare. ``scan_mode`` opens the gates, while the chip enable stays low in scan.
+Every cycle that reads or writes a macro keeps its edge: lookups,
+write-backs, the array clear after reset and after BIST, and every March C-
+operation.
+
+One gate a row would drive two 25 fF pins and about 43 um of wire, about
+58 fF, which no gate that the flow allows drives within the 60 ps clock slew
+limit at TT. Each macro therefore has its own gate, an ICGx5 (about 47 ps of
+slew into 28 fF), which the clock script places beside the macro's clock pin.
+With ``MACRO_CLOCK_GATES=1`` the script takes the gates' clock pins off the
+tree in place of the macro pins and puts them on the macro tree, so the macro
+pins stay on their gates. The lead and the skew are still measured at the
+macro pins, through the gates. The gate's delay, about 38 ps at TT, is offset by a
+macro tree that now drives 16 small gate pins: with the root at its strongest,
+BUFx12f, the estimate is 69.2 ps of skew at SS, under the 72 ps bound, and the
+macros lead their input flops by 34.7 to 45.2 ps at FF (mean 38.6 ps, against
+36.6 ps in the grade). The routed variant carries 22 macro-input hold cells,
+against 43 in the grade (run 14).
+
+The variant also clocks each of the eight demand FIFO entries of the command
+channels through a gate of its own, opened in the cycles that write it. The
+entries are the largest group of flops that the grade clocks in every cycle
+(472 flops, 0.58 mW).
+
 Hold
 ~~~~
 
@@ -976,6 +1009,17 @@ the pitch stays at 21.6 um (run 08). The same run put the power at the
 workload's activity at 100.6 mW, of which 89.0 mW is in the macros and 11.6 mW
 in the logic, against the 15 mW estimated for the logic. Both figures rest on
 the macros' typical-only views and are estimates.
+
+At 1.0 GHz the grade's 111.47 mW splits into the 53.44 mW that the limits add
+to the macros (3.34 mW each), 43.04 mW on the 16 macro clock pins, 2.06 mW of
+macro leakage and 0.31 mW on their data pins, and 12.62 mW in the logic. The
+macro clock pins are thus three quarters of the design's own 58.03 mW. With
+the macro clock gates and the demand FIFO gates of the low-power variant the
+workload clocks 2.71 macros a cycle on average instead of 16, and the power
+falls to 74.50 mW, of which 21.06 mW is the design's own (run 14). That
+saving rests on the kit's view, which charges an idle macro's clock pin in
+full; a compiled SRAM draws less clock energy in a cycle without access, so
+on silicon the saving would be smaller.
 
 Test
 ----
