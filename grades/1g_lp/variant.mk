@@ -46,9 +46,9 @@ $(LP_BUILD)/stamps/rtl: $(ECO_BUILD)/stamps/rtl $(ECO_RTL) $(LP_PATCHES)
 LP_NAME := europa_tag_1g_lp
 LP_SIGNOFF_OUT := build/signoff/$(LP_NAME)
 LP_CHECKS := build/checks/1g_lp
-# LP_RECORD=--record writes the variant's figures into runs/signoff.csv; once they are
-# committed, the command compares with them
-LP_RECORD ?= --record
+# The variant's figures are in the record (runs/signoff.csv) since its first sign-off (run 14),
+# so the command compares with them; LP_RECORD=--record writes them again
+LP_RECORD ?=
 LP_SETTINGS = CHECKS=$(LP_CHECKS) DOC_CHECKS=$(LP_CHECKS) SIGNOFF_OUT=$(LP_SIGNOFF_OUT) \
 	XCHECK=$(LP_CHECKS)/xcheck PORT_OUT=$(LP_CHECKS)/port_slack GATESIM=build/gatesim/1g_lp \
 	EQUIVALENCE_DIR=$(LP_BUILD)/equivalence VIEWS_SELFTEST=$(LP_CHECKS)/selftest/views BENCH_PERIOD_NS=1.0
