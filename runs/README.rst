@@ -182,6 +182,34 @@ tree up to run 03 and propagated after it. Cells exclude taps, fill and macros.
      - 47,318 (1.0 GHz)
      - 7,357
      - ``13_grades_repeat.rst``
+   * - 14
+     - ``4657705``
+     - the 1.0 GHz grade's low-power variant: a clock gate on each macro and on each demand FIFO
+       entry, built from synthesis in a clean checkout's empty ``build/1g_lp`` and signed off
+       (``make -j 6 signoff-1g-lp``), 74.50 mW against 111.47 mW
+     - 12
+     - +52.6
+     - 0
+     - +10.5
+     - 1 track (none short)
+     - 0
+     - 46,909
+     - 7,303
+     - ``14_low_power_1g.rst``
+   * - 15
+     - ``d314225``
+     - clean checkout, empty build folder: release 1.2 (``make -j 6 signoff``) and the 1.0 GHz
+       grade (``make -j 6 signoff-1g``) after the clock stage's new setting, all three final DEFs
+       as run 13's
+     - 12
+     - +55.3 (1.0 GHz), +140.7 (900 MHz)
+     - 0
+     - +11.1
+     - 3 tracks (none short)
+     - 0
+     - 47,318 (1.0 GHz)
+     - 7,357
+     - ``15_releases_repeat.rst``
 
 RTL freeze
 ----------
@@ -194,4 +222,6 @@ the floorplan sets this outline as numbers, so no later synthesis or ECO can mov
 release 1.1 on the base layers are frozen too: ``rtl/`` stays release 1.1's, and a change to
 the function is a patch under ``eco/`` made in metal on the spare cells (run 10). The 1.0 GHz
 grade (runs 12 and 13) is a layout of its own, built through every stage from release 1.2's RTL
-in ``build/1g/``; it changes neither ``rtl/`` nor release 1.1's or 1.2's layout.
+in ``build/1g/``; it changes neither ``rtl/`` nor release 1.1's or 1.2's layout. Its low-power
+variant (run 14) adds its own patches to that RTL in ``build/1g_lp/`` and changes none of the
+others (run 15).
