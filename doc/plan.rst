@@ -647,12 +647,15 @@ slew into 28 fF), which the clock script places beside the macro's clock pin.
 With ``MACRO_CLOCK_GATES=1`` the script takes the gates' clock pins off the
 tree in place of the macro pins and puts them on the macro tree, so the macro
 pins stay on their gates. The lead and the skew are still measured at the
-macro pins, through the gates. The gate's delay, about 38 ps at TT, is offset by a
-macro tree that now drives 16 small gate pins: with the root at its strongest,
-BUFx12f, the estimate is 69.2 ps of skew at SS, under the 72 ps bound, and the
-macros lead their input flops by 34.7 to 45.2 ps at FF (mean 38.6 ps, against
-36.6 ps in the grade). The routed variant carries 22 macro-input hold cells,
-against 43 in the grade (run 14).
+macro pins, through the gates. The gate's delay, about 38 ps at TT, is only
+partly offset by a macro tree that now drives 16 small gate pins. With the
+root at its strongest, BUFx12f, the estimate is 63.3 ps of skew at SS, under
+the 72 ps bound, so the stage has no lever left, and the macros lead their
+input flops by 19.3 to 34.6 ps at FF (mean 30.0 ps, against 36.6 ps in the
+grade). The routed variant therefore carries 665 macro-input hold cells,
+against 43 in the grade (run 14). Taking the variant's macro tree from the
+trunk ahead of the center buffer would let the skew bound set the lead again;
+that change to the clock stage is not yet made.
 
 The variant also clocks each of the eight demand FIFO entries of the command
 channels through a gate of its own, opened in the cycles that write it. The
@@ -1016,7 +1019,7 @@ macro leakage and 0.31 mW on their data pins, and 12.62 mW in the logic. The
 macro clock pins are thus three quarters of the design's own 58.03 mW. With
 the macro clock gates and the demand FIFO gates of the low-power variant the
 workload clocks 2.71 macros a cycle on average instead of 16, and the power
-falls to 74.50 mW, of which 21.06 mW is the design's own (run 14). That
+falls to 74.99 mW, of which 21.55 mW is the design's own (run 14). That
 saving rests on the kit's view, which charges an idle macro's clock pin in
 full; a compiled SRAM draws less clock energy in a cycle without access, so
 on silicon the saving would be smaller.

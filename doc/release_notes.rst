@@ -5,6 +5,46 @@ This document holds the release notes of each release of ``europa_tag``, newest 
 release names the commit of its content and the runs that signed it off. The README's table of
 targets and results gives the current figures, and the run records are in ``runs/``.
 
+Release 1.4: the 1.0 GHz grade's low-power variant
+--------------------------------------------------
+
+Release 1.4 is a low-power variant of the 1.0 GHz grade, ``europa_tag_1g_lp``: release 1.3's
+function, clocks, outline, pins, pin order and macro placement, with each macro clocked only in
+the cycles that access it. It is signed off by ``signoff/europa_tag_1g_lp.toml`` against the
+grade's limits and a locked goal of at most 83.6 mW at TT on the workload, 25% below release
+1.3. Release 1.3 stays as it is. ``grades/1g_lp/README.rst`` says how it is built.
+
+* Each of the 16 macros has a clock gate of its own (ICGx5) beside its clock pin, opened by the
+  chip enable that the row gives its macros; ``scan_mode`` opens it in scan. The clock-gate
+  wrapper gains a size choice. Each demand FIFO entry of the command channels is clocked only in
+  the cycles that write it. Both are patches on release 1.2's RTL in ``grades/1g_lp/``; ``rtl/``
+  and the earlier releases' RTL are unchanged.
+* The clock stage takes ``MACRO_CLOCK_GATES=1``, which only the variant passes: the gates' clock
+  pins take the macro pins' place on the macro tree. Unset, the stage writes the same layouts as
+  before: release 1.1's, 1.2's and 1.3's final DEFs come out byte for byte as in run 13, and
+  both earlier grades give SIGNOFF PASS again (run 15).
+* Power on the workload at TT: 74.99 mW against release 1.3's 111.47 mW and the 83.6 mW goal
+  (estimates on the macros' typical-only views). The design's own part, less the limits'
+  53.44 mW of fixed macro power, falls from 58.03 to 21.55 mW. The macro gates take the macro
+  clock pins from 43.04 to 7.30 mW (2.71 macros clocked a cycle instead of 16); the FIFO gates
+  take 0.48 mW more off the registers. Nearly all of the saving is the clock energy that the
+  kit's view charges an idle macro; a compiled SRAM's idle clock energy is smaller.
+* Sign-off: run 14, ``make -j 6 signoff-1g-lp SIGNOFF_JOBS=12`` at ``a9ff14c`` in a checkout
+  whose variant build folder was empty, gave SIGNOFF PASS with 28 passed and recorded the
+  variant's figures, read the views back, passed every project check on the variant's layout
+  (the check of macro clock activity among them: 18,658 edges in 6,953 cycles, each macro's
+  equal to its accesses) and compared every port equal to release 1.2's final DEF. Setup is
+  +56.0 ps at SS and hold +10.4 ps at FF. A first sign-off at ``4657705`` failed its ``rtl``
+  check, because the FIFO array written from the entries' gated blocks read as a memory.
+* The macros lead their input flops by 30.0 ps at FF on average (the clock stage's estimate),
+  against 36.6 ps in release 1.3, because the macro tree's root was already at its strongest,
+  and the routed variant carries 665 macro-input hold cells against 43 (961 in all against
+  381). The README's known limits say what would restore the lead.
+* New checks: ``make macro-activity`` (each macro's clock edges in the workload on the routed
+  netlist against its accesses; fails on release 1.3's netlist) and ``make power-breakdown``
+  (the power by part, held to sign-off's total).
+* The four-state check models the larger clock-gate sizes.
+
 Release 1.3: the 1.0 GHz grade
 ------------------------------
 
