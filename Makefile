@@ -106,6 +106,7 @@ include tests/docs.mk
 include tests/views.mk
 include tests/ports.mk
 include tests/power.mk
+include tests/lead.mk
 include tools/gatesim.mk
 include tools/macro_activity.mk
 include model/model.mk

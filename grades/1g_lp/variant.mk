@@ -71,9 +71,11 @@ signoff-1g-lp:
 
 # the grade's checks (clock, floorplan, Vt, pin order, spares, scan shift and March C- on the
 # routed netlist, equivalence with the variant's RTL, hold cells, port slack, four-state, worst
-# paths, path wires), and the macro clock activity of the workload on the routed netlist
+# paths, path wires), the macro clock activity of the workload on the routed netlist, and each
+# macro's clock lead over its input flops on the routed layout
 1g-lp-checks: 1g-lp-rtl 1g-lp-ungated-layout
 	$(LP_MAKE) -k $(LP_SETTINGS) signoff-checks path-wires path-wires-selftest macro-activity macro-activity-selftest \
+		macro-lead macro-lead-selftest \
 		UNGATED_NETLIST=$(GRADE_1G_BUILD)/final/$(TOP).v
 
 # The activity check's self-test runs on the grade's routed netlist, whose macros are clocked in
