@@ -2,6 +2,8 @@
 
 # The tree builder spends skew on timing unless -max_skew bounds it
 set ::tree_skew_options {-max_skew 40}
+# The low-power variant's macro tree, 16 gate clock pins, balanced more tightly than the rest
+set ::macro_tree_skew_options {-max_skew 20}
 
 # Hold repair pads every end that meets hold narrowly unless told to repair missed ends alone
 set ::hold_repair_options {-hold_missed_only}
