@@ -140,8 +140,8 @@ foreach inst [$block getInsts] {
         lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-set tree_options [concat [list -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-                              -root_buf BUFx12f_ASAP7_75t_SL] $::tree_skew_options]
+set tree_cells [list -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL]
+set tree_options [concat $tree_cells $::tree_skew_options]
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 clock_tree_synthesis -clk_nets [list [$tap_net getName] axi_clk] {*}$tree_options
 estimate_parasitics -placement
@@ -186,7 +186,9 @@ puts "axi_clk delay cells: $delay_count, mean arrival [format %.1f $axi_mean_ss]
 # are kept for the routed tree.
 set skew_budget 72.0
 set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] macro_clock_root]
-place_on_row $macro_root [expr {$centre_x + 3.0}] $centre_y
+set root_x [expr {$centre_x + 3.0}]
+set root_y $centre_y
+place_on_row $macro_root $root_x $root_y
 set macro_net [odb::dbNet_create $block macro_clock]
 [$macro_root findITerm A] connect $tap_net
 [$macro_root findITerm Y] connect $macro_net
@@ -239,6 +241,183 @@ if {$gated_macros} {
     set_dont_touch [lmap gate $macro_gates {$gate getName}]
     puts "macro clock gates: [llength $macro_gates] on the macro tree, each beside its macro's clock pin"
 }
+
+# Early and late arrival of a rising clock edge at a pin, at one corner
+proc clock_arrival_range {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] ($corner)"
+    }
+    list $early $late
+}
+
+# The macro tree as it stands, at both corners: each macro's clock arrival and the mean arrival
+# of its input flops, the earliest macro, the macros' mean and the skew at the slow corner
+proc macro_tree_state {} {
+    set state [dict create skew_ss [slow_skew]]
+    foreach corner {ff ss} {
+        set macros {}
+        set leads {}
+        dict for {pin flops} $::macro_flops {
+            set flop_mean [mean [lmap flop $flops {clock_arrival $flop $corner}]]
+            set macro [clock_arrival [get_pins [$pin getName]] $corner]
+            dict set state lead_$corner [[$pin getInst] getName] [expr {$flop_mean - $macro}]
+            lappend macros $macro
+            lappend leads [expr {$flop_mean - $macro}]
+        }
+        dict set state earliest_$corner [tcl::mathfunc::min {*}$macros]
+        dict set state macro_mean_$corner [mean $macros]
+        dict set state lead_mean_$corner [mean $leads]
+        dict set state lead_min_$corner [tcl::mathfunc::min {*}$leads]
+        dict set state lead_max_$corner [tcl::mathfunc::max {*}$leads]
+    }
+    return $state
+}
+
+proc state_line {name state} {
+    format "state %-8s skew_ss %.1f lead_ff mean %.1f min %.1f max %.1f lead_ss mean %.1f min %.1f max %.1f\
+        macro_spread_ff %.1f macro_spread_ss %.1f" $name [dict get $state skew_ss] \
+        [dict get $state lead_mean_ff] [dict get $state lead_min_ff] [dict get $state lead_max_ff] \
+        [dict get $state lead_mean_ss] [dict get $state lead_min_ss] [dict get $state lead_max_ss] \
+        [expr {[dict get $state macro_mean_ff] - [dict get $state earliest_ff]}] \
+        [expr {[dict get $state macro_mean_ss] - [dict get $state earliest_ss]}]
+}
+
+# The stage's lead report: the lead of each macro over its own input flops at each step, and
+# the budget of the mean lead from the first step to the last. The mean lead is the input flops'
+# mean less the earliest macro less the macros' spread over it, so its change splits into what
+# the flops moved, what the earliest macro moved (the tap, up to the skew budget) and what the
+# spread gave. Taking the macros' branch above the centre buffer takes that buffer off the
+# common path of each macro and its input flops, whose early and late delays the fast corner's
+# hold checks no longer cancel.
+proc write_lead_report {file states} {
+    set names [dict keys $states]
+    set first [dict get $states [lindex $names 0]]
+    set last [dict get $states [lindex $names end]]
+    set report [open $file w]
+    puts $report "# lead of each macro over the mean of its input flops (ps, the stage's estimate) at each step:"
+    puts $report "# [join $names {, }]"
+    foreach name $names {
+        puts $report [state_line $name [dict get $states $name]]
+    }
+    puts $report "# macro, then lead at FF and at SS at each step"
+    foreach macro [dict keys [dict get $first lead_ff]] {
+        set line "macro $macro"
+        foreach corner {ff ss} {
+            append line " $corner"
+            foreach name $names {
+                append line [format " %.1f" [dict get $states $name lead_$corner $macro]]
+            }
+        }
+        puts $report $line
+    }
+    foreach corner {ff ss} {
+        set flops {}
+        foreach state [list $first $last] {
+            lappend flops [expr {[dict get $state lead_mean_$corner] + [dict get $state macro_mean_$corner]}]
+        }
+        set flops_moved [expr {[lindex $flops 1] - [lindex $flops 0]}]
+        set tap [expr {[dict get $first earliest_$corner] - [dict get $last earliest_$corner]}]
+        set spread [expr {([dict get $first macro_mean_$corner] - [dict get $first earliest_$corner]) -
+                          ([dict get $last macro_mean_$corner] - [dict get $last earliest_$corner])}]
+        set total [expr {[dict get $last lead_mean_$corner] - [dict get $first lead_mean_$corner]}]
+        puts $report [format "budget %s mean lead %.1f to %.1f: earliest macro %+.1f, spread %+.1f, input flops %+.1f, total %+.1f" \
+            $corner [dict get $first lead_mean_$corner] [dict get $last lead_mean_$corner] $tap $spread $flops_moved $total]
+    }
+    set centre [$::trunk_centre getName]
+    lassign [clock_arrival_range [get_pins $centre/A] ff] in_early in_late
+    lassign [clock_arrival_range [get_pins $centre/Y] ff] out_early out_late
+    puts $report [format "common path at ff: the centre buffer's late less early delay, %.2f ps, is no longer removed from hold at the macro inputs" \
+        [expr {($out_late - $out_early) - ($in_late - $in_early)}]]
+    close $report
+}
+
+# A macro that the tree brings well ahead of the others spends the skew budget alone. Each
+# macro more than 2 ps ahead of the macros' median at the slow corner gets a buffer ahead of
+# its gate, of the size that brings it nearest the median, or none where no size does.
+proc trim_early_macros {} {
+    set arrivals [lmap pin $::macro_clock_pins {clock_arrival [get_pins [$pin getName]] ss}]
+    set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+    set trims {}
+    foreach pin $::macro_clock_pins gate $::macro_gates arrival $arrivals {
+        if {$arrival > $median - 2.0} {
+            continue
+        }
+        set clock_pin [$gate findITerm CLK]
+        unset_dont_touch [$gate getName]
+        set input [$clock_pin getNet]
+        set name macro_clock_trim_[llength $trims]_[string map {. _} [[$pin getInst] getName]]
+        set name [regsub -all {[^A-Za-z0-9_]} $name {}]
+        set trim [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+        set output [odb::dbNet_create $::block ${name}_clock]
+        $clock_pin disconnect
+        [$trim findITerm A] connect $input
+        [$trim findITerm Y] connect $output
+        $clock_pin connect $output
+        global_connect
+        lassign [pin_centre $clock_pin] x y
+        place_on_row $trim [expr {$x - 1.0}] $y
+        set best_size ""
+        set best_error [expr {$median - $arrival}]
+        foreach size {BUFx12f BUFx8 BUFx6f BUFx4 BUFx3 BUFx2} {
+            $trim swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+            estimate_parasitics -placement
+            set error [expr {abs([clock_arrival [get_pins [$pin getName]] ss] - $median)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best_size $size
+            }
+        }
+        if {$best_size eq ""} {
+            $clock_pin disconnect
+            odb::dbInst_destroy $trim
+            $clock_pin connect $input
+            odb::dbNet_destroy $output
+        } else {
+            $trim swapMaster [[ord::get_db] findMaster ${best_size}_ASAP7_75t_SL]
+            set_dont_touch [$trim getName]
+            lappend trims $trim
+        }
+        set_dont_touch [$gate getName]
+        estimate_parasitics -placement
+        puts [format "macro %s: %.1f ps at SS against the median %.1f, trim %s" [[$pin getInst] getName] $arrival \
+            $median [expr {$best_size eq "" ? "none" : $best_size}]]
+    }
+    return $trims
+}
+
+# With the gates, each gate adds its delay between the macro tree and the macro pin, and the
+# macro root, at its strongest, still left the skew under its budget (release 1.4). So the
+# macro root takes its clock from the trunk ahead of the centre buffer, which brings the
+# macros about one buffer earlier, and the macro tree is built again to a skew target of its
+# own, so that the budget is spent on the macros together instead of on the earliest one.
+# The loop below then delays them until the skew is back at its budget. Each step is measured
+# for the stage's lead report.
+if {$gated_macros} {
+    set lead_states [list before [macro_tree_state]]
+    puts [state_line before [dict get $lead_states before]]
+
+    # The trunk runs from the clk pin down to the centre between the two rows of gates, so
+    # the root moves up onto it, level with the gates
+    set root_y [mean [lmap gate $macro_gates {lindex [pin_centre [$gate findITerm CLK]] 1}]]
+    place_on_row $macro_root $root_x $root_y
+    [$macro_root findITerm A] disconnect
+    [$macro_root findITerm A] connect [[$trunk_centre findITerm A] getNet]
+    estimate_parasitics -placement
+    lappend lead_states tap [macro_tree_state]
+    puts [state_line tap [dict get $lead_states tap]]
+
+    clock_tree_synthesis -clk_nets [list macro_clock] {*}[concat $tree_cells $::macro_tree_skew_options]
+    estimate_parasitics -placement
+    lappend lead_states balanced [macro_tree_state]
+    puts [state_line balanced [dict get $lead_states balanced]]
+
+    set trims [trim_early_macros]
+    lappend clock_cells {*}$trims
+    lappend lead_states trimmed [macro_tree_state]
+    puts "macro clock trim buffers: [llength $trims]"
+    puts [state_line trimmed [dict get $lead_states trimmed]]
+}
 puts "macro clock tree: skew [format %.1f [slow_skew]] ps at SS, mean lead [format %.1f [macro_lead ff]] ps at FF"
 
 # A delay buffer moves the macros by about 20 ps at SS, too coarse a step on its own, so the
@@ -252,7 +431,7 @@ while {[slow_skew] > $skew_budget} {
     } else {
         set delay [insert_buffer -load_pins [get_pins [$macro_root getName]/A] -buffer_cell $delay_cell \
                        -buffer_name macro_clock_delay -net_name macro_clock_delay]
-        place_on_row $delay [expr {$centre_x + 3.0 + 0.5 * $delay_count}] [expr {$centre_y + 0.3}]
+        place_on_row $delay [expr {$root_x + 0.5 * $delay_count}] [expr {$root_y + 0.3}]
         set_dont_touch [$delay getName]
         lappend clock_cells $delay
         incr delay_count
@@ -267,6 +446,11 @@ while {[slow_skew] > $skew_budget} {
 set_dont_touch [$macro_root getName]
 puts "macro clock root [[$macro_root getMaster] getName], delay cells: $delay_count, skew [format %.1f [slow_skew]] ps at SS,\
     mean lead [format %.1f [macro_lead ff]] ps at FF"
+
+if {$gated_macros} {
+    lappend lead_states after [macro_tree_state]
+    write_lead_report $out/macro_lead.rpt $lead_states
+}
 
 set report [open $out/macro_clocks.rpt w]
 puts $report "# macro input_flops flop_mean_ff flop_mean_ss macro_ff macro_ss lead_ff lead_ss"
