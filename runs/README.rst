@@ -210,6 +210,20 @@ tree up to run 03 and propagated after it. Cells exclude taps, fill and macros.
      - 47,318 (1.0 GHz)
      - 7,357
      - ``15_releases_repeat.rst``
+   * - 17
+     - ``db258bf``
+     - clean checkout, empty build folder: release 1.2 (``make -j 6 signoff``) and the 1.0 GHz
+       grade (``make -j 6 signoff-1g``) after the variant's new clock stage, all three final
+       DEFs as run 13's
+     - 12
+     - +55.3 (1.0 GHz), +140.7 (900 MHz)
+     - 0
+     - +11.1
+     - 3 tracks (none short)
+     - 0
+     - 47,318 (1.0 GHz)
+     - 7,357
+     - ``17_releases_repeat.rst``
 
 RTL freeze
 ----------
