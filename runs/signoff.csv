@@ -37,19 +37,19 @@ europa_tag_1g_lp,bench_cycles,6902
 europa_tag_1g_lp,bench_lookups_per_kcycle,1000
 europa_tag_1g_lp,bench_mbist_cycles,2564
 europa_tag_1g_lp,bench_uncontended_hit_latency_cycles,7
-europa_tag_1g_lp,cell_area_um2,7319.33
+europa_tag_1g_lp,cell_area_um2,7305.97
 europa_tag_1g_lp,core_area_um2,43148.6
 europa_tag_1g_lp,die_area_um2,44063.7
 europa_tag_1g_lp,excepted_endpoints,1360
 europa_tag_1g_lp,exceptions,11
-europa_tag_1g_lp,hold_slack_ns,0.010401
+europa_tag_1g_lp,hold_slack_ns,0.010793
 europa_tag_1g_lp,max_delays_ns,1
 europa_tag_1g_lp,period_ns,1
-europa_tag_1g_lp,power_mw,74.9915
-europa_tag_1g_lp,setup_slack_ns,0.055968
+europa_tag_1g_lp,power_mw,75.0204
+europa_tag_1g_lp,setup_slack_ns,0.050449
 europa_tag_1g_lp,synth_cells,40960
 europa_tag_1g_lp,timed_endpoints,60800
-europa_tag_1g_lp,wire_length_um,517437
+europa_tag_1g_lp,wire_length_um,518708
 europa_tag_fill_order,bench_cycles,6902
 europa_tag_fill_order,bench_lookups_per_kcycle,1000
 europa_tag_fill_order,bench_mbist_cycles,2564
