@@ -210,6 +210,21 @@ tree up to run 03 and propagated after it. Cells exclude taps, fill and macros.
      - 47,318 (1.0 GHz)
      - 7,357
      - ``15_releases_repeat.rst``
+   * - 16
+     - ``db258bf``
+     - release 1.5: the low-power variant's clock stage with the macro root on the trunk ahead
+       of the center buffer, its own skew target and trim buffers, from an empty
+       ``build/1g_lp`` (``make -j 6 signoff-1g-lp LP_RECORD=--record``); 405 hold cells, 56 at
+       the macro inputs, against release 1.4's 961 and 665
+     - 12
+     - +50.4
+     - 0
+     - +10.8
+     - 5 tracks (none short)
+     - 0
+     - 46,922
+     - 7,306
+     - ``16_low_power_lead.rst``
    * - 17
      - ``db258bf``
      - clean checkout, empty build folder: release 1.2 (``make -j 6 signoff``) and the 1.0 GHz
@@ -238,4 +253,5 @@ the function is a patch under ``eco/`` made in metal on the spare cells (run 10)
 grade (runs 12 and 13) is a layout of its own, built through every stage from release 1.2's RTL
 in ``build/1g/``; it changes neither ``rtl/`` nor release 1.1's or 1.2's layout. Its low-power
 variant (run 14) adds its own patches to that RTL in ``build/1g_lp/`` and changes none of the
-others (run 15).
+others (run 15); release 1.5's layout of the variant (run 16) replaces release 1.4's and leaves
+the others unchanged (run 17).
