@@ -404,6 +404,75 @@ was reviewed before it was built. Four findings, each covered as listed.
        against the design's own 58.03 mW too.
      - ``make power-breakdown`` and the variant's run record.
 
+Review of the variant's macro lead plan
+---------------------------------------
+
+The plan of release 1.5, which restores the low-power variant's macro lead in
+the clock stage, was reviewed before the change, by reading the plan's
+clocking section, the clock stage and run 14's record. Five findings, each
+covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The new tap is switched by the variant's setting, which release 1.4
+       passes too, with the same configuration, build folder and record rows.
+       After the change release 1.4's layout can no longer be made from the
+       head, and ``make signoff-1g-lp`` fails its record check.
+     - serious
+     - Release 1.5 replaces release 1.4's layout of the variant. Release 1.4
+       stays buildable from its commit, its final DEF's hash is taken from a
+       build at that commit before the change, and the record's rows are
+       written again at release 1.5, with the reason in the commit.
+     - run 16: release 1.4 built at ``77f3f6f`` (``0d707da5...76c2``, run
+       14's); the sign-off with ``--record`` gave SIGNOFF PASS and wrote the rows again (``be756c9``)
+   * - L2
+     - The tap alone returns at most 8.7 ps at SS before the 72 ps bound,
+       about 6 ps at FF, which leaves the worst macro near 25 ps, and the
+       gates' size and place can only delay a macro.
+     - serious
+     - A lead budget; the rest from the spread, through a skew target of the
+       macro tree's own, and where a deficit lies in early input flops, that
+       row's input-flop leaf later within its setup slack. Each macro's
+       deficit is located first. Targets: at most 90 hold cells at the macro
+       inputs and 450 in all.
+     - run 16: the deficit by macro (two macros in their own branch, the
+       rest in input flops that came 8.5 ps earlier); the stage's
+       ``macro_lead.rpt`` with its budget; the root moved level with the
+       gates on the trunk, the 20 ps target and two trim buffers; the hold
+       cells by class (56 at the macro inputs, 405 in all)
+   * - L3
+     - No script measures macro lead on a routed layout.
+     - minor
+     - Measure each macro's lead over its own input flops at FF on the
+       routed layout.
+     - ``make macro-lead`` with the flow's SPEF and sign-off's extraction,
+       against the stage's estimate, with its self-test; it fails on
+       release 1.4's layout (22.3 ps)
+   * - L4
+     - In release 1.4 the routed skew came out 4.8 ps above the estimate;
+       with the estimate at 72 ps about 3 ps would remain under 80 ps.
+     - minor
+     - The record shows the estimate and the routed skew side by side, and
+       routed skew within 80 ps stays a target.
+     - ``make clock-check`` on the routed layout and the stage's estimate in
+       run 16's record (70.3 ps routed at SS against an estimate of 70.1 ps; 53.9 against 54.8 ps at FF)
+   * - L5
+     - Taking the branch above the center buffer removes it from the common
+       path of the macros and their input flops, about 0.6 ps of hold at FF
+       at each macro input.
+     - minor
+     - The lead budget counts it.
+     - the stage's ``macro_lead.rpt`` measures it (1.63 ps at FF); the
+       hold repair and the hold cells by class in run 16
+
 Budgets checked
 ---------------
 

@@ -121,16 +121,17 @@ neighbour sees only the faster clock. Its insertion is 259.9 ps at SS and
 174.8 ps at FF, within the same 350 ps (run 13). Its views are built in
 ``build/1g/views/`` as ``make signoff-1g`` writes them.
 
-The 1.0 GHz grade's low-power variant (release 1.4) changes nothing at the
+The 1.0 GHz grade's low-power variant (release 1.5) changes nothing at the
 ports: the same pins, positions, layers, order, port budgets, clocks, modes
 and function as release 1.3. Inside, each macro is clocked only in the cycles
-that access it. Its insertion is 255.2 ps at SS and 172.1 ps at FF, with
-68.1 ps of skew at SS over the flops and the gated macro pins (run 14), and its views are
-built in ``build/1g_lp/views/``. For the chip's power budget, the variant
-draws 75.0 mW at TT on the workload against release 1.3's 111.5 mW, both
-with 3.34 mW a macro from the limits and both estimates on the macros'
-typical-only views. The static drop is
-1.48% on ``VSS`` and 0.95% on ``VDD``, also an estimate.
+that access it. Its insertion is 253.1 ps at SS and 171.0 ps at FF, with
+70.3 ps of skew at SS over the flops and the gated macro pins (run 16), and its
+views are built in ``build/1g_lp/views/``. For the chip's power budget, the
+variant draws 75.0 mW at TT on the workload against release 1.3's 111.5 mW,
+both with 3.34 mW a macro from the limits and both estimates on the macros'
+typical-only views. The static drop is 1.48% on ``VSS`` and 0.98% on
+``VDD``, also an estimate. Release 1.5's layout replaces release 1.4's; both
+have the same ports.
 
 The mesh stop and the two controllers are balanced to 350 ps of insertion at
 their port registers, and the block's own insertion to every flop and macro

@@ -647,15 +647,43 @@ slew into 28 fF), which the clock script places beside the macro's clock pin.
 With ``MACRO_CLOCK_GATES=1`` the script takes the gates' clock pins off the
 tree in place of the macro pins and puts them on the macro tree, so the macro
 pins stay on their gates. The lead and the skew are still measured at the
-macro pins, through the gates. The gate's delay, about 38 ps at TT, is only
-partly offset by a macro tree that now drives 16 small gate pins. With the
-root at its strongest, BUFx12f, the estimate is 63.3 ps of skew at SS, under
-the 72 ps bound, so the stage has no lever left, and the macros lead their
-input flops by 19.3 to 34.6 ps at FF (mean 30.0 ps, against 36.6 ps in the
-grade). The routed variant therefore carries 665 macro-input hold cells,
-against 43 in the grade (run 14). Taking the variant's macro tree from the
-trunk ahead of the center buffer would let the skew bound set the lead again;
-that change to the clock stage is not yet made.
+macro pins, through the gates.
+
+The gate and its wire to the pin add 27 to 30 ps at FF in front of every
+macro. In release 1.4 the macro root at its strongest made up for that, but
+the register tree of the variant's placement came out about 8.5 ps earlier at
+FF than the grade's, the skew estimate stayed at 63.3 ps under the 72 ps
+bound, and the macros led their input flops by only 19.3 to 34.6 ps at FF
+(mean 30.0 ps). The routed block then carried 665 macro-input hold cells
+against the grade's 43 (run 14). From release 1.5 the script does four more
+things with the setting, and only with it:
+
+1. It moves the macro root up onto the trunk, level with the two rows of
+   gates, and takes the root's clock from the trunk ahead of the center
+   buffer. The trunk runs down from the ``clk`` pin between the rows of gates,
+   so the root's input costs little wire, and the macros arrive about 30 ps
+   earlier at SS than release 1.4's tree would put them.
+2. It builds the macro tree again to a skew target of its own, 20 ps, about
+   the least that the tree builder reports room for beside its reserve for
+   routing. A 5 ps target made it add a level and 20 ps of delay.
+3. It puts a buffer in front of the gate of every macro more than 2 ps ahead
+   of the macros' median at SS, sized to bring it nearest the median. The
+   skew bound is spent on the earliest macro, while the hold cells follow the
+   latest, so an early outlier holds every other macro back.
+4. Its skew loop then weakens the root, and adds delay if needed, until the
+   estimate is back at 72 ps. The skew bound, not the root's strength, sets
+   the lead again.
+
+The stage writes each macro's lead at FF and SS after each step, with the
+budget of the mean lead, to ``macro_lead.rpt``. Taking the branch point above
+the center buffer removes that buffer from the common path of the macros and
+their input flops, which the stage measures at 1.63 ps of hold at FF. In
+release 1.5 the estimate gives 70.0 ps of skew at SS, a BUFx4 root, trim
+buffers in front of bank 1 row 0's two gates, and a lead of 35.3 to 46.3 ps at
+FF (mean 40.4 ps), against 30.8 to 40.6 ps in the grade. Routed, the macros lead
+by 38.0 to 47.7 ps on sign-off's extraction, and the block carries 56
+macro-input hold cells and 405 in all (run 16).
+Moving a row's input-flop leaf later, within its setup slack, was not needed.
 
 The variant also clocks each of the eight demand FIFO entries of the command
 channels through a gate of its own, opened in the cycles that write it. The

@@ -5,6 +5,45 @@ This document holds the release notes of each release of ``europa_tag``, newest 
 release names the commit of its content and the runs that signed it off. The README's table of
 targets and results gives the current figures, and the run records are in ``runs/``.
 
+Release 1.5: the low-power variant's macro lead
+-----------------------------------------------
+
+Release 1.5 replaces release 1.4's layout of the low-power variant,
+``europa_tag_1g_lp``. The RTL, the patches, the configuration, the placement and the ports are
+release 1.4's; the clock stage changes under the variant's setting only. Release 1.4 stays
+buildable from its commit (``77f3f6f``), which run 16 rebuilt byte for byte.
+
+* Cause. Each gate adds 27 to 30 ps at FF in front of its macro, which release 1.4's macro root,
+  at its strongest size, made up for. But the register tree of the variant's placement came out
+  8.5 ps earlier than the grade's, and the root could not follow, so the macros led their input
+  flops by 30.0 ps at FF on average instead of 36.6 ps, and 665 hold cells went in at the macro
+  inputs. Two macros, the 256x128 of bank 1's rows 0 and 1, also arrived late through their own
+  branch.
+* Clock stage, with ``MACRO_CLOCK_GATES=1``: the macro root moves up onto the trunk, level with
+  the rows of gates, and takes its clock ahead of the center buffer; the macro tree is built
+  again to a skew target of its own (20 ps); a macro more than 2 ps ahead of the median gets a
+  trim buffer in front of its gate; the skew loop then delays the macros until the skew estimate
+  is at its 72 ps budget. The stage reports each macro's lead at each step and the budget in
+  ``cts/macro_lead.rpt``. Unset, the stage writes the same layouts: releases 1.1 to 1.3 rebuild
+  byte for byte and sign off again (run 17).
+* Result. Each macro leads its input flops by 38.0 to 47.7 ps at FF on sign-off's extraction
+  (the stage's estimate 35.3 to 46.3 ps, mean 40.3), against 22.3 to 36.6 ps in release 1.4 and
+  an estimate of 30.8 to 40.6 ps in release 1.3. The routed block carries 405 hold cells, 56 at
+  the macro inputs, against 961 and 665. Routed skew is 70.3 ps at SS and 53.9 ps at FF, and
+  insertion 253.1 ps. Setup is +50.4 ps at SS, hold +10.8 ps at FF, and power 75.02 mW at TT on
+  the workload (estimate), 0.03 mW above release 1.4's.
+* New check: ``make macro-lead``, each macro's lead over its input flops at FF on the routed
+  layout, with the flow's SPEF and with sign-off's extraction, against the stage's estimate.
+  It fails on release 1.4's layout.
+* The scan class of hold cells was analysed: its growth comes from the chains' leaf order, which
+  all releases share, meeting more clock gates in the variant. A depth-first leaf order was
+  tried on the variant and not kept (run 16).
+* Sign-off: run 16, ``make -j 6 signoff-1g-lp SIGNOFF_JOBS=12 LP_RECORD=--record`` at
+  ``db258bf`` with an empty ``build/1g_lp/``, gave SIGNOFF PASS with 28 passed and wrote the
+  variant's record rows again; the views were read back, every project check and self-test
+  passed, the activity check among them, and all 422 ports equal release 1.2's final DEF.
+  Run 17 signed off releases 1.2 and 1.3 again from a clean checkout of the same commit.
+
 Release 1.4: the 1.0 GHz grade's low-power variant
 --------------------------------------------------
 

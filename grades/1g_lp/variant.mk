@@ -1,7 +1,7 @@
-# Release 1.4: the 1.0 GHz grade's low-power variant. Release 1.3 (the grade's RTL, release 1.2's)
-# with a clock gate on each of the 16 macros, built through every stage at the grade's clocks on
-# the same outline, pins and macro placement, in build/1g_lp. Included from the top Makefile
-# after the grade.
+# The 1.0 GHz grade's low-power variant (release 1.5, whose layout replaces release 1.4's). Release
+# 1.3 (the grade's RTL, release 1.2's) with a clock gate on each of the 16 macros, built through
+# every stage at the grade's clocks on the same outline, pins and macro placement, in build/1g_lp.
+# Included from the top Makefile after the grade.
 
 LP_BUILD := build/1g_lp
 LP_CONFIG := signoff/europa_tag_1g_lp.toml
@@ -46,8 +46,8 @@ $(LP_BUILD)/stamps/rtl: $(ECO_BUILD)/stamps/rtl $(ECO_RTL) $(LP_PATCHES)
 LP_NAME := europa_tag_1g_lp
 LP_SIGNOFF_OUT := build/signoff/$(LP_NAME)
 LP_CHECKS := build/checks/1g_lp
-# The variant's figures are in the record (runs/signoff.csv) since its first sign-off (run 14),
-# so the command compares with them; LP_RECORD=--record writes them again
+# The variant's figures are in the record (runs/signoff.csv), written again for release 1.5 in
+# run 16, so the command compares with them; LP_RECORD=--record writes them again
 LP_RECORD ?=
 LP_SETTINGS = CHECKS=$(LP_CHECKS) DOC_CHECKS=$(LP_CHECKS) SIGNOFF_OUT=$(LP_SIGNOFF_OUT) \
 	XCHECK=$(LP_CHECKS)/xcheck PORT_OUT=$(LP_CHECKS)/port_slack GATESIM=build/gatesim/1g_lp \
