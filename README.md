@@ -29,7 +29,7 @@ and IR drop rest on the macros' typical-only views and are estimates.
 | March C- on all 16 macros | <= 12,000 cycles, passes on the routed netlist | 2,564<br>`194c02c`, run 11 | 2,564 at 1.0 ns<br>`120826f`, run 13 | 2,564 at 1.0 ns<br>`db258bf`, run 16 |
 | clock insertion, flops and macro pins | <= 350 ps | 263.9 ps<br>`194c02c`, run 11 | 259.9 ps<br>`120826f`, run 13 | 253.1 ps<br>`db258bf`, run 16 |
 | clock skew, flops and macro pins | <= 80 ps | 70.5 ps SS, 50.3 ps FF<br>`194c02c`, run 11 | 69.4 ps SS, 51.0 ps FF<br>`120826f`, run 13 | 70.3 ps SS, 53.9 ps FF<br>`db258bf`, run 16 |
-| macro lead over input flops at FF | release 1.3's 30.8 to 40.6 ps | 31.0 to 39.5 ps (estimate)<br>`cb925b6`, run 09 | 30.8 to 40.6 ps (estimate)<br>`120826f`, run 13 | 38.0 to 47.7 ps routed<br>`db258bf`, run 16 |
+| macro lead over input flops at FF | release 1.3's 30.8 to 40.6 ps | 31.0 to 39.5 ps (estimate)<br>`cb925b6`, run 09 | 30.8 to 40.6 ps (estimate)<br>`120826f`, run 13 | 38.0 to 47.7 ps routed, 35.3 to 46.3 ps estimate<br>`db258bf`, run 16 |
 | hold cells: all, macro inputs | variant <= 450, <= 90 | 367, 66<br>`80d2cdb`, run 10 | 381, 43<br>`120826f`, run 13 | 405, 56<br>`db258bf`, run 16 |
 | power at TT on the workload | recorded; variant <= 83.6 mW | 100.4 mW<br>`194c02c`, run 11 | 111.5 mW<br>`120826f`, run 13 | 75.0 mW<br>`db258bf`, run 16 |
 | macro clock activity | variant: each macro clocked only when accessed | every cycle | every cycle | each macro's edges equal its accesses<br>`db258bf`, run 16 |
