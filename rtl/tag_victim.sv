@@ -74,36 +74,55 @@ module tag_victim
   logic [SECTOR_BITS-1:0]            drain_candidate_sector;
   logic [SECTOR_BITS-1:0]            write_candidate_sector;
 
-  // Bank 0 is granted the lowest free slot and bank 1 the highest, so they
-  // differ whenever two are free
+  // A bank's stage 5 takes a slot for the victim that its lookup chose one
+  // cycle before. A slot that frees at the edge between the two still held
+  // its way at that lookup, so it is granted only from the next cycle on:
+  // the grant then rests on the slot state that the victim choice saw, and a
+  // pass that saw every slot busy waits for a slot and repeats its lookup.
+  // Bank 0 is granted the lowest such slot and bank 1 the highest, so they
+  // differ whenever two are free.
   logic [SLOTS-1:0] free;
+  logic [SLOTS-1:0] slot_freed;
+  logic [SLOTS-1:0] freed_last;
+  logic [SLOTS-1:0] grantable;
   logic [2:0]       free_count;
+  logic [2:0]       grantable_count;
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      freed_last <= '0;
+    end else begin
+      freed_last <= slot_freed;
+    end
+  end
 
   assign free = ~valid;
   assign free_any = free != '0;
+  assign grantable = free & ~freed_last;
 
   always_comb begin
     free_count = '0;
+    grantable_count = '0;
     grant_index = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       free_count = free_count + 3'(free[slot]);
-      if (free[slot]) begin
+      grantable_count = grantable_count + 3'(grantable[slot]);
+      if (grantable[slot]) begin
         grant_index[1] = SLOT_BITS'(slot);
       end
     end
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (free[slot]) begin
+      if (grantable[slot]) begin
         grant_index[0] = SLOT_BITS'(slot);
       end
     end
   end
 
-  assign grant_ok[0] = free_any;
-  assign grant_ok[1] = (free_count >= 3'd2) | (free_any & ~bank0_need);
+  assign grant_ok[0] = grantable != '0;
+  assign grant_ok[1] = (grantable_count >= 3'd2) | ((grantable != '0) & ~bank0_need);
   assign busy_count = 3'(SLOTS) - free_count;
 
   // Slot state
-  logic [SLOTS-1:0] slot_freed;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic [1:0] take;
