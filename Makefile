@@ -12,6 +12,14 @@ SDC ?= constraints/europa_tag.sdc
 # the scripts that the constraints source
 SDC_DEPS := $(SDC) constraints/clocks.tcl constraints/ports.tcl
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The grades copy rtl/ itself, since their checks run make again with RTL set to the copy
+BASE_RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The 900 MHz grade's layout, built at the thread count of its sign-off runs; the other grades'
+# ports are compared with its final DEF
+RELEASE_BUILD := build/flow
+RELEASE_THREADS := 8
+RELEASE_DEF := $(RELEASE_BUILD)/final/$(TOP).def
 
 NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(BUILD)/floorplan/$(TOP).odb
@@ -113,8 +121,6 @@ include tests/lead.mk
 include tools/gatesim.mk
 include tools/macro_activity.mk
 include model/model.mk
-include eco/fill_order/eco.mk
-include tools/eco.mk
 include grades/1g/grade.mk
 include grades/1g_lp/variant.mk
 include grades/1g_lp_compact/compact.mk
@@ -124,7 +130,7 @@ SIGNOFF_CONFIG := signoff/europa_tag.toml
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
-.PHONY: bench mutants coverage early model-test ci signoff signoff-1.1 signoff-checks \
+.PHONY: bench mutants coverage early model-test ci signoff signoff-checks \
 	signoff-clock signoff-floorplan signoff-spares signoff-scan signoff-bist signoff-equivalence
 
 bench:
@@ -143,13 +149,12 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 # The continuous-integration sequence, in order
-# Release 1.1's bench shows its open rows; mutants and coverage are judged on release 1.2's RTL;
-# the lock, design and bench groups of the 1.0 GHz grade, its low-power variant and the compact
-# derivative run beside release 1.1's and 1.2's; the derivative is placed and checked early
+# The lock, design and bench groups of the 1.0 GHz grade, its low-power variant and the compact
+# derivative run beside the 900 MHz grade's; the derivative is placed and checked early
 ci:
-	$(MAKE) eco-rtl 1g-rtl 1g-lp-rtl
-	$(MAKE) -j 4 -O bench eco-bench 1g-bench 1g-lp-bench 1g-lp-compact-bench SIGNOFF_JOBS=4
-	$(MAKE) mutants coverage SIGNOFF_CONFIG=$(ECO_CONFIG)
+	$(MAKE) 1g-rtl 1g-lp-rtl
+	$(MAKE) -j 4 -O bench 1g-bench 1g-lp-bench 1g-lp-compact-bench SIGNOFF_JOBS=4
+	$(MAKE) mutants coverage
 	$(MAKE) ci-flow
 	$(MAKE) place
 	$(MAKE) equivalence
@@ -162,30 +167,24 @@ ci:
 	$(MAKE) 1g-lp-compact-ci
 	$(MAKE) model-test
 
-# Sign-off of release 1.2, outside CI: release 1.1's layout from this checkout, the fill-order ECO
-# on it, the whole sign-off command on the ECO configuration, the ECO's hand-off views read back
-# against its results, then the project's own checks on the ECO layout. Every part runs even when
-# an earlier one fails, and the target fails if any did.
+# Sign-off of the 900 MHz grade, outside CI: every stage from this checkout to GDS at the grade's
+# thread count, the whole sign-off command, the hand-off views read back against its results,
+# then the project's own checks on the routed block. Every part runs even when an earlier one
+# fails, and the target fails if any did. RECORD=--record writes the figures to the record
+# (runs/signoff.csv) again; unset, the command compares with them.
+RECORD ?=
+RELEASE_MAKE = $(MAKE) BUILD=$(RELEASE_BUILD) RTL="$(BASE_RTL)" THREADS=$(RELEASE_THREADS)
+
+.PHONY: release-signoff
 signoff:
 	failed=; \
-	for part in gds fill-order-final fill-order-signoff fill-order-views fill-order-checks; do \
-		$(MAKE) -k $$part || failed="$$failed $$part"; \
+	for part in gds release-signoff views views-selftest signoff-checks; do \
+		$(RELEASE_MAKE) -k $$part || failed="$$failed $$part"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "release 1.2 sign-off failed in:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "900 MHz sign-off failed in:$$failed"; exit 1; fi
 
-# Sign-off of release 1.1: every stage from this checkout to GDS, the whole sign-off command, the
-# hand-off views read back against its results, then the project's own checks on the routed
-# block. Every part runs even when an earlier one fails, and the target fails if any did.
-# Release 1.1's figures in runs/signoff.csv are run 09's and stay so: the command compares with
-# them rather than writing them again (no --record), since its bench now fails by design and
-# leaves the bench's and power's figures unmeasured. The record check then fails under its open
-# row; written with --record, it would pass and the row would stand over nothing.
-signoff-1.1:
-	$(MAKE) gds
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k views views-selftest signoff-checks || status=1; \
-	exit $$status
+release-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
 
 signoff-checks: signoff-clock signoff-floorplan signoff-spares signoff-scan signoff-bist signoff-equivalence hold-cells \
 	port-slack port-slack-selftest \

@@ -53,7 +53,7 @@ supply-straps-selftest: $(PLACE)
 # Ports against a reference layout by edge, order along the edge, pitch within an interface,
 # layer and shape size, for a block whose outline differs from the reference's. The layouts are
 # built by the caller.
-PIN_REFERENCE ?= $(ECO_DEF)
+PIN_REFERENCE ?= $(RELEASE_DEF)
 PIN_SEQUENCE_DEF ?= $(FINAL:.odb=.def)
 PIN_SEQUENCE = python3 scripts/compare_pins.py --by-order --reference $(PIN_REFERENCE)
 PIN_DAMAGED = $(DOC_CHECKS)/selftest/sequence

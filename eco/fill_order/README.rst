@@ -1,6 +1,13 @@
 Fill-order ECO (release 1.2)
 ============================
 
+The change below is part of ``rtl/tag_cmd.sv``, and every grade is laid out from that RTL. This
+folder, ``tools/eco.mk``, ``flow/eco_metal.tcl``, ``scripts/eco_points.py``,
+``scripts/eco_netlist.py``, ``scripts/eco_slack.tcl``, ``scripts/eco_slack_table.py`` and
+``signoff/europa_tag_fill_order.toml`` are outside the build and CI. They build release 1.2, the
+ECO on release 1.1's layout, at commit ``29736ba`` (``make -j 6 signoff THREADS=8
+SIGNOFF_JOBS=12``).
+
 Why
 ---
 

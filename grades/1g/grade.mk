@@ -1,6 +1,6 @@
-# Release 1.3: the 1.0 GHz grade of europa_tag. Release 1.2's function (release 1.1's RTL with
-# the fill-order patch) built through every stage at a 1.000 ns core clock and a 2.000 ns AXI4-Lite
-# clock, on the same outline and pins, in build/1g. Included from the top Makefile after the ECO.
+# The 1.0 GHz grade of europa_tag: the 900 MHz grade's RTL built through every stage at a
+# 1.000 ns core clock and a 2.000 ns AXI4-Lite clock, on the same outline and pins, in build/1g.
+# Included from the top Makefile.
 
 GRADE_1G_BUILD := build/1g
 GRADE_1G_CONFIG := signoff/europa_tag_1g.toml
@@ -11,20 +11,19 @@ GRADE_1G_TIMING := CORE_PERIOD_PS=1000 AXI_PERIOD_PS=2000
 GRADE_1G_THREADS := 8
 GRADE_1G_MAKE = $(MAKE) BUILD=$(GRADE_1G_BUILD) RTL="$(GRADE_1G_RTL)" THREADS=$(GRADE_1G_THREADS) $(GRADE_1G_TIMING)
 
-# The grade's RTL: a copy of release 1.2's (make eco-rtl), with the grade's own timing patches,
-# grades/1g/*.patch, applied on top in name order. It is remade whenever release 1.2's RTL or a
-# patch changes.
+# The grade's RTL: a copy of rtl/, with the grade's own timing patches, grades/1g/*.patch,
+# applied on top in name order. It is remade whenever rtl/ or a patch changes.
 GRADE_1G_DIR := grades/1g
 GRADE_1G_RTL_DIR := $(GRADE_1G_BUILD)/rtl
 GRADE_1G_PATCHES := $(sort $(wildcard $(GRADE_1G_DIR)/*.patch))
-GRADE_1G_RTL := $(patsubst $(ECO_RTL_DIR)/%,$(GRADE_1G_RTL_DIR)/%,$(ECO_RTL))
+GRADE_1G_RTL := $(patsubst rtl/%,$(GRADE_1G_RTL_DIR)/%,$(BASE_RTL))
 
 .PHONY: 1g-rtl
 1g-rtl: $(GRADE_1G_BUILD)/stamps/rtl
 
-$(GRADE_1G_BUILD)/stamps/rtl: $(ECO_BUILD)/stamps/rtl $(ECO_RTL) $(GRADE_1G_PATCHES)
+$(GRADE_1G_BUILD)/stamps/rtl: $(BASE_RTL) $(GRADE_1G_PATCHES)
 	rm -rf $(GRADE_1G_RTL_DIR) && mkdir -p $(GRADE_1G_RTL_DIR) $(@D)
-	cp $(ECO_RTL) $(GRADE_1G_RTL_DIR)/
+	cp $(BASE_RTL) $(GRADE_1G_RTL_DIR)/
 	for patch in $(GRADE_1G_PATCHES); do \
 		patch -p1 --no-backup-if-mismatch -d $(GRADE_1G_BUILD) < $$patch || exit 1; \
 	done
@@ -42,7 +41,7 @@ $(GRADE_1G_BUILD)/stamps/rtl: $(ECO_BUILD)/stamps/rtl $(ECO_RTL) $(GRADE_1G_PATC
 # Sign-off of the grade, outside CI: every stage of the grade from this checkout to GDS, the whole
 # sign-off command on the grade's configuration, the hand-off views in build/1g/views read back
 # against its results, then the project's own checks on the grade's layout, and its ports
-# against release 1.2's final layout. Every part runs even when an earlier one fails, and the
+# against the 900 MHz grade's final layout. Every part runs even when an earlier one fails, and the
 # target fails if any did.
 GRADE_1G_NAME := europa_tag_1g
 GRADE_1G_SIGNOFF_OUT := build/signoff/$(GRADE_1G_NAME)
@@ -76,18 +75,17 @@ signoff-1g:
 1g-checks: 1g-rtl
 	$(GRADE_1G_MAKE) -k $(GRADE_1G_SETTINGS) signoff-checks path-wires path-wires-selftest
 
-# Every port's layer, shape, location and orientation against release 1.2's final layout, and the
-# same comparison on a copy with mesh_req_valid moved and s_axi_awvalid on another layer. Release
-# 1.2's layout is built first if needed, at the 8 threads of its sign-off runs, since at another
-# count its stages would be redone to another layout.
-RELEASE_THREADS := 8
+# Every port's layer, shape, location and orientation against the 900 MHz grade's final layout,
+# and the same comparison on a copy with mesh_req_valid moved and s_axi_awvalid on another layer.
+# The 900 MHz layout is built first if needed, at the thread count of its sign-off runs, since at
+# another count its stages would be redone to another layout.
 .PHONY: 1g-release-layout
 1g-release-layout:
-	$(MAKE) THREADS=$(RELEASE_THREADS) fill-order-final
+	$(MAKE) BUILD=$(RELEASE_BUILD) RTL="$(BASE_RTL)" THREADS=$(RELEASE_THREADS) gds
 
 1g-pin-positions: 1g-release-layout
 	@mkdir -p $(GRADE_1G_CHECKS)
-	python3 scripts/compare_pins.py --reference $(ECO_DEF) --def $(GRADE_1G_FINAL_DEF) 2>&1 \
+	python3 scripts/compare_pins.py --reference $(RELEASE_DEF) --def $(GRADE_1G_FINAL_DEF) 2>&1 \
 		| tee $(GRADE_1G_CHECKS)/pin_positions.log
 
 1g-pin-positions-selftest: 1g-release-layout
@@ -97,4 +95,4 @@ RELEASE_THREADS := 8
 	sed -i '/^ *- s_axi_awvalid /,/;/ s/LAYER M4 /LAYER M6 /' $(GRADE_1G_CHECKS)/selftest/pins_moved.def
 	python3 scripts/expect_failure.py --expect tests/cases/pin_positions_moved.expected \
 		--log $(GRADE_1G_CHECKS)/selftest/pin_positions.log -- \
-		python3 scripts/compare_pins.py --reference $(ECO_DEF) --def $(GRADE_1G_CHECKS)/selftest/pins_moved.def
+		python3 scripts/compare_pins.py --reference $(RELEASE_DEF) --def $(GRADE_1G_CHECKS)/selftest/pins_moved.def

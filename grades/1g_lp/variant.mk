@@ -1,7 +1,6 @@
-# The 1.0 GHz grade's low-power variant (release 1.5, whose layout replaces release 1.4's). Release
-# 1.3 (the grade's RTL, release 1.2's) with a clock gate on each of the 16 macros, built through
-# every stage at the grade's clocks on the same outline, pins and macro placement, in build/1g_lp.
-# Included from the top Makefile after the grade.
+# The 1.0 GHz grade's low-power variant: the grade's RTL with a clock gate on each of the 16
+# macros, built through every stage at the grade's clocks on the same outline, pins and macro
+# placement, in build/1g_lp. Included from the top Makefile after the grade.
 
 LP_BUILD := build/1g_lp
 LP_CONFIG := signoff/europa_tag_1g_lp.toml
@@ -11,19 +10,19 @@ LP_TIMING := $(GRADE_1G_TIMING) MACRO_CLOCK_GATES=1
 LP_THREADS := 8
 LP_MAKE = $(MAKE) BUILD=$(LP_BUILD) RTL="$(LP_RTL)" THREADS=$(LP_THREADS) $(LP_TIMING)
 
-# The variant's RTL: a copy of release 1.2's (make eco-rtl), with grades/1g_lp/*.patch applied on
-# top in name order. It is remade whenever release 1.2's RTL or a patch changes.
+# The variant's RTL: a copy of rtl/, with grades/1g_lp/*.patch applied on top in name order. It
+# is remade whenever rtl/ or a patch changes.
 LP_DIR := grades/1g_lp
 LP_RTL_DIR := $(LP_BUILD)/rtl
 LP_PATCHES := $(sort $(wildcard $(LP_DIR)/*.patch))
-LP_RTL := $(patsubst $(ECO_RTL_DIR)/%,$(LP_RTL_DIR)/%,$(ECO_RTL))
+LP_RTL := $(patsubst rtl/%,$(LP_RTL_DIR)/%,$(BASE_RTL))
 
 .PHONY: 1g-lp-rtl
 1g-lp-rtl: $(LP_BUILD)/stamps/rtl
 
-$(LP_BUILD)/stamps/rtl: $(ECO_BUILD)/stamps/rtl $(ECO_RTL) $(LP_PATCHES)
+$(LP_BUILD)/stamps/rtl: $(BASE_RTL) $(LP_PATCHES)
 	rm -rf $(LP_RTL_DIR) && mkdir -p $(LP_RTL_DIR) $(@D)
-	cp $(ECO_RTL) $(LP_RTL_DIR)/
+	cp $(BASE_RTL) $(LP_RTL_DIR)/
 	for patch in $(LP_PATCHES); do \
 		patch -p1 --no-backup-if-mismatch -d $(LP_BUILD) < $$patch || exit 1; \
 	done
@@ -41,7 +40,7 @@ $(LP_BUILD)/stamps/rtl: $(ECO_BUILD)/stamps/rtl $(ECO_RTL) $(LP_PATCHES)
 # Sign-off of the variant, outside CI: every stage of the variant from this checkout to GDS, the
 # whole sign-off command on the variant's configuration, the hand-off views in build/1g_lp/views
 # read back against its results, then the project's own checks on the variant's layout with the
-# check of macro clock activity, and its ports against release 1.2's final layout. Every part
+# check of macro clock activity, and its ports against the 900 MHz grade's final layout. Every part
 # runs even when an earlier one fails, and the target fails if any did.
 LP_NAME := europa_tag_1g_lp
 LP_SIGNOFF_OUT := build/signoff/$(LP_NAME)
@@ -84,10 +83,10 @@ signoff-1g-lp:
 1g-lp-ungated-layout:
 	$(MAKE) 1g-final
 
-# Every port against release 1.2's final layout, as for the grade
+# Every port against the 900 MHz grade's final layout, as for the grade
 1g-lp-pin-positions: 1g-release-layout
 	@mkdir -p $(LP_CHECKS)
-	python3 scripts/compare_pins.py --reference $(ECO_DEF) --def $(LP_FINAL_DEF) 2>&1 \
+	python3 scripts/compare_pins.py --reference $(RELEASE_DEF) --def $(LP_FINAL_DEF) 2>&1 \
 		| tee $(LP_CHECKS)/pin_positions.log
 
 1g-lp-pin-positions-selftest: 1g-release-layout
@@ -97,4 +96,4 @@ signoff-1g-lp:
 	sed -i '/^ *- s_axi_awvalid /,/;/ s/LAYER M4 /LAYER M6 /' $(LP_CHECKS)/selftest/pins_moved.def
 	python3 scripts/expect_failure.py --expect tests/cases/pin_positions_moved.expected \
 		--log $(LP_CHECKS)/selftest/pin_positions.log -- \
-		python3 scripts/compare_pins.py --reference $(ECO_DEF) --def $(LP_CHECKS)/selftest/pins_moved.def
+		python3 scripts/compare_pins.py --reference $(RELEASE_DEF) --def $(LP_CHECKS)/selftest/pins_moved.def

@@ -33,7 +33,7 @@ CP_MAKE = $(MAKE) BUILD=$(CP_BUILD) RTL="$(LP_RTL)" THREADS=$(CP_THREADS) $(CP_T
 
 # Sign-off of the derivative, outside CI: every stage from this checkout to GDS, the whole
 # sign-off command on the derivative's configuration, the hand-off views read back, the project's
-# checks on its layout held to its own targets and tables, and its ports against release 1.2's
+# checks on its layout held to its own targets and tables, and its ports against the 900 MHz grade's
 # final layout by edge, order, pitch and layer. Every part runs even when an earlier one fails,
 # and the target fails if any did.
 CP_NAME := europa_tag_1g_lp_compact
@@ -95,7 +95,7 @@ signoff-1g-lp-compact:
 1g-lp-compact-tables: 1g-lp-rtl
 	$(CP_MAKE) DOC_CHECKS=$(CP_CHECKS) pin-order-check pin-order-selftest supply-straps-selftest
 
-# Every port against release 1.2's final layout by edge, order, pitch within an interface and
+# Every port against the 900 MHz grade's final layout by edge, order, pitch within an interface and
 # layer, and the same comparison on damaged copies. Release 1.2's layout is built first if needed.
 1g-lp-compact-pin-sequence: 1g-release-layout 1g-lp-compact-final
 	$(CP_MAKE) DOC_CHECKS=$(CP_CHECKS) pin-sequence pin-sequence-selftest
