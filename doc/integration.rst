@@ -322,9 +322,12 @@ idle before BIST mode is entered, because entering it drops traffic as a core
 reset does.
 
 1. Stop sending requests and wait for every response.
-2. Raise ``mbist_en`` and hold it. Two ``clk`` edges later the core is held in
-   reset, the mesh port and both completion channels are not ready, and the
-   AXI4-Lite port keeps working.
+2. Raise ``mbist_en`` and hold it. Counting the first ``clk`` edge at which it
+   is high as edge 1, the core is held in reset from edge 3, the mesh port and
+   both completion channels are not ready from edge 3, and the AXI4-Lite port
+   keeps working. A response can still be taken at edge 3 and none after it. A
+   demand command that ``dc`` has not taken by then is withdrawn, even if its
+   response was taken.
 3. Start a run with a rising edge of ``mbist_start`` or by writing 1 to
    ``MBIST_CTRL.start``.
 4. Wait for ``mbist_done``, or for ``MBIST_STATUS.done``. ``mbist_fail`` is

@@ -277,6 +277,8 @@ way). The victim is the lowest-numbered eligible empty way if there is one.
 Otherwise it is the first eligible way in this order: the way that the LRU
 bits point at, its sibling, the way that the other pair's bit points at, and
 that way's sibling. If no way is eligible the request waits (see Miss queue).
+A slot that frees in the lookup's cycle counts as busy for that lookup, both
+in its victim choice and for rule 5 of the miss queue.
 
 Operations
 ----------
@@ -325,12 +327,14 @@ pending and the LRU bits point away from the way.
 Only read and write hits and allocating misses move the LRU bits. Probes,
 invalidates and tag updates leave them as they are. An unknown operation reads
 nothing from the array, is not held by rule 1 and counts no ECC event. It
-passes the bank pipeline like a hit, so hits of a bank keep their order.
+responds with status 2 and hit, way, state and corrected 0, whatever its set
+holds. It passes the bank pipeline like a hit, so hits of a bank keep their
+order.
 
 A lookup writes its corrected set back when the operation changed it (state
-or LRU bits) or when it corrected an error, so that corrected errors are
-scrubbed. A lookup with an uncorrectable error writes nothing back, allocates
-nothing and changes no LRU bit.
+or LRU bits) or when it corrected an error, and only then. A lookup with an
+uncorrectable error, and one that waits for a slot (rule 5 of the miss queue),
+writes nothing back, allocates nothing and changes no LRU bit.
 
 Every accepted request gets exactly one response, unless a core reset or BIST
 entry drops it. The mesh stop must not reuse an ID until its response has
@@ -366,6 +370,10 @@ Response
    * - ``[23:16]``
      -
      - zero
+
+The final lookup of a read or write that allocated is its tag update, and
+that of a probe or invalidate that missed and waited for a drain is its
+repeated lookup.
 
 A read or write that allocated responds with hit 0, the way it filled and the
 state clean (read) or dirty (write). An invalidate responds with hit 1 when it
@@ -442,32 +450,44 @@ its actions: wait for another entry, memory read, fill, tag update, response.
 1. A request for a sector that a live entry of its bank holds (filling,
    invalidating or waiting) takes a new entry in the wait state, linked to the
    youngest live entry of that sector. It repeats its lookup when that entry
-   completes. Requests to one sector thus complete in order of acceptance.
+   completes. Requests to one sector thus complete in order of acceptance,
+   except that a lookup that finds its set uncorrectable responds at once
+   with status 1.
 2. A fill waits until no victim slot holds an unread dirty copy of its
    DRAM-cache location (bank, set, way and sector), whichever miss made that
    victim.
 3. A memory read of a sector that a victim slot still holds undrained waits
    until that sector's memory write has completed.
 4. Victim choice skips ways as stated above. If no way is eligible the entry
-   waits and repeats its lookup when a fill or a drain of its bank completes.
+   waits and repeats its lookup after any tag update of its bank that sets a
+   sector clean or dirty, or after any victim slot frees.
 5. If all four victim slots are busy, a miss that would evict a dirty line, or
    an invalidate of a dirty sector, leaves the set unchanged, waits in its
    entry until a slot frees, and repeats its lookup.
 
-An entry waiting for an eligible way (rule 4) repeats its lookup after any
-tag update of its bank completes or any victim slot frees. A tag update or a
-repeated lookup that finds an uncorrectable error responds with status 1 and
-frees its entry. A fill-pending sector that no live entry holds (possible only
-after such an error) is treated as invalid.
+The wait for an eligible way or a free slot has no bound. Waiting entries
+repeat their lookups lowest entry first, a new miss takes the lowest free
+entry, and bank 0 takes a slot before bank 1, so later misses can pass a
+waiting entry for as long as they keep every way of its set or every slot
+busy.
+
+A tag update or a repeated lookup that finds an uncorrectable error responds
+with status 1 and frees its entry. A fill-pending sector that no live entry
+holds (possible only after such an error) is treated as invalid.
 
 A miss sends its memory read as soon as rule 3 allows and its tag is free on
 ``mc``. The memory controller delivers the sector's data to the DRAM-cache
 controller under the read's tag and returns the completion once the data is
 there. The miss then sends its fill with the same tag, as soon as rule 2 allows
 and the tag is free on ``dc``. A fill is thus never left waiting for data that
-a reset withdrew. When the fill's completion has returned, the entry passes the
-bank pipeline once more as a tag update, which sets the sector clean (read) or
-dirty (write) and responds.
+a reset withdrew. When the fill's completion has returned, the entry passes
+the bank pipeline once more as a tag update, which sets the sector clean (read)
+or dirty (write) and responds.
+
+With the bank idle and the channels ready, the memory read is taken at the
+ninth ``clk`` edge after acceptance and the fill at the fourth ``clk`` edge
+after the memory read's completion. Rules 2 and 3, earlier demand commands and
+other commands on the channel add to this.
 
 A request that needs an entry and finds none free at its lookup is cancelled
 before its write-back, together with every younger pass of its bank. Cancelled
@@ -476,6 +496,9 @@ wait there until an entry frees. Cancelled tag updates and woken lookups return
 to their entries and issue again from there, ahead of the waiting head, so that
 the update that frees an entry is never stuck behind the request that needs it.
 Tag updates and woken lookups always have priority over new requests at issue.
+A tag update or woken lookup is ready to issue a few cycles after the event
+that wakes it, so its order against new requests of other sectors accepted
+meanwhile is free.
 
 A lookup that hits needs no entry, so an uncontended hit to a bank whose queue
 is full still responds within 7 cycles.
@@ -486,9 +509,11 @@ Victim engine
 Four victim slots are shared by both banks. A slot holds bank, set, way, line
 tag, dirty mask and drained mask. It drains each dirty sector with a drain read
 on ``dc`` and, after its completion, a memory write on ``mc``; the slot is free
-once the memory write of its last dirty sector has completed. A sector that a
-waiting fill needs (rule 2) is read out first; other sectors are drained after
-the demand fill, lowest sector first.
+once the memory write of its last dirty sector has completed. The sector that
+the evicting miss fills, and any sector that a fill into the way waits for
+(rule 2), are read out first. The line's other dirty sectors are drained after
+the evicting miss's fill has been taken on ``dc``, lowest sector first. A dirty
+sector that an invalidate hands over is drained without waiting for a fill.
 
 When both banks need a slot in the same cycle and only one is free, bank 0
 takes it. Bank 1's pass then finds all slots busy and follows rule 5: it leaves
@@ -509,10 +534,10 @@ cycles. ``mesh_rsp_ready`` may fall at any time and no response is lost: the
 slice has an eight-entry response FIFO and stops accepting requests when it
 could overflow.
 
-Hits respond in order of acceptance within a bank. Responses of different banks,
-and misses, may return in any order. A lookup with an uncorrectable error and an
-unknown operation respond at once, so they may overtake an older request to the
-same sector that is still waiting in the miss queue.
+Every response given at a new request's lookup (hits, probe and invalidate
+misses, clean invalidates, status 1 and status 2) leaves in order of acceptance
+within its bank. Responses of different banks, and responses after a wait in
+the miss queue, may return in any order.
 
 Completions are always accepted (``dc_cpl_ready`` and ``mc_cpl_ready`` high)
 except while the core is in reset or in BIST mode. A completion whose tag no
@@ -536,13 +561,18 @@ their own domain by two flops. The clocks must run during reset.
      - queued requests, outstanding misses, victim slots and pending responses
        are dropped and every mesh ID is freed without a response; a command or
        response whose handshake has not completed is withdrawn; registers
-       return to their reset values; ``mesh_req_ready`` and both completion
-       readies are low from the first edge of the reset, and the AXI4-Lite
-       ready signals from the next ``axi_clk`` edge. An AXI4-Lite transfer
-       taken before that edge is held by the slave and carried out when the
-       reset ends. The record of command tags
-       in flight is kept, and a tag is not reused until its completion has
-       returned.
+       return to their reset values. Counting the first ``clk`` edge after
+       ``rst_n`` falls as edge 1, the core is in reset from edge 3, and
+       ``mesh_req_ready`` and both completion readies are low from edge 3. A
+       request or completion taken at edge 1 or 2 is taken before the reset,
+       so the request is dropped with the others and the completion clears its
+       tag from the record. A response can still be taken at edge 3 and none
+       after it. A demand command that ``dc`` has not taken by edge 3 is
+       withdrawn, even if its response was taken. The AXI4-Lite ready signals
+       are low from the second ``axi_clk`` edge at or after edge 3. An
+       AXI4-Lite transfer taken at edge 2 or later is held by the slave and
+       carried out when the reset ends. The record of command tags in flight
+       is kept, and a tag is not reused until its completion has returned.
    * - core reset ends
      - both banks write zeros to all 1,024 sets (1,024 cycles). AXI4-Lite
        transfers are accepted again once the core is out of reset. Completions
@@ -552,8 +582,9 @@ their own domain by two flops. The clocks must run during reset.
        line takes it.
    * - ``axi_rst_n`` low alone
      - the AXI4-Lite handshake state is reset and any transfer in progress is
-       dropped; the AXI4-Lite ready signals are low. The core keeps running and
-       its registers are unchanged. A register write already handed to the core
+       dropped; the AXI4-Lite ready signals are low from the third ``axi_clk``
+       edge after ``axi_rst_n`` falls. The core keeps running and its
+       registers are unchanged. A register write already handed to the core
        still takes effect.
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -572,7 +603,8 @@ Modes
      - as above
    * - memory BIST
      - ``mbist_en`` 1
-     - the pipeline, queues and slots are held in reset as by a core reset
+     - the pipeline, queues and slots are held in reset as by a core reset,
+       with the first ``clk`` edge at which ``mbist_en`` is high as edge 1
        (the tag record and registers are kept); the mesh port and both
        completion channels are not ready; the AXI4-Lite port works
    * - scan
@@ -581,16 +613,17 @@ Modes
        and every clock gate is on; ``scan_en`` selects shift
 
 ``mbist_en`` is a static pin, synchronized into ``clk``. A BIST run starts on a
-rising edge of ``mbist_start`` or by a write of 1 to ``MBIST_CTRL.start``, while
-BIST mode is on and no run is in progress. A start during a run is ignored. The
-run is March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with
-all-zero and all-one words on all 16 macros at once, all 64 or 128 bits of
-each, and takes 2,564 core cycles. ``mbist_done`` rises at the end of the run
-and stays high until the next start or the end of BIST mode. ``mbist_fail`` is
-high while ``mbist_done`` is high and any macro failed. When ``mbist_en``
-falls, a run in progress stops, the arrays are cleared to zeros as after a core
-reset, and only then is ``mesh_req_ready`` high again, so no March data is left
-behind.
+rising edge of ``mbist_start`` or by a write of 1 to ``MBIST_CTRL.start``,
+while BIST mode is on and no run is in progress. A start during a run is
+ignored. The run is March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+r0) with all-zero and all-one words on all 16 macros at once, all 64 or 128
+bits of each. ``mbist_done`` is high from the 2,566th ``clk`` edge after the
+edge that samples ``mbist_start`` high, or from the 2,567th after the edge that
+takes the ``MBIST_CTRL`` write, and ``MBIST_CYCLES`` then reads 2,564. It stays
+high until the next start or the end of BIST mode. ``mbist_fail`` is high while
+``mbist_done`` is high and any macro failed. When ``mbist_en`` falls, a run in
+progress stops, the arrays are cleared to zeros as after a core reset, and only
+then is ``mesh_req_ready`` high again, so no March data is left behind.
 
 Macro ``8b + 2r`` is the 256x128 macro of row ``r`` of bank ``b``, and
 ``8b + 2r + 1`` its 256x64 macro. Bit ``8b + 2r`` of ``MBIST_FAIL`` belongs to
@@ -607,11 +640,11 @@ and a read are offered in the same cycle, the write is taken first.
 The registers are 32 bits wide at byte addresses that are multiples of four,
 and all 12 address bits are decoded. An access to any other address, an
 unaligned one included, responds SLVERR, and a read of it returns zero. Writes
-honour ``s_axi_wstrb``, so a field changes only when the strobe of its byte is
-set. Writes to read-only fields are ignored and respond OKAY. Bits that belong
-to no field read as zero and ignore writes. The register file is in the ``clk``
-domain. A core reset returns every field to its reset value, and an AXI4-Lite
-reset alone leaves the register file unchanged.
+honour ``s_axi_wstrb``, so an RW field changes, and a WO field acts, only when
+the strobe of its byte is set. Writes to read-only fields are ignored and
+respond OKAY. Bits that belong to no field read as zero and ignore writes. The
+register file is in the ``clk`` domain. A core reset returns every field to its
+reset value, and an AXI4-Lite reset alone leaves the register file unchanged.
 
 Access RO is read-only and RW is read and write. WC fields are read-only, but a
 write to the register with any byte strobe set clears them, whatever the data.
@@ -641,7 +674,8 @@ end of a power-on reset with ``mbist_en`` low.
      - accept
      - RW
      - 1
-     - when 0, ``mesh_req_ready`` is held low
+     - when 0, ``mesh_req_ready`` is held low from the second ``clk`` edge
+       after the write's response at the latest
    * - 0x008
      - ``STATUS``
      - ``[0]``
@@ -828,7 +862,8 @@ end of a power-on reset with ``mbist_en`` low.
      - cycles
      - RO
      - 0
-     - core cycles of the last run, from the start to ``mbist_done``
+     - counts up while a run is in progress and holds the run's length from
+       ``mbist_done`` on
 
 After a core reset alone, ``STATUS.old_commands`` stays 1 until every command
 sent before the reset has completed.

@@ -70,15 +70,16 @@ each location's accesses in order. The ordering rules between entries, slots
 and channels are listed in the Europa-TAG interface, "Miss queue", "Victim
 engine" and "Commands".
 
-Each lookup uses two port cycles of its bank, the read and the write-back, so a
-bank can start a lookup every second cycle. Requests that alternate between
-the banks at the required two lookups every three cycles therefore load each
-bank to one in three, two thirds of its capacity. Tag updates and woken
-lookups issue ahead of new requests, so the throughput target is a figure for
-hits. A lookup whose set has an older pass still in flight takes that pass's
-new set from the lookup-result register, the write-back flops or a short
-history of the bank's last write-backs, so a stream of sectors in one set runs
-at the bank's full rate.
+A lookup uses one port cycle of its bank to read its set and, when it changes
+the set or corrects an error, one more to write it back, so a bank can start a
+lookup every second cycle even when each one writes back. Requests that
+alternate between the banks at the required two lookups every three cycles
+therefore load each bank to one in three, two thirds of its capacity. Tag
+updates and woken lookups issue ahead of new requests, so the throughput target
+is a figure for hits. A lookup whose set has an older pass still in flight
+takes that pass's new set from the lookup-result register, the write-back flops
+or a short history of the bank's last write-backs, so a stream of sectors in
+one set runs at the bank's full rate.
 
 A lookup issues without reserving an entry, because a hit needs none. When a
 miss finds its queue full, it is cancelled before its write-back together with
