@@ -181,19 +181,19 @@ each checker takes another 20 to 40 s.
      - Time
    * - message, one way, three lines
      - no error, all covers reached
-     - 4,309,581
-     - 17,187,207
-     - 83 s
+     - 4,295,407
+     - 17,093,967
+     - 68 s
    * - message, two ways, two lines
      - no error, all covers reached
-     - 7,383,568
-     - 26,451,654
-     - 123 s
+     - 7,415,382
+     - 26,622,200
+     - 110 s
    * - pipeline
      - no error, all covers reached
-     - 4,459,704
-     - 19,239,863
-     - 163 s
+     - 4,328,572
+     - 18,719,018
+     - 141 s
 
 In ``make model-holes`` each run fails as expected. The state count at the
 failure varies a little from run to run with the timing of the four threads.
@@ -207,51 +207,51 @@ failure varies a little from run to run with the timing of the four threads.
      - Time
    * - rule 1 links to the youngest live entry
      - order
-     - 348,778
-     - 5 s
+     - 373,741
+     - 6 s
    * - rule 2 by location (the rule as first written)
      - ownership
-     - 346,069
+     - 362,090
      - 5 s
    * - rule 3, memory read waits for the memory write (two ways)
      - ownership
-     - 685,479
-     - 11 s
+     - 652,821
+     - 10 s
    * - rule 4 waiters wake on the tag update
      - deadlock
-     - 575,319
+     - 591,930
      - 9 s
    * - rule 5, miss or invalidate waits for a free slot
      - ownership
-     - 92,060
+     - 93,526
      - 1 s
    * - probe and invalidate wait for an undrained sector
      - absent means memory
-     - 43,350
-     - under 1 s
+     - 49,027
+     - 1 s
    * - fill and drain read wait for earlier demand commands
      - ownership
-     - 71,558
+     - 87,066
      - 1 s
    * - mesh port ready only after old commands complete
      - absent means memory
-     - 496,455
-     - 8 s
+     - 423,156
+     - 6 s
    * - fill sent after the memory read completes
      - deadlock, or ownership
-     - 58,432
+     - 54,543
      - 1 s
    * - cancelled tag updates return to their entries
      - deadlock
-     - 4,545,931
-     - 266 s
+     - 4,403,869
+     - 181 s
    * - forwarded sets carry the ECC outcome
      - forwarding
-     - 639
+     - 688
      - under 1 s
    * - write-back history of two
      - forwarding
-     - 11,069
+     - 7,157
      - under 1 s
 
 Turning off the skip of draining ways in victim choice (rule 4) gives no error
@@ -332,16 +332,17 @@ bank (R7).
 Decisions
 ---------
 
-These points are not settled by the specification. The models and the Python
-model follow them, and the specification should state them.
+The models and the Python model follow these points.
 
-* Rule 1 is applied before the ECC outcome. A request whose sector a live entry
-  holds waits even if its set is uncorrectable, so responses to one sector stay
-  in order. Its pass counts an error and scrubs a corrected one, and changes
-  nothing else.
-* Every pass that is not cancelled counts an ECC error, updates ``ECC_LAST`` and
-  writes back a corrected set. A cancelled pass counts nothing and takes no
-  injected bits.
+* The ECC outcome is checked before rule 1. A new lookup that finds its set
+  uncorrectable responds at once with status 1, even when a live entry holds
+  its sector, and so may overtake an older request to that sector. A lookup
+  that rule 1 holds counts a corrected error and scrubs it, and changes nothing
+  else.
+* Every pass that reads the array and is not cancelled counts an ECC error and
+  updates ``ECC_LAST``. It writes back a corrected set unless the error is
+  uncorrectable or the pass waits for a slot (rule 5). Either of those leaves
+  the set as stored. A cancelled pass counts nothing and takes no injected bits.
 * A tag update or woken lookup that finds its set uncorrectable responds with
   status 1, frees its entry and wakes its waiter. The set stays as stored until
   a core reset clears it.
@@ -349,9 +350,11 @@ model follow them, and the specification should state them.
   linked waiter, and a later lookup of the sector no longer matches the entry.
 * A woken lookup never links again. Only a new request links, to the youngest
   live entry of its sector.
-* A rule-4 waiter repeats its lookup after a tag update of its bank (which
-  clears the fill-pending state) and after each memory-write completion of a
-  drain. A rule-5 waiter repeats its lookup when a slot frees.
+* A rule-4 waiter repeats its lookup after a tag update of its bank that sets
+  a sector clean or dirty, and after any victim slot of either bank frees. A
+  tag update that finds its set uncorrectable, and a memory write that leaves
+  its slot busy, wake no rule-4 waiter. A rule-5 waiter repeats its lookup when
+  a slot frees.
 * A sector counts as undrained until its memory write completes (rules 3 and 4,
   probes and invalidates). For rule 2 it counts until its drain read
   completes.
@@ -359,28 +362,26 @@ model follow them, and the specification should state them.
   sent. This is stricter than "no earlier demand command".
 * The tag update, probes and invalidates do not move the LRU bits. Allocation
   and hits of reads and writes do.
-* An unknown operation is looked up like a probe, without rule 1, and responds
-  with status 2, or status 1 if the set is uncorrectable. It scrubs a corrected
-  error.
-* A response's hit and corrected bits come from the last pass of its request
-  through the pipeline. For a fill that is the tag update. For an invalidate
-  or probe that waited for a drain it is the lookup that started the wait.
+* An unknown operation passes its bank like a hit but reads nothing from the
+  array. It is not held by rule 1, counts no ECC event, writes nothing back and
+  responds with status 2 and hit, way, state and corrected 0, whatever its set
+  holds.
+* A response's hit and corrected bits come from the final lookup of its
+  request. For a read or write that allocated that is the tag update. A probe
+  or invalidate that missed and waited for a drain looks up again once the
+  sector's memory write has completed, and answers from that lookup. An
+  invalidate that hit a dirty sector answers after the sector's memory write
+  with the bits of its own lookup, without looking up again.
+* A core reset withdraws every demand command still waiting in the slice, even
+  one whose response the mesh stop has taken, and the DRAM-cache controller
+  carries out every demand command that it has already accepted.
 
 Open questions
 --------------
 
-* A core reset can fall between a response and its demand command. A response
-  already taken by the mesh stop may lose its unsent demand command, and a
-  demand command already accepted by the DRAM-cache controller is carried out
-  although its response was dropped. The slice's tags and data stay correct,
-  but what the requester sees is not specified.
 * Drain data read out before a core reset, whose memory write is then
   withdrawn, stays with the controllers unpaired. We assume that they drop it,
   and the specification should say so.
-* Tag updates and woken lookups of a bank run ahead of its queued new requests,
-  but when they become ready depends on completion timing. Lookups of other
-  sectors of the same set may therefore see different LRU bits and victims. The
-  specification should state that this order is free.
 
 Python reference model
 ----------------------
@@ -427,5 +428,7 @@ different banks, may reach the mesh stop in any order.
 single and double errors, a hit, misses with a clean and a dirty victim, an
 invalidate of a dirty sector followed by a write (R3), three requests to one
 sector (R5), error injection through the register port, probes and unknown
-operations, and a core reset with a completion in flight. Run it with
-``python3 -m pytest tests/test_model.py``.
+operations, an uncorrectable lookup behind a miss of its sector, the final
+lookup of probes and invalidates that wait for a drain, a lookup that waits for
+a slot, the events that wake a rule-4 waiter, and a core reset with a
+completion in flight. Run it with ``python3 -m pytest tests/test_model.py``.

@@ -385,6 +385,9 @@ class EuropaTag:
     def _lookup(self, bank, request, index, outcome, seq=None):
         """One lookup; a new request returns False when it needs an entry and none is free."""
         new = index is None
+        if request.op > INVALIDATE:
+            outcome.responses.append(Response(request.id, status=STATUS_UNKNOWN_OP))
+            return True
         free = [i for i, entry in enumerate(self.entries[bank]) if entry is None]
         data, result, syndrome = self._read_set(bank, request.set)
         tag_set = TagSet.unpack(data)
@@ -395,13 +398,11 @@ class EuropaTag:
         evict = False
         response = None
 
-        # rule 1 comes before the error check, so responses to one sector stay in order
-        if new and request.op <= INVALIDATE and self._sector_held(bank, request):
-            wait = "link"
-        elif result == "uncorrectable":
+        # an uncorrectable set responds at once, even ahead of an older entry of its sector
+        if result == "uncorrectable":
             response = Response(request.id, status=STATUS_UNCORRECTABLE)
-        elif request.op > INVALIDATE:
-            response = Response(request.id, status=STATUS_UNKNOWN_OP)
+        elif new and self._sector_held(bank, request):
+            wait = "link"
         elif hit and request.op in (READ, WRITE):
             tag_set.touch(way)
             if request.op == WRITE:
@@ -451,7 +452,9 @@ class EuropaTag:
                 entry.found_way = way
             elif wait == "fill":
                 self._allocate(bank, request, index, tag_set, way, evict)
-        if result == "corrected" or result == "ok" and tag_set.pack() != data:
+        # a pass that waits for a slot leaves its set as it was, even a corrected one
+        changed = result == "corrected" or result == "ok" and tag_set.pack() != data
+        if changed and wait != "slot":
             self._write_set(bank, request.set, tag_set)
         if response:
             response.corrected = corrected
@@ -493,8 +496,8 @@ class EuropaTag:
             self._write_set(bank, request.set, tag_set)
             outcome.commands.append(self._demand(request, entry.way))
             outcome.responses.append(Response(request.id, 0, entry.way, state, corrected=corrected))
+            self._wake(bank, "way")
         self._free_entry(bank, index)
-        self._wake(bank, "way")
 
     def _free_entry(self, bank, index):
         self.entries[bank][index] = None
@@ -604,11 +607,16 @@ class EuropaTag:
             self.slots[number] = None
             for bank in range(BANKS):
                 self._wake(bank, "slot")
-        self._wake(slot.bank, "way")
+                self._wake(bank, "way")
+
+        # an invalidate that handed its sector over answers from its own lookup,
+        # and a probe or invalidate that missed looks up again
         for index, entry in enumerate(self.entries[slot.bank]):
             if entry and entry.state == "drain" and not self._slot_holds(entry.request):
-                found = entry.found_way is not None
-                outcome.responses.append(Response(entry.request.id, int(found),
-                                                  entry.found_way or 0, INVALID,
+                if entry.found_way is None:
+                    entry.state = "woken"
+                    self.ready_passes.append((slot.bank, index))
+                    continue
+                outcome.responses.append(Response(entry.request.id, 1, entry.found_way, INVALID,
                                                   corrected=entry.corrected))
                 self._free_entry(slot.bank, index)

@@ -1065,28 +1065,28 @@ begin
   elsif slots[v].busy & slots[v].sectors[s] = V_WRITE then
     slots[v].sectors[s] := V_NONE;
 
-    -- invalidates and probes waiting for this sector
+    -- an invalidate that handed this sector over responds from its own lookup,
+    -- and a probe or invalidate that missed looks up again
     for e: entry_t do
       if entries[e].state = E_DRAIN then
         if req[entries[e].request].line = l & req[entries[e].request].sector = s & !slot_holds(l, s) then
-          respond_absent(entries[e].request);
-          free_entry(e, false);
+          if entries[e].found then
+            respond_absent(entries[e].request);
+            free_entry(e, false);
+          else
+            entries[e].state := E_LOOKUP;
+            undefine entries[e].found;
+          endif;
         endif;
       endif;
     endfor;
 
-    -- rule 4 waiters repeat on any drain
-    for e: entry_t do
-      if entries[e].state = E_WAY then
-        entries[e].state := E_LOOKUP;
-      endif;
-    endfor;
-
+    -- slot free: rule 4 and rule 5 waiters repeat
     if forall x: sector_t do slots[v].sectors[x] = V_NONE endforall then
       undefine slots[v];
       slots[v].busy := false;
       for e: entry_t do
-        if entries[e].state = E_SLOT then
+        if entries[e].state = E_SLOT | entries[e].state = E_WAY then
           entries[e].state := E_LOOKUP;
         endif;
       endfor;

@@ -400,13 +400,13 @@ begin
     responds := false;
     needs := false;
     p.writes := false;
-    if p.kind = NEW & set_held(p.set) then
-      -- rule 1 comes before the error check, so responses to one sector stay in order
+    if view.ecc = DOUBLE then
+      -- uncorrectable: nothing written or allocated, the pass responds, even
+      -- ahead of an older entry of its set
+      responds := true;
+    elsif p.kind = NEW & set_held(p.set) then
       needs := true;
       p.writes := view.ecc = SINGLE;
-    elsif view.ecc = DOUBLE then
-      -- uncorrectable: nothing written or allocated, the pass responds
-      responds := true;
     else
       p.writes := view.ecc = SINGLE;
       switch p.kind
@@ -603,3 +603,7 @@ cover "injected double error in the array with a lookup of its set in flight"
     array_word[s].ecc = DOUBLE &
     exists k: stage_t do stage[k].valid & stage[k].pass.set = s endexists
   endexists;
+
+cover "uncorrectable lookup responds ahead of an older entry of its set"
+  stage[5].valid & stage[5].pass.kind = NEW &
+  req[stage[5].pass.request].state = R_DONE & set_held(stage[5].pass.set);
