@@ -304,7 +304,7 @@ Review of release 1.1
 A review of release 1.1's RTL against the Europa-TAG interface (sections
 Commands, Miss queue and Victim engine) found two more. The first is fixed in
 release 1.2 by a metal-only ECO on release 1.1's layout (the Europa-TAG plan,
-"Fill-order ECO"); the second needed only a sentence in the interface.
+"Fill-order change"); the second needed only a sentence in the interface.
 
 .. list-table::
    :header-rows: 1

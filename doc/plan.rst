@@ -1021,20 +1021,14 @@ proved equal to the RTL again. Run 09's come from the whole sign-off. Its
 worst hold end after the ECO is ``stage3_pass[36]`` to ``stage4_pass[36]`` of
 bank 1, which both timers read at +11.1 ps.
 
-Fill-order ECO
-~~~~~~~~~~~~~~
+Fill-order change
+~~~~~~~~~~~~~~~~~
 
-From release 1.1 on, the base layers are frozen as if masks were made, and a
-change to the function is made in metal on the spare cells. Release 1.2 makes
-one. The Europa-TAG interface (section Commands) says that a fill or a drain
-read leaves only when no earlier demand command is still waiting. Release 1.1
-chose the next DRAM-cache command from the registered demand-FIFO count, which
-misses a demand generated in the same cycle, so a fill or drain read could
-load into ``dc_cmd`` while that demand entered the FIFO behind it.
-
-The RTL change is a patch to a copy of release 1.1's RTL
-(``eco/fill_order/tag_cmd.patch``, applied by ``make eco-rtl``). It adds one
-term at the end of the channel's choice:
+The Europa-TAG interface (section Commands) says that a fill or a drain read
+leaves only when no earlier demand command is still waiting. The DRAM-cache
+channel chooses its next command from the registered demand-FIFO count, which
+misses a demand generated in the same cycle, so ``rtl/tag_cmd.sv`` ends the
+channel's choice with one more term:
 
 .. code-block:: systemverilog
 
@@ -1046,91 +1040,13 @@ term at the end of the channel's choice:
    end
 
 The command data are left as they were, under a low valid bit, so the data
-multiplexer keeps its early select from ``fifo_count``. A first form, which
-sent the FIFO's word instead, had to gate that select with the late push
-signal; the ECO then missed setup by 46.9 ps into ``dc_cmd_data[32]``.
+multiplexer keeps its early select from ``fifo_count``. Sending the FIFO's
+word instead would gate that select with the late push signal, which cost
+46.9 ps of setup into ``dc_cmd_data[32]``.
 
-The netlist change is four gates on spares, which ``scripts/eco_points.py``
-finds in the routed netlist by the registers that they read and the
-functions of the nets that these drive:
-
-=========  =======  ===================================  ===================================
-Gate       Spare    Inputs                               In place of
-=========  =======  ===================================  ===================================
-hold       NOR2x1   FIFO not empty, no push              (new: empty and push)
-load       NOR2x1   command register busy, hold          register free, at the two AND2
-                                                         gates that make ``fill_taken``
-load_bar   INVx2    load                                 register busy, at the OR4 that
-                                                         makes ``drain_taken`` low
-request    AO22x1   any fill or drain waiting, no push   any request, at the AO221 that
-                                                         sets ``dc_cmd_valid``
-=========  =======  ===================================  ===================================
-
-Each taken signal must come from one gate, which the other nets of its value
-only buffer or invert, and the command's valid bit must read the request at
-one pin; the script stops otherwise. It then applies the gates to the netlist
-in memory and compares it with the patched RTL synthesized, on 2,048 random
-patterns of the registers, macros and inputs, at all 9,345 register, macro and
-output inputs. The unchanged netlist differs there, at the miss queues'
-``fill_sent`` registers among others.
-
-The ECO stage (``flow/eco_metal.tcl``) reads release 1.1's final database,
-fill included. For each gate it takes the free spare of its kind nearest the
-centre of the pins that the gate serves, releases its dont_touch while it is
-wired, and moves its inputs off the cluster's ties and the named pins onto its
-output. It destroys the wires of every changed net and routes them
-incrementally, and fails on any router, antenna or wiring fault and on any
-cell added, moved or resized. It writes the DEF, the netlist and the
-extraction. ``make fill-order-slack`` times release 1.1's final layout and the
-ECO's in every mode at both corners, one session each, on openroad's
-extraction as sign-off makes it.
-
-The change has its own sign-off configuration,
-``signoff/europa_tag_fill_order.toml``. Its design is the patched RTL, and its
-``[frozen]`` table starts from release 1.1's final DEF and keeps the base
-layers (the same cells in the same places, fill included), pins, pin order,
-outline, clock tree and placement.
-
-Its equivalence reference (``files.synth``) is the patched RTL synthesized as
-an ECO: release 1.1's synthesized netlist with the same four gates, which the
-same script finds and writes there (``make fill-order-synth``). A synthesis of
-the patched RTL from scratch, with release 1.1's script, maps much of the rest
-of the block anew (41,975 cells against 41,675), and sign-off's equivalence
-check left 397 registers undecided against it when its time ran out: the ECC
-syndrome and correction logic of both banks (``stage4_set``,
-``stage4_corrected``) and the write check bits of the macro rows. The same
-sweep, run alone without a time limit, ended after 55 minutes with part of the
-miter still unproved. A new synthesis that builds its operators as release
-1.1's did (the synthesis tool's choices file) left 394 undecided. Against the
-ECO synthesis the check proves all 9,158 registers in two minutes. The ECO synthesis
-is tied to the patched RTL three ways: the script compares it with the new
-synthesis at all 9,345 register, macro and output inputs on random patterns
-before writing it, sign-off's ``rtl`` check compares the final netlist with the
-patched RTL, and ``make fill-order-equivalence`` proves the routed netlist
-against the patched RTL.
-
-In run 10 (release 1.2) the stage took ``spare_14_nor2_1`` for hold (9.5 um
-from its logic), ``spare_11_nor2_1`` for load (15.0 um), ``spare_11_inv_1``
-for load_bar (7.4 um) and ``spare_14_mux_0`` for request (19.8 um), in the
-centre of the die, near the command logic. It rerouted 13 nets,
-with no router, antenna or wiring fault, in 17 s. Sign-off's frozen check
-found 0 changes in every kept item, and no cell added, removed, resized or
-moved.
-
-.. table:: Slack of the fill-order ECO in run 10 (ps, sign-off's extraction)
-
-   ==============================================  =======  =======
-   Figure                                          Before   After
-   ==============================================  =======  =======
-   setup at SS, func and mbist                     +140.70  +140.68
-   setup at SS, shift                              +488.70  +489.74
-   hold at FF, every mode                          +11.07   +11.07
-   setup at SS through the reconnected cell pins   +213.81  +144.55
-   hold at FF through the reconnected cell pins    +27.27   +44.87
-   ==============================================  =======  =======
-
-The reconnected cell pins are the four instance pins that the ECO moves from their old nets to
-the new gates' outputs; none of the block's ports changes.
+Release 1.2 carried this term as a metal-only ECO of four spare gates on
+release 1.1's layout. ``eco/fill_order/README.rst`` describes that ECO, whose
+scripts build it at commit ``29736ba``; every grade is laid out from ``rtl/``.
 
 Power grid
 ----------
