@@ -464,6 +464,7 @@ module europa_tag
     .axi_port_rst        (axi_rst_port),
     .clk                 (clk),
     .rst                 (core_rst),
+    .port_rst            (core_rst_port),
     .s_axi_awvalid       (s_axi_awvalid),
     .s_axi_awready       (s_axi_awready),
     .s_axi_awaddr        (s_axi_awaddr),

@@ -66,6 +66,8 @@ module tag_axi_slave (
   // gate from that clk flop to the pins would have 1 ps of the output budget
   // after a clk edge between two axi_clk edges. A transfer taken in the first
   // cycle of a core reset waits here until the register file leaves reset.
+  // The reset here is the synchronized one alone, as for the other ports, so
+  // no path from the reset pin reaches these flops through the scan bypass.
   assign ready_allowed = ~core_rst;
 
   // The flops follow the AXI4-Lite reset one edge late, so its synchronized
