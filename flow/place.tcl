@@ -16,6 +16,17 @@ if {$::env(PLACE_STEP) eq "global"} {
 } else {
     source [file join [file dirname [info script]] spares.tcl]
     buffer_ports
+
+    # Port nets are dont_touch from here on, so that no repair removes a port's buffer or moves
+    # a load onto the port. The clock ports are left to the tree.
+    set port_nets {}
+    foreach term [$block getBTerms] {
+        set port_net [$term getNet]
+        if {[$port_net getSigType] eq "SIGNAL" && [$port_net getName] ni {clk axi_clk}} {
+            lappend port_nets [get_nets [$port_net getName]]
+        }
+    }
+    set_dont_touch $port_nets
     repair_design
     detailed_placement
     estimate_parasitics -placement
