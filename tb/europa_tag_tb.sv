@@ -3557,6 +3557,155 @@ module automatic europa_tag_tb;
              list_text(drained_after));
   endtask
 
+  // Line A, dirty in sector 0, is evicted from way 0 of a fresh bank 0 set by a write of line E,
+  // and its memory write is held. A read hit on line B in way 1 and sector misses of lines C and
+  // D, their memory reads held, leave the LRU bits at way 0 and ways 2 and 3 fill pending, and
+  // held victims of bank 1 take the other slots. A write miss N of a new line waits at the port
+  // while CONFIG.accept is 0, and A's memory write completes a given number of cycles from N's
+  // acceptance, before, in or after N's lookup. Way 0 is eligible only once that write has
+  // completed, and way 1 would need a slot, so N must fill way 0 at every offset.
+  task automatic slot_frees_around_lookup();
+    int key;
+    bit [26:0] tags[4];
+    bit [47:0] evicted;
+    bit [47:0] reads[2];
+    bit [47:0] holders[$];
+    bit [47:0] probe;
+    bit [47:0] miss;
+    set_data_t data;
+    int open_edge;
+    int write_tag;
+    int accepted_edge;
+    int completed_edge;
+    int id;
+    int fill_way;
+    int drained_way;
+    int response_way;
+    int waited;
+
+    // the edge, counted from the axi_clk edge before a write of 1 to CONFIG, at which the port
+    // takes a request waiting there
+    probe = line(1, fresh_key(1) >> 1, random_tag(), 0);
+    write_reg(REG_CONFIG, 32'h0);
+    wait_cycles(8);
+    accept_disabled = 1'b1;
+    send(probe, OP_PROBE);
+    waited = 0;
+    while (!(mesh_req_valid && mesh_req_addr[47:7] == probe[47:7])) begin
+      @(posedge clk);
+      if (++waited > 100) stop_run("bench: a probe was not offered at the closed port");
+    end
+    accept_disabled = 1'b0;
+    @(posedge axi_clk);
+    drive_point();
+    open_edge = -1;
+    fork
+      axi_write_skewed(REG_CONFIG, 32'h1, 4'hF, 0, 0, 0, "the write that opens the port");
+      for (int edge_count = 1; open_edge < 0; edge_count++) begin
+        @(posedge clk);
+        if (mesh_req_valid && mesh_req_ready) open_edge = edge_count;
+        if (edge_count > 200) stop_run("bench: the port did not open after a write of 1 to CONFIG");
+      end
+    join
+    if (open_edge < 5) stop_run($sformatf("bench: the port opened at edge %0d, too soon to complete a write 3 cycles ahead", open_edge));
+    wait_quiet();
+
+    for (int offset = -3; offset <= 12; offset++) begin
+      // A in way 0 with its memory write held, B dirty in way 1, C and D fill pending
+      key = fresh_key(0);
+      foreach (tags[way]) tags[way] = random_tag();
+      fill_set(key, tags, 0, OP_WRITE);
+      wait_quiet();
+      evicted = line(0, key >> 1, tags[0], 0);
+      hold(FOR_MEMORY_WRITE, evicted);
+      send(line(0, key >> 1, random_tag(), 0), OP_WRITE);
+      send(line(0, key >> 1, tags[1], 0), OP_READ);
+      wait_answered();
+      wait_flights(FOR_MEMORY_WRITE, 0, 1, "the held memory write of line A");
+      holders.delete();
+      hold_free_slots(1, holders);
+      for (int index = 0; index < 2; index++) begin
+        reads[index] = line(0, key >> 1, tags[index + 2], 1);
+        hold(FOR_MEMORY_READ, reads[index]);
+        send(reads[index], OP_READ);
+      end
+      wait_sent();
+      wait_flights(FOR_MEMORY_READ, 0, 2, "the held memory reads of lines C and D");
+      data = sb.set_of(key);
+      check(lru_order(lru_of(data), 0) == 0 && way_pending(data, 2) && way_pending(data, 3) && sb.slot_undrained_way(key, 0),
+            "bench: the set does not have its LRU way draining and ways 2 and 3 fill pending");
+      write_tag = -1;
+      foreach (sb.mc_flight[tag]) begin
+        if (sb.mc_flight[tag].purpose == FOR_MEMORY_WRITE && sb.mc_flight[tag].sector_address == sector_address_of(evicted)) write_tag = tag;
+      end
+      if (write_tag < 0) stop_run("bench: no memory write of line A in flight");
+
+      // N at the closed port
+      miss = line(0, key >> 1, random_tag(), 0);
+      write_reg(REG_CONFIG, 32'h0);
+      wait_cycles(8);
+      accept_disabled = 1'b1;
+      send(miss, OP_WRITE);
+      waited = 0;
+      while (!(mesh_req_valid && mesh_req_addr[47:7] == miss[47:7])) begin
+        @(posedge clk);
+        if (++waited > 100) stop_run("bench: the write miss was not offered at the closed port");
+      end
+      check(sb.busy_slots() == SLOT_COUNT, $sformatf("bench: %0d victim slots busy before the port opened, expected all", sb.busy_slots()));
+
+      // The port opens and A's memory write completes at the given cycle from N's acceptance.
+      // The scheduler holds back a completion for a set while a request to that set is at the
+      // port, and a new request to a set whose slot has freed in the last 16 cycles, so A's
+      // completion is driven here, a quarter cycle after an edge, and recorded at the next edge
+      // like the scheduler's own.
+      accept_disabled = 1'b0;
+      accepted_edge = -1;
+      completed_edge = -1;
+      id = -1;
+      fill_way = -1;
+      drained_way = -1;
+      response_way = -1;
+      @(posedge axi_clk);
+      drive_point();
+      fork
+        axi_write_skewed(REG_CONFIG, 32'h1, 4'hF, 0, 0, 0, "the write that opens the port");
+        for (int edge_count = 1; response_way < 0; edge_count++) begin
+          @(posedge clk);
+          if (mesh_req_valid && mesh_req_ready) begin
+            accepted_edge = edge_count;
+            id = int'(mesh_req_id);
+          end
+          if (completed_edge < 0 && mc_cpl_valid && mc_cpl_ready && int'(mc_cpl_data[4:0]) == write_tag) completed_edge = edge_count;
+          if (dc_cmd_valid && dc_cmd_ready && dc_cmd_data[26:16] == 11'(key)) begin
+            if (dc_cmd_data[2:0] == DC_DRAIN_READ && dc_cmd_data[28:27] != 2'd0) drained_way = int'(dc_cmd_data[28:27]);
+            if (dc_cmd_data[2:0] == DC_FILL && dc_cmd_data[58:32] == tag_of(miss)) fill_way = int'(dc_cmd_data[28:27]);
+          end
+          if (mesh_rsp_valid && mesh_rsp_ready && id >= 0 && int'(mesh_rsp_data[7:0]) == id) response_way = int'(mesh_rsp_data[10:9]);
+          if (drained_way > 0 || fill_way > 0 || response_way > 0) begin
+            stop_run($sformatf("a write miss took way %0d, not way 0, with the victim slot of way 0 freeing %0d cycles from its acceptance (%s)",
+                               drained_way > 0 ? drained_way : fill_way > 0 ? fill_way : response_way, completed_edge - accepted_edge,
+                               drained_way > 0 ? "drain read" : fill_way > 0 ? "fill" : "response"));
+          end
+          if (edge_count > 1000) stop_run($sformatf("bench: the write miss did not answer, with line A's memory write at offset %0d", offset));
+          drive_point();
+          if (edge_count + 1 == open_edge + offset) begin
+            if (mc_cpl_valid) stop_run("bench: a memory completion was on the port in the cycle for line A's");
+            mc_cpl_valid = 1'b1;
+            mc_cpl_data = 16'(write_tag);
+          end
+        end
+      join
+      if (completed_edge - accepted_edge != offset) begin
+        stop_run($sformatf("bench: the write miss was taken at edge %0d and line A's memory write completed at edge %0d, not at offset %0d",
+                           accepted_edge, completed_edge, offset));
+      end
+      check(fill_way == 0, $sformatf("a write miss with its victim slot freeing at offset %0d sent no fill into way 0", offset));
+      release_all_holds();
+      wait_quiet();
+    end
+    $display("queues: a write miss to a set whose LRU way is still draining, that way's memory write completing 3 cycles before to 12 after the miss is taken: way 0 every time");
+  endtask
+
   task automatic run_queues();
     // victim slots of the directed cases: each bank's two needed-sector cases take two, and
     // the banks all four between them
@@ -3597,6 +3746,7 @@ module automatic europa_tag_tb;
     slot_race(1'b1);
     slot_race(1'b0);
     slot_race_cancelled();
+    slot_frees_around_lookup();
     queue_limits(1);
     queue_limits(0);
     finish_run();
