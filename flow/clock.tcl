@@ -577,6 +577,7 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_SL HB*xp67_ASAP7_75t_L}]
 # mended here: padding the narrow ones too, on wire estimates, added about 750 cells, most of
 # them on the macro inputs, that the routed block does not need.
 repair_timing -hold -hold_margin 10 {*}$::hold_repair_options
+keep_port_buffers
 detailed_placement
 check_placement -verbose
 

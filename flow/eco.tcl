@@ -65,6 +65,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_SL HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 11 {*}$::eco_hold_options
+keep_port_buffers
 
 # New and resized cells are placed around the others, which are locked for the legalizer
 set locked {}

@@ -32,6 +32,7 @@ if {$::env(PLACE_STEP) eq "global"} {
     estimate_parasitics -placement
     repair_timing -setup
     detailed_placement
+    keep_port_buffers
     check_placement -verbose
 
     report_cells $out/cells.rpt

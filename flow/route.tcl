@@ -42,6 +42,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     repair_timing -setup
     unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_SL HB*xp67_ASAP7_75t_L}]
     repair_timing -hold -hold_margin 10 {*}$::hold_repair_options
+    keep_port_buffers
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
     check_placement -verbose

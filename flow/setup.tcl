@@ -102,3 +102,39 @@ proc report_cells {file} {
     }
     close $report
 }
+
+# Repair can move a load of an input's buffer onto the port's own net. Such loads go back behind
+# the buffer, so that every input meets a buffer first; an input left without one stops the stage.
+proc keep_port_buffers {} {
+    foreach term [[ord::get_db_block] getBTerms] {
+        set port_net [$term getNet]
+        if {[$term getIoType] ne "INPUT" || [$port_net getName] in {clk axi_clk}} {
+            continue
+        }
+        set buffers {}
+        set others {}
+        foreach load [$port_net getITerms] {
+            if {[regexp {^(BUFx|HB)} [[[$load getInst] getMaster] getName]]} {
+                lappend buffers $load
+            } else {
+                lappend others $load
+            }
+        }
+        if {$others eq {}} {
+            continue
+        }
+        if {$buffers eq {}} {
+            error "input [$term getName] drives logic with no buffer"
+        }
+        set buffer [[lindex $buffers 0] getInst]
+        set buffered [[$buffer findITerm Y] getNet]
+        set touch [$port_net isDoNotTouch]
+        $port_net setDoNotTouch 0
+        foreach load $others {
+            $load disconnect
+            $load connect $buffered
+            puts "[[$load getInst] getName]/[[$load getMTerm] getName] moved from [$term getName] behind [$buffer getName]"
+        }
+        $port_net setDoNotTouch $touch
+    }
+}
