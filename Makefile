@@ -41,11 +41,12 @@ export SDC_FILE := $(SDC)
 # constraint scripts; unset, they are the 900 MHz grade's. MACRO_CLOCK_GATES, read by the clock
 # stage, is the low-power variant's: the macros stay on their own clock gates. CORE_SITES,
 # CORE_ROWS and CHANNEL_UM, read by the floorplan, are the compact derivative's outline and
-# channels, and SHARED_GATE_LEAVES, read by the clock stage, its clock gates that share a leaf;
-# unset, the stages are the released ones. Those that are set join every stage's settings, so a
+# channels, and SHARED_GATE_LEAVES, read by the clock stage, its clock gates that share a leaf.
+# ECO_SETUP_MARGIN_PS, read by the hold ECO, is the variant's: setup repaired to that margin on
+# the routed block. Unset, the stages are the released ones. Those that are set join every stage's settings, so a
 # grade's build never takes another's stages.
 GRADE_VARIABLES := CORE_PERIOD_PS AXI_PERIOD_PS SHIFT_PERIOD_PS ASYNC_BOUND_PS MESH_DELAY_PS CHANNEL_DELAY_PS AXI_DELAY_PS \
-	MACRO_CLOCK_GATES CORE_SITES CORE_ROWS CHANNEL_UM SHARED_GATE_LEAVES
+	MACRO_CLOCK_GATES CORE_SITES CORE_ROWS CHANNEL_UM SHARED_GATE_LEAVES ECO_SETUP_MARGIN_PS
 export $(GRADE_VARIABLES)
 GRADE_SETTINGS := $(strip $(foreach variable,$(GRADE_VARIABLES),$(if $($(variable)),$(variable)=$($(variable)))))
 

@@ -63,6 +63,13 @@ foreach net [$block getNets] {
 # reads the macros' clock leaves up to 0.7 ps earlier than sign-off's, so the repair aims 1 ps
 # beyond the flow's 10 ps margin.
 global_route -start_incremental
+
+# A grade that holds its setup to a margin above zero repairs setup to it here, on sign-off's
+# extraction, before hold (ECO_SETUP_MARGIN_PS)
+if {[info exists ::env(ECO_SETUP_MARGIN_PS)] && $::env(ECO_SETUP_MARGIN_PS) ne ""} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+}
+
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_SL HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 11 {*}$::eco_hold_options
 keep_port_buffers
