@@ -207,6 +207,30 @@ if {$shared_gate_leaves} {
     foreach group $gate_groups {
         puts "gates sharing a leaf: [join $group {, }]"
     }
+
+    # A group's gates go to the centre of their own flops, so that the leaf they share is built
+    # among them. Left where the placer put them, a gate can sit 100 um from its flops, and its
+    # branch then arrives late off the shared leaf.
+    foreach group $gate_groups {
+        foreach name $group {
+            set gate [$block findInst $name]
+            set sum_x 0.0
+            set sum_y 0.0
+            set count 0
+            foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [pin_centre $iterm] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+            lassign [$gate getLocation] old_x old_y
+            place_on_row $gate [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            lassign [$gate getLocation] new_x new_y
+            puts [format "%s to the centre of its %d flops, %.1f um" $name $count \
+                      [expr {[microns [expr {abs($new_x - $old_x) + abs($new_y - $old_y)}]]}]]
+        }
+    }
 }
 
 # Gated branches first, so that the tree above them sees their delay. Given its nets, the
