@@ -1,5 +1,4 @@
-# The low-power variant on a compact outline (release 1.6). Release 1.5's RTL, clocks, modes and
-# clock scheme, built through every stage on a die 12% smaller, in build/1g_lp_compact. Included
+# The low-power variant on a compact outline. The variant's RTL, clocks, modes and clock scheme, built through every stage on a die 12% smaller, in build/1g_lp_compact. Included
 # from the top Makefile after the variant, whose patched RTL it builds.
 
 CP_BUILD := build/1g_lp_compact
@@ -74,9 +73,9 @@ signoff-1g-lp-compact:
 	$(CP_MAKE) -k $(CP_SETTINGS) signoff-checks path-wires path-wires-selftest macro-activity macro-activity-selftest \
 		macro-lead macro-lead-selftest UNGATED_NETLIST=$(GRADE_1G_BUILD)/final/$(TOP).v
 
-# The floorplan check on bad inputs for the derivative: its damaged placed DEF, release 1.5's
-# placed layout (a die at the released outline), the check's own bad case, and the derivative held
-# to the released targets. Release 1.5's placement is built first if needed.
+# The floorplan check on bad inputs for the derivative: its damaged placed DEF, the low-power
+# variant's placed layout (a die at the released outline), the check's own bad case, and the
+# derivative held to the released targets. The variant's placement is built first if needed.
 1g-lp-compact-floorplan-selftests: 1g-lp-rtl
 	$(CP_MAKE) $(CP_SETTINGS) floorplan-selftest-placed
 	$(MAKE) 1g-lp-place
