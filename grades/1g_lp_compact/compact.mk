@@ -1,5 +1,6 @@
-# The low-power variant on a compact outline. The variant's RTL, clocks, modes and clock scheme, built through every stage on a die 12% smaller, in build/1g_lp_compact. Included
-# from the top Makefile after the variant, whose patched RTL it builds.
+# The low-power variant on a compact outline: the variant's RTL, clocks, modes and clock scheme,
+# built through every stage on a die 12% smaller, in build/1g_lp_compact. Included from the top
+# Makefile after the variant, whose patched RTL it builds.
 
 CP_BUILD := build/1g_lp_compact
 CP_CONFIG := signoff/europa_tag_1g_lp_compact.toml
