@@ -8,8 +8,8 @@ LP_CONFIG := signoff/europa_tag_1g_lp.toml
 # puts the gates' clock pins on the macro tree
 LP_TIMING := $(GRADE_1G_TIMING) MACRO_CLOCK_GATES=1
 LP_THREADS := 8
-# The variant holds setup at SS to +50 ps; the ECO's timer reads its worst path 0.2 ps above
-# sign-off's, so it repairs to 55
+# The variant and its compact derivative hold setup at SS to +50 ps; the ECO's timer reads the
+# worst path 0.2 ps above sign-off's, so it repairs to 55
 LP_ECO := ECO_SETUP_MARGIN_PS=55
 LP_MAKE = $(MAKE) BUILD=$(LP_BUILD) RTL="$(LP_RTL)" THREADS=$(LP_THREADS) $(LP_TIMING) $(LP_ECO)
 

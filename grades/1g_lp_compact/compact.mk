@@ -16,7 +16,7 @@ CP_TABLES = PIN_ORDER_DIR=$(CP_DIR)/generated \
 	PIN_ORDER_OPTIONS="--supply-straps --header-build $(CP_BUILD) --header-target 1g-lp-compact-pin-order" \
 	PIN_ORDER_MOVED=tests/cases/pin_order_compact_moved.expected \
 	PIN_ORDER_SWAPPED=tests/cases/pin_order_compact_swapped.expected
-CP_MAKE = $(MAKE) BUILD=$(CP_BUILD) RTL="$(LP_RTL)" THREADS=$(CP_THREADS) $(CP_TIMING) $(CP_TABLES)
+CP_MAKE = $(MAKE) BUILD=$(CP_BUILD) RTL="$(LP_RTL)" THREADS=$(CP_THREADS) $(CP_TIMING) $(CP_TABLES) $(LP_ECO)
 
 # Any flow stage of the derivative: make 1g-lp-compact-place, make 1g-lp-compact-gds, ...
 1g-lp-compact-%: 1g-lp-rtl
