@@ -8,30 +8,30 @@ controller and the memory controller on its south edge, and to configuration,
 BIST and scan on its west edge. These notes give what the chip team needs to
 place it, wire it and bring it up. The ports, formats and registers themselves
 are specified in the Europa-TAG interface, and the floorplan and clocking in
-the Europa-TAG plan. The figures below are those of the layout of commit
-``cb925b6`` (release 1.1) and of its sign-off, run 09, unless a run is named.
+the Europa-TAG plan. The figures below are those of release 1.7, unless a
+run is named: the 900 MHz and 1.0 GHz grades were built and signed off in run
+20 from commit ``0e9ea38``, the low-power variant and the compact derivative
+in run 21 from commit ``c8c0787``.
 
-Release 1.2
+Release 1.7
 -----------
 
-Release 1.2 is release 1.1's layout with one metal-only change, made on its
-spare cells, that fixes an ordering fault on ``dc``. What a neighbour sees:
+Release 1.7 lays out every grade again from the current RTL: the 900 MHz
+grade, the 1.0 GHz grade, its low-power variant and the compact derivative.
+What a neighbour sees:
 
-* No pin, pin order, outline, supply or clock changes. The LEF abstract is
-  release 1.1's, and so are the base layers of the GDS; only wires of
-  thirteen nets on the signal layers differ.
-* One ordering fix on ``dc``. Release 1.1 could send a fill or drain read in
-  the cycle in which a demand command entered its empty queue, ahead of that
-  demand command. Release 1.2 sends the demand command first, as the
-  Europa-TAG interface (section Commands) always said. The DRAM-cache
-  controller may thus rely on demand commands never waiting behind a fill or
-  drain read. Nothing else on ``dc``, ``mc`` or the mesh changes.
-* When both banks need the last free victim slot in one cycle, bank 0 takes
-  it (section Victim engine). This was release 1.1's behaviour too; the
-  interface now states it.
-* The netlist, SPEF, Liberty views and SDC are written again from the ECO's
-  layout. Port timing differs from release 1.1's by the four spare gates on
-  the DRAM-cache command path (see "Port timing").
+* No pin, pin order, outline, supply or clock changes in any grade.
+* Every grade's layout, netlist, SPEF, Liberty views and SDC are new, and
+  replace those of earlier releases.
+* One change of behaviour, in which way a miss evicts. When a victim slot
+  frees in the cycle of a lookup that finds every slot busy, the miss now
+  waits for a slot and then takes the LRU way, as the Europa-TAG interface
+  states under "Victim choice" and "Miss queue". Before, it could take the
+  freed slot at once and evict the next way in LRU order. Nothing else on
+  ``dc``, ``mc`` or the mesh changes.
+* The AXI4-Lite ready flops now take the synchronized core reset alone, where
+  they took the core reset with its scan bypass before. Nothing changes
+  outside scan mode.
 
 Pin order
 ---------
@@ -40,8 +40,8 @@ The mesh stop, the DRAM-cache controller and the memory controller mirror the
 pin order below at their own edges. It replaces the order of release 1.0, in
 which the pin placer ordered the pins within each edge's stretch and
 interleaved the buses, so a neighbour laid out against release 1.0 must change
-its pin order. The order is that of the floorplan script, and run 09 was laid
-out with it.
+its pin order. The order is that of the floorplan script, and every grade of
+run 20 was laid out with it.
 
 Each interface is one group along its edge, and the AXI4-Lite channels are
 groups within it. Each bus runs in ascending bit order, west to east on the
@@ -101,23 +101,24 @@ The macros' own supply pins are horizontal M4 stripes, which the M5 straps over
 each macro cross. Signals use M1 to M7 only.
 
 Static drop at the typical corner (0.70 V), counted from the M9 pins with 3 mW
-for each macro, is 15.1 mV (2.15%) on ``VSS`` and 8.8 mV (1.25%) on ``VDD``,
-both over 256x64 macros of bank 1, in rows 3 and 2. These are
-estimates, because the macros have typical-only views. The block's limit is 3% per rail, and the
-drop from the chip's bumps to the M9 pins comes on top of it.
+for each macro, is 15.1 mV (2.15%) on ``VSS`` and 8.8 mV (1.25%) on ``VDD``
+(run 20), both over 256x64 macros of bank 1, in rows 3 and 2. These are
+estimates, because the macros have typical-only views. The block's limit is
+3% per rail, and the drop from the chip's bumps to the M9 pins comes on top of
+it.
 
-Compact outline (release 1.6)
------------------------------
+Compact outline
+---------------
 
-Release 1.6, ``europa_tag_1g_lp_compact``, is the low-power variant of
-release 1.5 on a smaller die. Its ports, port budgets, clocks, modes, test
-structures and function are release 1.5's, and so are its 16 macros with
+The compact derivative, ``europa_tag_1g_lp_compact``, is the 1.0 GHz grade's
+low-power variant on a smaller die. Its ports, port budgets, clocks, modes,
+test structures and function are the variant's, and so are its 16 macros with
 their arrangement, orientations and ``MBIST_FAIL`` bits. A neighbour sees a
 smaller outline and pins in new places, in the same order on the same edges
 and layers.
 
 =================  ========================  ========================
-Figure             Releases 1.1 to 1.5       Release 1.6
+Figure             Other grades              Compact derivative
 =================  ========================  ========================
 die (um)           248.400 x 177.390         232.956 x 166.320
 die area (um2)     44,063.7                  38,745.2
@@ -133,15 +134,15 @@ The derivative's tables are generated from its own placed layout into
 against them. ``pin_order.rst`` gives its pin order in the form of "Pin
 order" above, with the M9 supply pins. ``bist_macros.rst`` gives each
 ``MBIST_FAIL`` bit with its macro's corners, and ``supply_straps.rst`` the M9
-and M8 straps of each net. Against the released block:
+and M8 straps of each net. Against the other grades:
 
 * Every pin moves with the outline. The north pins lie at y = 166.278 um, from
   x = 109.164 to 127.788 um, and the south pins from x = 100.812 to
-  143.052 um, both 7.728 um west of the released ones. The west pins run from
-  y = 164.220 to 78.444 um. The edges, the order, the pitch within an
+  143.052 um, both 7.728 um west of the other grades' pins. The west pins run
+  from y = 164.220 to 78.444 um. The edges, the order, the pitch within an
   interface, the 0.96 um between interfaces, the layers and the pin shapes
-  are those of the released block. The derivative's sign-off compares its
-  ports with release 1.2's by edge, order, pitch and layer.
+  are those of the other grades. The derivative's sign-off compares its ports
+  with the 900 MHz grade's by edge, order, pitch and layer.
 * Every macro moves 5.376 um south and up to 15.444 um west. Bank 0's row 3
   keeps its x, and bank 1's row 3 moves furthest.
 * The M9 straps are still the supply pins, with the same width (1.600 um),
@@ -149,14 +150,16 @@ and M8 straps of each net. Against the released block:
   x = 22.680 um), from y = 1.071 to 165.249 um. ``VDD`` has 10 of them
   instead of 11, because the die ends before the eleventh, and ``VSS`` keeps
   11. On M8 ``VDD`` has 7 straps instead of 8 and ``VSS`` keeps 8. The chip's
-  grid must connect to every M9 strap, as for the released block.
+  grid must connect to every M9 strap, as for the other grades.
 
 The pin order under "Pin order", the supply straps under "Supplies" and the
-BIST fail bits in the Europa-TAG interface ("BIST fail bits") stay those of
-releases 1.2 to 1.5. The derivative's views are built in
+BIST fail bits in the Europa-TAG interface ("BIST fail bits") are those of the
+other grades. The derivative's views are built in
 ``build/1g_lp_compact/views/`` by ``make signoff-1g-lp-compact``. Its clock
-insertion, power and static drop come from its sign-off and are not given
-here yet.
+insertion is 287.3 ps at SS and 195.5 ps at FF, with 59.3 ps of skew at SS
+over the flops and the gated macro pins. It draws 75.1 mW at TT on the
+workload, and its static drop is 1.11% on ``VSS`` and 0.95% on ``VDD``, both
+estimates on the macros' typical-only views (run 20).
 
 Clocks
 ------
@@ -166,54 +169,55 @@ edge-aligned with every second ``clk`` edge at the block's pins, and the
 AXI4-Lite master must run on that same ``axi_clk``. In scan shift both run at
 100 MHz in phase.
 
-The 1.0 GHz grade (release 1.3) runs ``clk`` at 1.0 GHz and ``axi_clk`` at
-500 MHz, with the same alignment. It has the same outline, pins, pin order,
-port budgets, modes, test structures and function as release 1.2, so a
-neighbour sees only the faster clock. Its insertion is 259.9 ps at SS and
-174.8 ps at FF, within the same 350 ps (run 13). Its views are built in
-``build/1g/views/`` as ``make signoff-1g`` writes them.
+The 1.0 GHz grade (``europa_tag_1g``) runs ``clk`` at 1.0 GHz and
+``axi_clk`` at 500 MHz, with the same alignment. It has the same outline,
+pins, pin order, port budgets, modes, test structures and function as the
+900 MHz grade, so a neighbour sees only the faster clock. Its insertion is
+259.6 ps at SS and 174.8 ps at FF, with 69.8 ps of skew at SS, within the same
+limits (run 20). Its views are built in ``build/1g/views/`` as
+``make signoff-1g`` writes them.
 
-The 1.0 GHz grade's low-power variant (release 1.5) changes nothing at the
-ports: the same pins, positions, layers, order, port budgets, clocks, modes
-and function as release 1.3. Inside, each macro is clocked only in the cycles
-that access it. Its insertion is 253.1 ps at SS and 171.0 ps at FF, with
-70.3 ps of skew at SS over the flops and the gated macro pins (run 16), and its
-views are built in ``build/1g_lp/views/``. For the chip's power budget, the
-variant draws 75.0 mW at TT on the workload against release 1.3's 111.5 mW,
-both with 3.34 mW a macro from the limits and both estimates on the macros'
-typical-only views. The static drop is 1.48% on ``VSS`` and 0.98% on
-``VDD``, also an estimate. Release 1.5's layout replaces release 1.4's; both
-have the same ports.
+The 1.0 GHz grade's low-power variant (``europa_tag_1g_lp``) changes nothing
+at the ports: the same pins, positions, layers, order, port budgets, clocks,
+modes and function as the 1.0 GHz grade. Inside, each macro is clocked only in
+the cycles that access it. Its insertion is 257.0 ps at SS and 172.6 ps at FF,
+with 74.1 ps of skew at SS over the flops and the gated macro pins (run 20),
+and its views are built in ``build/1g_lp/views/``. For the chip's power
+budget, the variant draws 74.6 mW at TT on the workload against the 1.0 GHz
+grade's 111.7 mW (run 20), both with 3.34 mW a macro from the limits and both
+estimates on the macros' typical-only views. The static drop is 1.48% on
+``VSS`` and 0.93% on ``VDD`` (run 20), also an estimate.
 
 The mesh stop and the two controllers are balanced to 350 ps of insertion at
 their port registers, and the block's own insertion to every flop and macro
-clock pin is at most 350 ps. The block's trees were measured on the routed
-design with its extracted wires, one timing session a corner (run 09).
+clock pin is at most 350 ps. The 900 MHz grade's trees were measured on the
+routed design with its extracted wires, one timing session a corner (run 20).
 
 ===========  ======  =====  ==========  ======================  ==============  =========
 Clock        Corner  Flops  Macro pins  Insertion, latest (ps)  Earliest (ps)   Skew (ps)
 ===========  ======  =====  ==========  ======================  ==============  =========
-``clk``      SS      9,073  16          263.9                   193.4           70.5
-``clk``      FF      9,073  16          178.9                   128.7           50.3
-``axi_clk``  SS      85     0           259.6                   257.8           1.8
-``axi_clk``  FF      85     0           157.1                   155.8           1.3
+``clk``      SS      9,077  16          258.3                   184.5           73.7
+``clk``      FF      9,077  16          173.9                   120.7           53.1
+``axi_clk``  SS      85     0           255.3                   251.6           3.7
+``axi_clk``  FF      85     0           155.8                   152.7           3.1
 ===========  ======  =====  ==========  ======================  ==============  =========
 
 The earliest ``clk`` sinks are macro clock pins, which are clocked ahead of
-their input flops on purpose, by 31.0 to 39.5 ps at FF. The insertion
-and skew limits of the specification are 350 ps and 80 ps.
+their input flops on purpose, by 30.1 to 40.0 ps at FF by the clock stage's
+estimate (run 20). The insertion and skew limits of the specification are
+350 ps and 80 ps.
 
 Sign-off takes the mean clock arrival at the port registers as the reference
-of the port delays. It measured 227.6 ps for ``clk`` and 232.3 ps for
-``axi_clk`` at SS, and 152.6 ps and 142.6 ps at FF, with every one of the 631
-``clk`` and 84 ``axi_clk`` port registers within 10.6 ps of its clock's mean
-(run 08, not measured again in run 09). These means are sign-off's own measure
-and read lower than the late arrivals of the table.
+of the port delays. It measured 231.6 ps for ``clk`` and 236.5 ps for
+``axi_clk`` at SS, and 155.0 ps and 144.7 ps at FF, with every one of the 633
+``clk`` and 84 ``axi_clk`` port registers within 12.4 ps of its clock's mean
+(run 20). These means are sign-off's own measure and read lower than the late
+arrivals of the table.
 
 The port budgets below count from that mean, so the block's registers must line
-up with those of its neighbours there. At SS the mean is 122 ps short of the
+up with those of its neighbours there. At SS the mean is 118 ps short of the
 350 ps to which the neighbours are balanced, so the chip's tree must reach the
-block's ``clk`` pin about 122 ps later than the neighbours' tree roots, or the
+block's ``clk`` pin about 118 ps later than the neighbours' tree roots, or the
 difference comes out of the port budgets. The same delay goes ahead of
 ``axi_clk``, so that the two clocks stay edge-aligned at the pins. The block
 matches its ``axi_clk`` tree to ``clk`` inside, with twelve delay buffers at
@@ -243,13 +247,39 @@ period, and the ``mesh_`` outputs are loaded with 10 fF. ``mbist_en``,
 ``scan_mode`` and ``scan_en`` are static and have no budget. Each reset input
 is bounded to one core period to the first flop of its synchronizer.
 
-In run 10 (release 1.2) sign-off met these budgets with a worst setup slack of
-+142.7 ps at SS on an input (``dc_cmd_ready``, +153.7 ps in release 1.1, whose
-worst input was ``mesh_rsp_ready`` at +142.0 ps) and +191.1 ps on an output
-(``mc_cpl_ready``). The worst hold slack was +11.2 ps at FF on an input
-(``s_axi_wdata[6]``) and +44.1 ps on an output (``mesh_rsp_data[2]``). The
-worst slack of each interface in every mode is in the run 10 record; release
-1.1's is in the run 09 record.
+In run 20 the 900 MHz grade met these budgets with a worst setup slack of
++120.7 ps at SS on an input (``dc_cmd_ready``) and +172.9 ps on an output
+(``dc_cmd_data[7]``). The worst hold slack was +10.4 ps at FF on an input
+(``scan_in[5]``) and +45.1 ps on an output (``mesh_rsp_data[7]``). The table
+gives the worst slack of each interface in the ``func`` mode, timed as
+sign-off times the routed block (run 20). The ``mbist`` mode gives the same
+figures. In ``shift`` every port has at least +460.7 ps of setup slack, and
+hold slack no smaller than in ``func``. ``rst_n`` has no hold check, and its
+setup slack is against the one-period bound.
+
+==========================  =====  ================  ===============
+Interface                   Ports  Setup at SS (ps)  Hold at FF (ps)
+==========================  =====  ================  ===============
+mesh request, in            61     +305.9            +11.2
+mesh request, out           1      +275.4            +78.2
+mesh response, in           1      +122.8            +15.8
+mesh response, out          25     +475.4            +45.1
+core reset (``rst_n``), in  1      +769.1            none
+DRAM-cache command, in      1      +120.7            +19.6
+DRAM-cache command, out     65     +172.9            +48.9
+DRAM-cache completion, in   17     +259.0            +16.0
+DRAM-cache completion, out  1      +178.0            +134.8
+memory command, in          1      +170.6            +21.5
+memory command, out         65     +279.8            +48.8
+memory completion, in       17     +259.2            +11.5
+memory completion, out      1      +177.3            +135.5
+AXI4-Lite, in               66     +631.3            +11.4
+AXI4-Lite, out              41     +911.9            +49.8
+BIST, in                    1      +340.8            +25.7
+BIST, out                   2      +282.3            +94.7
+scan, in                    24     +305.7            +10.4
+scan, out                   24     +212.9            +81.5
+==========================  =====  ================  ===============
 
 Slice selection
 ---------------
@@ -275,11 +305,11 @@ requester's ID, the location and the line tag. The DRAM-cache controller moves
 that sector's data to or from the requester, and returns no completion. The
 slice sends a fill or a drain read only when no demand command that it
 generated earlier is still waiting to be sent, one generated in the same cycle
-included (release 1.2; release 1.1 could send a fill or drain read in the
-cycle in which a demand command entered its empty queue, ahead of that demand
-command). Together with the per-location
-order, this keeps every requester's access ahead of a later drain or refill of
-its location. Probes, invalidates and error responses send no demand command.
+included (Europa-TAG interface, "Commands"), so the DRAM-cache controller may
+rely on demand commands never waiting behind a fill or drain read. Together
+with the per-location order, this keeps every requester's access ahead of a
+later drain or refill of its location. Probes, invalidates and error responses
+send no demand command.
 
 Fills, drain reads and both memory commands each get exactly one completion,
 carrying the command's 5-bit tag in bits ``[4:0]``. The slice holds a place
@@ -317,7 +347,7 @@ BIST
 ----
 
 A BIST run tests all 16 macros at the full clock in 2,564 core cycles on the
-routed netlist (against the limit of 12,000). The mesh stop should be
+routed netlist (against the limit of 12,000, run 20). The mesh stop should be
 idle before BIST mode is entered, because entering it drops traffic as a core
 reset does.
 
@@ -345,42 +375,42 @@ Scan
 ----
 
 The block has 24 scan chains, chain ``i`` from ``scan_in[i]`` to
-``scan_out[i]``, with 9,158 scan flops in all. ``scan_mode`` is held at 1 for
-the whole test and ``scan_en`` at 1 selects shift. ``mbist_en`` is held at 0.
-Shift runs at 100 MHz, with ``clk`` and ``axi_clk`` in phase.
+``scan_out[i]``, with 9,162 scan flops in all (run 20). ``scan_mode`` is held
+at 1 for the whole test and ``scan_en`` at 1 selects shift. ``mbist_en`` is
+held at 0. Shift runs at 100 MHz, with ``clk`` and ``axi_clk`` in phase.
 
-The chains as laid out in run 09 are listed below, from the flop nearest
-``scan_in`` to the flop nearest ``scan_out``, each named by its register and
-bit.
+The chains of the 900 MHz grade as laid out in run 20 are listed below, from
+the flop nearest ``scan_in`` to the flop nearest ``scan_out``, each named by
+its register and bit.
 
-=====  =====  =======  =================================================  ==================================================
-Chain  Flops  Inverts  First flop                                         Last flop
-=====  =====  =======  =================================================  ==================================================
-0      382    no       ``g_bank[0].u_bank.stage3_pass[31]``               ``g_bank[0].u_bank.read_word[10]``
-1      381    yes      ``g_bank[0].u_bank.stage1_pass[32]``               ``g_bank[0].u_bank.read_word[89]``
-2      382    no       ``g_bank[0].u_miss_queue.g_entry[0].payload[18]``  ``u_cmd.dc_cmd_data[60]``
-3      382    no       ``g_bank[0].u_miss_queue.g_entry[0].payload[35]``  ``u_cmd.fifo[1][3]``
-4      381    yes      ``g_bank[0].u_miss_queue.g_entry[0].payload[9]``   ``g_bank[0].u_bank.stage5_pass[57]``
-5      382    no       ``g_bank[0].g_row[0].u_row.expect_read``           ``g_bank[0].u_bank.read_word[179]``
-6      382    no       ``g_bank[0].u_miss_queue.g_entry[6].payload[11]``  ``g_bank[0].u_bank.stage2_pass[23]``
-7      381    yes      ``g_bank[0].g_row[0].u_row.req_wdata_q[163]``      ``u_regs.uncorrectable_count[14]``
-8      381    yes      ``g_bank[0].u_miss_queue.g_entry[0].payload[10]``  ``g_bank[0].u_bank.stage4_pass[36]``
-9      382    no       ``g_bank[0].u_bank.history1_set[162]``             ``u_ingress.g_queue[0].g_entry[5].stored[18]``
-10     381    yes      ``u_ingress.g_queue[0].g_entry[3].stored[35]``     ``u_ingress.g_queue[0].g_entry[0].stored[7]``
-11     382    no       ``g_bank[1].u_miss_queue.g_entry[7].payload[18]``  ``g_bank[1].u_miss_queue.g_entry[11].payload[12]``
-12     382    no       ``g_bank[1].u_miss_queue.g_entry[0].payload[25]``  ``u_cmd.fifo[7][51]``
-13     381    yes      ``g_bank[1].u_miss_queue.g_entry[0].payload[46]``  ``g_bank[1].u_bank.stage5_result[76]``
-14     382    no       ``g_bank[1].u_miss_queue.g_entry[1].payload[16]``  ``g_bank[1].u_miss_queue.g_entry[11].payload[20]``
-15     382    no       ``g_bank[1].u_miss_queue.g_entry[1].payload[35]``  ``g_bank[1].u_miss_queue.g_entry[11].payload[34]``
-16     381    yes      ``g_bank[1].u_bank.read_word[24]``                 ``g_bank[1].g_row[3].u_row.req_wdata_q[2]``
-17     382    no       ``u_ingress.g_queue[1].g_entry[0].stored[39]``     ``g_bank[0].u_bank.stage1_pass[59]``
-18     382    no       ``g_bank[1].u_bank.stage6_set[75]``                ``u_ingress.g_queue[0].g_entry[7].stored[33]``
-19     381    yes      ``u_ingress.g_queue[1].g_entry[0].stored[34]``     ``u_ingress.g_queue[1].g_entry[7].stored[9]``
-20     381    yes      ``g_bank[1].u_miss_queue.g_entry[0].payload[5]``   ``g_bank[1].u_bank.stage5_set[67]``
-21     382    no       ``g_bank[1].u_miss_queue.g_entry[10].payload[0]``  ``g_bank[1].g_row[3].u_row.req_wdata_q[183]``
-22     381    yes      ``g_bank[1].g_row[2].u_row.req_wdata_q[178]``      ``g_bank[1].g_row[3].u_row.req_wdata_q[139]``
-23     382    no       ``u_regs.u_axi_slave.s_axi_rdata[31]``             ``g_bank[0].g_row[2].u_row.bist_addr_q[7]``
-=====  =====  =======  =================================================  ==================================================
+=====  =====  =======  ==================================================  ==================================================
+Chain  Flops  Inverts  First flop                                          Last flop
+=====  =====  =======  ==================================================  ==================================================
+0      382    no       ``g_bank[0].u_bank.read_word[1]``                   ``g_bank[0].u_miss_queue.fill_select[5]``
+1      382    no       ``g_bank[0].g_row[2].u_row.req_wdata_q[22]``        ``g_bank[0].u_bank.read_word[65]``
+2      382    no       ``g_bank[0].u_miss_queue.g_entry[8].payload[19]``   ``g_bank[0].u_bank.stage1_pass[3]``
+3      382    no       ``g_bank[0].u_miss_queue.g_entry[8].payload[46]``   ``u_cmd.fifo[7][44]``
+4      381    yes      ``g_bank[0].u_miss_queue.g_entry[11].payload[38]``  ``g_bank[0].u_bank.stage4_pass[31]``
+5      382    no       ``g_bank[0].g_row[2].u_row.req_wdata_q[93]``        ``g_bank[0].g_row[1].u_row.req_addr_q[4]``
+6      382    no       ``g_bank[0].u_bank.stage4_set[48]``                 ``u_ingress.g_queue[0].g_entry[3].stored[36]``
+7      381    yes      ``g_bank[0].g_row[3].u_row.bist_clear_q``           ``g_bank[0].u_bank.stage6_set[97]``
+8      382    no       ``g_bank[0].u_miss_queue.g_entry[8].payload[31]``   ``u_ingress.g_queue[0].g_entry[3].stored[24]``
+9      382    no       ``g_bank[0].u_miss_queue.g_entry[3].payload[26]``   ``u_ingress.g_queue[0].g_entry[3].stored[10]``
+10     381    yes      ``g_bank[0].u_miss_queue.g_entry[7].payload[11]``   ``u_ingress.g_queue[0].g_entry[3].stored[2]``
+11     382    no       ``g_bank[1].u_miss_queue.g_entry[7].payload[12]``   ``u_cmd.fifo[6][25]``
+12     382    no       ``g_bank[1].u_miss_queue.g_entry[3].payload[45]``   ``u_cmd.fifo[5][40]``
+13     382    no       ``g_bank[1].u_miss_queue.g_entry[3].payload[29]``   ``g_bank[0].u_bank.stage1_pass[20]``
+14     382    no       ``g_bank[1].u_bank.read_word[15]``                  ``g_bank[1].u_miss_queue.victim_slot[6][0]``
+15     382    no       ``g_bank[1].u_miss_queue.g_entry[7].payload[37]``   ``g_bank[1].u_bank.stage5_pass[32]``
+16     381    yes      ``g_bank[1].g_row[2].u_row.req_wdata_q[30]``        ``g_bank[1].g_row[1].u_row.req_wdata_q[92]``
+17     382    no       ``u_ingress.g_queue[0].g_entry[7].stored[30]``      ``u_ingress.g_queue[0].g_entry[3].stored[43]``
+18     382    no       ``g_bank[1].u_bank.history1_set[72]``               ``u_ingress.g_queue[1].g_entry[4].stored[34]``
+19     381    yes      ``u_ingress.g_queue[0].g_entry[7].stored[31]``      ``u_ingress.g_queue[1].g_entry[4].stored[21]``
+20     382    no       ``g_bank[1].u_miss_queue.g_entry[1].payload[2]``    ``g_bank[1].u_bank.stage6_set[100]``
+21     382    no       ``g_bank[1].g_row[3].u_row.req_wdata_q[177]``       ``g_bank[1].g_row[0].u_row.req_wdata_q[125]``
+22     381    yes      ``g_bank[1].u_bank.read_word[138]``                 ``g_bank[1].u_bank.stage4_syndrome[6]``
+23     382    no       ``u_regs.u_axi_slave.request_wdata[0]``             ``g_bank[0].g_row[0].u_row.req_addr_q[3]``
+=====  =====  =======  ==================================================  ==================================================
 
 The kit's scan flop passes the chain on its inverted output, so a chain of an
 odd number of flops delivers the complement of what was shifted in. Chain 23
@@ -389,13 +419,16 @@ lockup latch (``scan_lockup_23``) clocked by ``axi_clk``, so ``scan_in[23]``
 is timed on ``axi_clk``. The macros are black boxes to scan and are bounded by
 scan flops on their inputs and read registers. A shift simulation of the
 routed netlist through all 24 chains, with these lengths and inversions,
-passes (run 09).
+passes (run 20).
 
 The chains are stitched by place after global placement and stitched again by
 clock leaf after the clock tree, as the Europa-TAG plan describes under "Scan".
 The second stitch keeps each chain's length, and so its inversion, from the
 first. The flops in between, and so the first and last flops, follow the
 placement and the tree, and a new layout's scan record replaces this table.
+The other grades' chains have the same lengths, and so the same inversions,
+with other first and last flops, which each grade's build folder records in
+``cts/scan_chains.rpt``.
 
 Spare cells
 -----------
@@ -404,7 +437,8 @@ The block holds 560 spare cells for metal-only changes in 35 clusters on a 24
 um grid over the west strip, the center and the north and south bands (the
 Europa-TAG plan, "Spare cells"). Each is named ``spare_<cluster>_<kind>_<index>``,
 for example ``spare_07_nand2_1``, and its inputs are tied to the cluster's
-``spare_<cluster>_low`` or ``spare_<cluster>_high`` net.
+``spare_<cluster>_low`` or ``spare_<cluster>_high`` net. In run 20 all 560 are
+placed in every grade and none is wired into the logic.
 
 Hand-off views
 --------------
