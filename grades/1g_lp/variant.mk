@@ -48,8 +48,8 @@ $(LP_BUILD)/stamps/rtl: $(BASE_RTL) $(LP_PATCHES)
 LP_NAME := europa_tag_1g_lp
 LP_SIGNOFF_OUT := build/signoff/$(LP_NAME)
 LP_CHECKS := build/checks/1g_lp
-# The variant's figures are in the record (runs/signoff.csv), written again for release 1.5 in
-# run 16, so the command compares with them; LP_RECORD=--record writes them again
+# The variant's figures are in the record (runs/signoff.csv), so the command compares with them;
+# LP_RECORD=--record writes them again
 LP_RECORD ?=
 LP_SETTINGS = CHECKS=$(LP_CHECKS) DOC_CHECKS=$(LP_CHECKS) SIGNOFF_OUT=$(LP_SIGNOFF_OUT) \
 	XCHECK=$(LP_CHECKS)/xcheck PORT_OUT=$(LP_CHECKS)/port_slack GATESIM=build/gatesim/1g_lp \
