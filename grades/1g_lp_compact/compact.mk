@@ -39,8 +39,8 @@ CP_MAKE = $(MAKE) BUILD=$(CP_BUILD) RTL="$(LP_RTL)" THREADS=$(CP_THREADS) $(CP_T
 CP_NAME := europa_tag_1g_lp_compact
 CP_SIGNOFF_OUT := build/signoff/$(CP_NAME)
 CP_CHECKS := build/checks/1g_lp_compact
-# The record (runs/signoff.csv) has no row for the derivative until its first sign-off, which
-# passes CP_RECORD=--record
+# The derivative's figures are in the record (runs/signoff.csv), so the command compares with
+# them; CP_RECORD=--record writes them again
 CP_RECORD ?=
 # The floorplan check's targets: the die, the starting utilization and the channels
 CP_FLOORPLAN_TARGETS := --die 232.956 166.320 --utilization 60.4 --channel 9
