@@ -19,7 +19,7 @@ ROUNDING_NS = 0.0002
 BANK = r"g_bank\[\d+\]\.u_bank\."
 ROW = r"g_bank\[\d+\]\.g_row\[\d+\]\.u_row\."
 PLACES = [
-    ("macro", ROW + r"u_ram(128|64)$"),
+    ("macro", ROW + r"(u_ram(128|64)$|u_ram(128|64)_gate\b)"),
     ("collar", ROW + r"(bist_\w+|check_read|expect_read|u_collar_gate)\b"),
     ("macro input", ROW + r"(req_\w+|u_write_gate)\b"),
     ("read register", BANK + r"(read_word|u_read_gate)\b"),
