@@ -156,10 +156,10 @@ The pin order under "Pin order", the supply straps under "Supplies" and the
 BIST fail bits in the Europa-TAG interface ("BIST fail bits") are those of the
 other grades. The derivative's views are built in
 ``build/1g_lp_compact/views/`` by ``make signoff-1g-lp-compact``. Its clock
-insertion is 287.3 ps at SS and 195.5 ps at FF, with 59.3 ps of skew at SS
-over the flops and the gated macro pins. It draws 75.1 mW at TT on the
-workload, and its static drop is 1.11% on ``VSS`` and 0.95% on ``VDD``, both
-estimates on the macros' typical-only views (run 20).
+insertion is 264.5 ps at SS and 176.7 ps at FF, with 66.6 ps of skew at SS
+over the flops and the gated macro pins. It draws 75.0 mW at TT on the
+workload, and its static drop is 1.02% on ``VSS`` and 0.95% on ``VDD``, both
+estimates on the macros' typical-only views (run 21).
 
 Clocks
 ------
@@ -181,12 +181,12 @@ The 1.0 GHz grade's low-power variant (``europa_tag_1g_lp``) changes nothing
 at the ports: the same pins, positions, layers, order, port budgets, clocks,
 modes and function as the 1.0 GHz grade. Inside, each macro is clocked only in
 the cycles that access it. Its insertion is 257.0 ps at SS and 172.6 ps at FF,
-with 74.1 ps of skew at SS over the flops and the gated macro pins (run 20),
+with 74.1 ps of skew at SS over the flops and the gated macro pins (run 21),
 and its views are built in ``build/1g_lp/views/``. For the chip's power
-budget, the variant draws 74.6 mW at TT on the workload against the 1.0 GHz
-grade's 111.7 mW (run 20), both with 3.34 mW a macro from the limits and both
-estimates on the macros' typical-only views. The static drop is 1.48% on
-``VSS`` and 0.93% on ``VDD`` (run 20), also an estimate.
+budget, the variant draws 74.6 mW at TT on the workload (run 21) against the
+1.0 GHz grade's 111.7 mW (run 20), both with 3.34 mW a macro from the limits
+and both estimates on the macros' typical-only views. The static drop is
+1.48% on ``VSS`` and 0.93% on ``VDD`` (run 21), also an estimate.
 
 The mesh stop and the two controllers are balanced to 350 ps of insertion at
 their port registers, and the block's own insertion to every flop and macro

@@ -5,6 +5,52 @@ This document holds the release notes of each release of ``europa_tag``, newest 
 release names the commit of its content and the runs that signed it off. The README's table of
 targets and results gives the current figures, and the run records are in ``runs/``.
 
+Release 1.7: the victim-slot grant repaired, every grade laid out again
+-----------------------------------------------------------------------
+
+Release 1.7 lays out the 900 MHz grade (``europa_tag``), the 1.0 GHz grade
+(``europa_tag_1g``), its low-power variant (``europa_tag_1g_lp``) and the compact derivative
+(``europa_tag_1g_lp_compact``) again, through every stage, from ``rtl/``. Outlines, pins, pin
+order, supplies and port budgets are unchanged in every grade.
+
+* Victim choice. A miss chose its victim at the lookup and took a victim slot one cycle later.
+  A slot whose last memory write completed in the lookup's cycle still held its way at the
+  lookup, yet was free one cycle later, so a miss that saw every slot busy evicted the next way
+  in LRU order with that slot instead of waiting and taking the LRU way. A slot that frees at an
+  edge is now granted only from the next cycle on (``rtl/tag_victim.sv``), so the grant rests on
+  the slot state that the victim choice saw. The same window could let a slot that a waiting
+  entry had matched be granted to another line at the edge that allocated the entry; it is
+  closed too. The interface states which slot state a lookup sees.
+* The testbench's ``queues`` run holds that set's LRU way in a draining slot, fills the other
+  slots and ways, and completes the slot's memory write 3 cycles before to 12 cycles after a new
+  miss is taken; the miss must fill the LRU way every time. Before the repair it took way 1 at
+  offset 4. All twelve bench runs pass.
+* ``rtl/`` now holds the fill-order change that release 1.2 carried as a metal-only ECO, and the
+  grades copy it directly. Release 1.1 and the ECO leave the build; ``eco/fill_order/``,
+  ``tools/eco.mk`` and their scripts stay in the tree and run at ``29736ba``.
+* The AXI4-Lite ready flops take the synchronized core reset alone. The 1.0 GHz grade's
+  synthesis had merged the reset's scan bypass into the flops' logic, and sign-off's crossing
+  check saw ``rst_n`` reach them. Function mode is unchanged.
+* Flow. Port nets are dont_touch from placement on, and ``keep_port_buffers`` puts back behind
+  its buffer any load that repair moves onto an input's net: the 1.0 GHz grade's clock stage had
+  moved the reset synchronizer onto ``rst_n`` itself. With ``SHARED_GATE_LEAVES`` the clock
+  gates that share a leaf go to the centre of their flops first; the derivative's bank-0
+  ``stage6_set`` gate had been 112 um away, and its macros' lead fell to 21.5 ps. The variant and
+  the derivative repair setup to 55 ps in the hold ECO (``ECO_SETUP_MARGIN_PS``).
+* Documents. The interface states the reset and BIST-entry edges, the waits without bound, the
+  write-back rule, the strobes, ``MBIST_CYCLES``, ``mbist_done``'s edge and the miss command
+  latency; the protocol models and the Python model follow it on uncorrectable lookups, unknown
+  operations, drain waiters, the rule-4 wake and the rule-5 write-back.
+* Sign-off: run 20 signed off the 900 MHz and 1.0 GHz grades at ``0e9ea38``, run 21 the variant
+  and the derivative at ``c8c0787``, each with ``--record``; every project check and self-test
+  passed as listed in the run records. Setup at SS is +111.3, +79.2, +55.7 and +54.8 ps, hold
+  at FF +10.4, +11.0, +11.1 and +10.9 ps, and power at TT on the workload 100.5, 111.7, 74.55 and
+  75.04 mW (estimates) for the 900 MHz grade, the 1.0 GHz grade, the variant and the derivative.
+  The derivative's macros lead their input flops by 34.9 to 49.7 ps at FF on sign-off's extraction.
+* Open: the derivative's global route reports 9 tracks of overflow (0 routing violations); the
+  1.0 GHz grade's macro lead estimate is 26.4 to 38.0 ps, with 408 hold cells at the macro
+  inputs; no second run repeated the layouts.
+
 Release 1.6: the low-power variant on a compact outline
 -------------------------------------------------------
 
@@ -12,7 +58,7 @@ Release 1.6 is a derivative of release 1.5, ``europa_tag_1g_lp_compact``: the lo
 variant's RTL, patches, clocks, modes and clock scheme on a die of 232.956 x 166.320 um
 (38,745.2 um2, 1.4006:1), 12.1% less than 44,063.7 um2, under locked goals of at most 38,776 um2
 and 1.39 to 1.41:1. Releases 1.1 to 1.5 are unchanged. ``grades/1g_lp_compact/README.rst`` says
-how it is built; the integration notes, "Compact outline (release 1.6)", give its outline, pin
+how it is built; the integration notes, "Compact outline", give its outline, pin
 table, macro corners and straps.
 
 * Floorplan, from settings that only the derivative passes: a core of 608 rows of 4,274 sites

@@ -269,6 +269,32 @@ tree up to run 03 and propagated after it. Cells exclude taps, fill and macros.
      - 47,451 (derivative)
      - 7,348
      - ``19_releases_repeat.rst``
+   * - 20
+     - ``0e9ea38``
+     - clean checkout, empty build folder: every grade laid out from the repaired ``rtl/`` and
+       signed off with ``--record``; the 900 MHz and 1.0 GHz grades kept
+     - 12
+     - +111.3 (900 MHz), +79.2 (1.0 GHz)
+     - 0
+     - +10.4
+     - 3 and 5 tracks (none short)
+     - 0
+     - 47,556 (900 MHz)
+     - 7,345
+     - ``20_release_1_7.rst``
+   * - 21
+     - ``c8c0787``
+     - clean checkout: the variant with the ECO's setup repair and the derivative with its gates
+       at their flops, signed off with ``--record``
+     - 12
+     - +55.7 (variant), +54.8 (derivative)
+     - 0
+     - +10.9
+     - 0 and 9 tracks (none short)
+     - 0
+     - 47,618 (derivative)
+     - 7,353
+     - ``20_release_1_7.rst``
 
 RTL freeze
 ----------
@@ -285,4 +311,7 @@ in ``build/1g/``; it changes neither ``rtl/`` nor release 1.1's or 1.2's layout.
 variant (run 14) adds its own patches to that RTL in ``build/1g_lp/`` and changes none of the
 others (run 15); release 1.5's layout of the variant (run 16) replaces release 1.4's and leaves
 the others unchanged (run 17). Release 1.6 puts the variant on a compact outline of its own in
-``build/1g_lp_compact/`` (run 18) and moves none of the others (run 19).
+``build/1g_lp_compact/`` (run 18) and moves none of the others (run 19). Release 1.7 changes
+``rtl/`` for a victim-slot grant fault found by a directed test, takes the fill-order change into
+``rtl/`` and lays out every grade again from it (runs 20 and 21); release 1.1's layout and the
+ECO under ``eco/`` are no longer built.
