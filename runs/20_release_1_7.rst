@@ -45,7 +45,7 @@ cause, and every layout was built again:
   load, ``keep_port_buffers`` puts such loads back behind the buffer after every repair
   (``0e9ea38``).
 * The routed equivalence check of the project (``make equivalence-routed``) stopped on the
-  dont_touch port nets (ODB-0374) in run 20's 900 MHz, 1.0 GHz and compact checks. The script
+  dont_touch port nets in run 20's 900 MHz, 1.0 GHz and compact checks. The script
   now clears dont_touch on the scan outputs it removes (``4e30e5c``); with it, the 900 MHz and
   1.0 GHz grades' routed netlists were proved equivalent on run 20's layouts.
 * The variant signed off at +49.7 ps, under its +50 ps target, on ``mesh_rsp_ready`` into the
