@@ -261,8 +261,9 @@ The fix
   Four instance pins are reconnected to the new gates, and 13 nets are routed again. No cell is
   added, moved or resized, and no port of the block changes. ``scripts/eco_points.py`` finds
   the points in the routed netlist by register names and net functions, and
-  ``flow/eco_metal.tcl`` wires and routes them. The Europa-TAG plan (section "Fill-order ECO")
-  gives the patch and the netlist change.
+  ``flow/eco_metal.tcl`` wires and routes them. The Europa-TAG plan (section "Fill-order change")
+  gives the RTL change, and "Fill-order ECO (release 1.2)", the description that stands with the
+  ECO's scripts, gives the netlist change.
 * **Timing.** Setup is +140.7 ps at SS and hold +11.1 ps at FF in func and mbist, and setup is
   +489.7 ps in shift. The paths through the four reconnected instance pins have +144.6 ps of
   setup and +44.9 ps of hold.

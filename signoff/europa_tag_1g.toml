@@ -1,5 +1,5 @@
-# Europa-TAG release 1.3 sign-off configuration: the 1.0 GHz grade, release 1.2's function built
-# through every stage at the grade's clocks on the 900 MHz grade's outline and pins
+# Europa-TAG release 1.3 sign-off configuration: the 1.0 GHz grade, the 900 MHz grade's function
+# from rtl/ built through every stage at the grade's clocks on the 900 MHz grade's outline and pins
 include = "signoff/europa_tag_1g.limits.toml"
 design = "grades/1g/design.json"
 patience = 3
