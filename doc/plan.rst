@@ -694,8 +694,8 @@ entries are the largest group of flops that the grade clocks in every cycle
 Compact outline (low-power variant)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Because the slice is placed sixteen times on the chip, release 1.6 puts the
-low-power variant (release 1.5's function, clocks, clock scheme and limits) on
+Because the slice is placed sixteen times on the chip, the compact derivative
+puts the low-power variant (its function, clocks, clock scheme and limits) on
 a die of at most 38,776 um2, 12% less than the released one, and 1.39 to 1.41
 times as wide as tall. Only its build passes the floorplan settings
 ``CORE_ROWS=608``, ``CORE_SITES=4274`` and ``CHANNEL_UM=9``.
